@@ -383,6 +383,7 @@ A walk writes zero to row *r* of all eight banks in its *r*-th cycle, for 256 co
 A walk runs after every release of rst_n, and again when the interval counter reaches the effective interval.
 The counter counts clk cycles from the end of the previous walk. The effective interval is CLEAR_INTERVAL, or 4096 when CLEAR_INTERVAL is between 1 and 4095, and periodic walks are off when it is 0.
 The counter compares at or above the effective interval, so lowering CLEAR_INTERVAL below the running count starts a walk at once.
+The walk's first write comes within 4 cycles of the counter reaching the effective interval, or of the end of the training in progress.
 A walk waits for a training in progress to end. Trainings wait while a walk runs, and hand-offs still enter the queue.
 Each completed walk counts in CLEAR_COUNT.
 
