@@ -37,4 +37,12 @@ package ldq_pkg;
       return a[ROB_W-2:0] > b[ROB_W-2:0];
   endfunction
 
+  // bank pointer {wrap, entry} a is older than b, by wrap bit
+  function automatic logic lq_older(input logic [ENTRY_W:0] a, input logic [ENTRY_W:0] b);
+    if (a[ENTRY_W] == b[ENTRY_W])
+      return a[ENTRY_W-1:0] < b[ENTRY_W-1:0];
+    else
+      return a[ENTRY_W-1:0] > b[ENTRY_W-1:0];
+  endfunction
+
 endpackage
