@@ -1,7 +1,7 @@
 package ldq_pkg;
 
   // sizing
-  localparam int LQ_ENTRIES = 48;
+  localparam int LQ_ENTRIES = 56;
   localparam int LQ_BANKS = 4;
 
   // field widths
