@@ -1,0 +1,40 @@
+LEVELS := ldq_bank ldq_pred ldq_top
+THREADS ?= 4
+
+PACKAGE := rtl/ldq_pkg.sv
+WRAPPERS := rtl/ldq_clock_gate.sv rtl/ldq_sync.sv
+RTL_ldq_bank := $(PACKAGE) $(WRAPPERS) rtl/ldq_pchash_ram.sv $(sort $(wildcard rtl/ldq_bank*.sv))
+RTL_ldq_pred := $(PACKAGE) $(WRAPPERS) rtl/ldq_ssit_ram.sv $(sort $(wildcard rtl/ldq_pred*.sv))
+RTL_ldq_top := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
+
+.PHONY: all synth early bench model FORCE
+.PRECIOUS: build/%/synth.inputs
+all: synth
+
+synth: $(addprefix synth-,$(LEVELS))
+early: $(addprefix early-,$(LEVELS))
+bench: $(addprefix bench-,$(LEVELS))
+
+# stages rerun when the content of their inputs changes, not their dates
+content = $(shell cat $(1) 2>/dev/null | sha256sum | cut -c1-32)
+
+build/%/synth.inputs: FORCE
+	@mkdir -p $(@D)
+	@echo '$(call content,$(RTL_$*) constraints/$*.sdc tools/synth.tcl)' | cmp -s - $@ || \
+		echo '$(call content,$(RTL_$*) constraints/$*.sdc tools/synth.tcl)' > $@
+
+.PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix bench-,$(LEVELS))
+$(addprefix synth-,$(LEVELS)): synth-%: build/%/synth.v
+
+# sign-off
+$(addprefix early-,$(LEVELS)): early-%: build/%/synth.v
+	signoff run signoff/$*.toml -j $(THREADS) --early $(or $(wildcard build/$*/placed.def),build/$*/synth.v)
+
+$(addprefix bench-,$(LEVELS)): bench-%:
+	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench
+
+model:
+	$(MAKE) -C model
+
+include tools/tools.mk
+-include tools/pnr.mk
