@@ -1,0 +1,459 @@
+Specification
+=============
+
+Furud-LDQ is the load queue and store-set memory-dependence predictor of one out-of-order server core.
+It checks every executed load against store addresses that arrive later and against snoop invalidations, flushes the oldest load that read stale data, and predicts at dispatch which earlier store each load or store must wait for.
+It is built in ASAP7 for a core clock of 1.11 GHz (period 0.9009 ns) at SS, 0.63 V and 100 C, with hold also closed at FF.
+The ports, their cycle timing and the registers are defined in the Interface, and the ports of the two partitions in Partition ports.
+This specification describes how the block is built to meet them.
+
+Levels
+------
+
+The block is a top with one predictor partition and four copies of a load-queue bank partition, about 295,000 placed cells and 12 SRAM macros in all.
+
+==========  ====================  ===================  =========================================
+Level       Instances at the top  Planned cells        Macros
+==========  ====================  ===================  =========================================
+ldq_top     the top itself        20,000 of its own    none of its own
+ldq_pred    u_pred                50,000               eight fakeram7_256x32 (u_ssit0 to u_ssit7)
+ldq_bank    u_bank0 to u_bank3    56,000 each          one fakeregfile_64x64 (u_pchash)
+==========  ====================  ===================  =========================================
+
+The partitions are hardened blocks, each with its own layout, abstract, timing models and sign-off run.
+The top instantiates them with no parameter override, so every size comes from ldq_pkg.
+SRAMs, clock gates and synchronizers are instantiated only through their wrapper modules.
+
+Internal buses
+--------------
+
+The port fields are defined in the Interface, section Widths and encodings.
+The buses below run between the top and the partitions, and the floorplan's track counts are taken from them.
+
+==========================  ====  ===================================================================
+Bus                         Bits  Contents
+==========================  ====  ===================================================================
+Store check, per port       62    valid, paddr[45:3], byte mask, ROB ID (the PC hash stays at the top)
+Snoop                       41    valid, line
+Load write, per port        70    valid for each of the two banks of a strip, entry, paddr[45:3], byte mask, forwarding store
+Allocation, per bank        46    valid, entry, wrap, ROB ID, set valid, SSID, PC hash
+Violation record, per bank  29    valid, entry, wrap, ROB ID, set valid, SSID, source
+Violation PC hash           19    read from u_pchash one cycle after the record
+Training hand-off           48    valid, load PC hash, store PC hash, set valid, SSID
+==========================  ====  ===================================================================
+
+Clocks, resets and modes
+------------------------
+
+======  ================  ==============  =================================================
+Clock   Functional mode   Shift mode      Reaches
+======  ================  ==============  =================================================
+clk     0.9009 ns         10 ns           the top and both partitions (their only clock)
+pclk    10 ns             10 ns           the top's APB register file only
+======  ================  ==============  =================================================
+
+pclk is asynchronous to clk.
+The two modes are func (scan_en held at 0) and shift (scan_en held at 1), with the same names at every level.
+A clock gate's test enable is scan_en.
+
+Every register has a synchronous reset or none, because ASAP7 has no scan flip-flop with an asynchronous reset.
+Only control state is reset.
+rst_n passes through a two-flop synchronizer (ldq_sync) and one further register stage, which drives the reset of all clk logic.
+That stage may be copied, one copy for each partition and for the top's own logic, but no copy may add a stage, because the Interface fixes the release cycle at every level (section Core reset).
+The partitions' rst_n ports are therefore timed paths of one cycle from the top's copies.
+presetn passes through its own two-flop synchronizer on pclk.
+The release cycles, the minimum lengths and what a reset of one domain alone does are given in the Interface, sections Core reset and APB reset.
+
+Every level declares scan_en, scan_in and scan_out, with two chains in each partition and 13 at the top (ldq_pkg).
+A chain holds flops of one clock only, so the pclk registers have a chain of their own.
+Chains are stitched by location after the first global placement, and in the RTL every scan_out is 0.
+
+Pipelines
+---------
+
+Stage numbers count register stages from the input port.
+Cycle *t* is the cycle in which a transfer is at the port, and each register below is loaded at the edge that ends the cycle given.
+
+Store and snoop path
+~~~~~~~~~~~~~~~~~~~~
+
+=====  ===========================  ==========  ==========================================================
+Stage  Register                     Loaded at   Logic in front of it
+=====  ===========================  ==========  ==========================================================
+S1     top edge register            *t*         port input (west column for stores, south strip for snoops)
+S2     bank input register          *t+1*       fan-out to the four banks
+S3     bank violation register      *t+2*       search: address and mask compare, age, forwarding rule, oldest select
+S4     flush register               *t+3*       picker across the banks, squash filter, flush hold-off
+=====  ===========================  ==========  ==========================================================
+
+fl_valid is visible in cycle *t+4*, so the path from a store-address port to the flush is four cycles against the specification's limit of five.
+The spare cycle is held for the floorplan.
+Using it would move the flush to cycle *t+5* and change the Interface.
+
+A load-execute transfer is registered at S1 at the end of cycle *t* and written into its entry at the end of *t+1*, because the bank has no input register for loads.
+A store at the ports in the same cycle searches in *t+2* and so sees the load.
+Retire pointers and squashes take the same S1 and S2 registers as stores, and entries are cleared at the end of *t+2*.
+
+Because the flush appears four cycles after the check's transfer, the core must not retire a younger load before then.
+The Interface gives its two rules in section Ordering against retirement: a store is passed by the ROB head no earlier than five cycles after its ``sta_`` transfer, and a snoop is ordered after every load that retires up to four cycles after it (the Design review, row S2).
+The testbench asserts the first rule on the core's side.
+
+Dispatch
+~~~~~~~~
+
+=========  =====  =====================================================================================
+Cycle      Stage  Work
+=========  =====  =====================================================================================
+*t*        port   The group is accepted when dsp_ready is high and loaded into the top's edge register.
+*t+1*      D1     The PCs are hashed and each SSIT bank takes its slot's row address at the end of the cycle.
+*t+2*      D2     The SSIT rows are read and registered.
+*t+3*      D3     Each slot's half is selected and its tag checked, and the memory operations are assigned to the six LFST ports.
+*t+4*      D4     The LFST is read with the in-group bypass and written. Wait tags and allocations are registered.
+*t+5*      out    The top registers the wait tags for the port. The banks register the allocations.
+*t+6*      port   Wait tags are at dsp_wait_valid and dsp_wait_rob, and allocations are written at the end of the cycle.
+=========  =====  =====================================================================================
+
+The LFST read with its bypass fills D4 alone, the one cycle that the specification allows it.
+A squash reaches the predictor one cycle after the port, and drops the discarded slots from D1 to D4 and from the D4 register as they advance.
+
+Training hand-off
+~~~~~~~~~~~~~~~~~
+
+=========  ============================================================================================
+Cycle      Work
+=========  ============================================================================================
+*t+3*      The violation registers drive the picker, and each bank reads u_pchash at its violating entry.
+*t+4*      The flush is visible. The picked bank's load PC hash is valid and the hand-off register is loaded.
+*t+5*      The hand-off is at the predictor and enters the training queue at the end of the cycle.
+=========  ============================================================================================
+
+The store's PC hash is not sent to the banks.
+The top carries it from S1 in a short pipeline beside the search and attaches it at the picker.
+
+Load-result bus
+~~~~~~~~~~~~~~~
+
+=====  ===============  ==========
+Stage  Placed in        Loaded at
+=====  ===============  ==========
+P1     south strip      *t*
+P2     north strip      *t+1*
+=====  ===============  ==========
+
+lrb_out equals lrb_in two cycles later, with no reset and no logic.
+The P1 to P2 hop crosses the die on M7 over the bank columns in one cycle.
+
+Load-queue bank
+---------------
+
+Each bank holds LQ_ENTRIES entries in flops.
+An entry holds valid, executed, paddr[45:3], byte mask, ROB ID with its wrap bit, the forwarding store, and the dispatch-time set (SSID and its valid).
+An age matrix of LQ_ENTRIES x LQ_ENTRIES bits records which entry is older, and an allocation makes its entry the youngest.
+
+In every cycle a bank takes up to three load-execute writes, one allocation, two store checks, one snoop line, the retire pointer and a squash.
+An entry becomes valid only with its allocation write, never from the pointers, and is cleared when the LQ head passes it or a squash covers it (the Design review, row R3).
+The squash also cancels an allocation still in the bank's input register.
+
+The search compares each store with every entry in one cycle.
+An entry violates for a store when it is valid and executed, its granule and mask overlap the store's, and its ROB ID is younger.
+An entry whose bytes all came from a forwarding store younger than the checking store is not a violator, because it already holds newer data (the Design review, row R6).
+For the snoop the search compares the line of every executed entry, whatever its age.
+The age matrix selects the oldest violator over all three sources, and the violation register holds its entry, ROB ID, set and source.
+u_pchash is read at that entry in the next cycle for training.
+
+u_pchash holds each load's PC hash, written at allocation (one load per bank per cycle) and read only for a violation.
+
+Predictor
+---------
+
+SSIT
+~~~~
+
+The store-set ID table (SSIT) has 4,096 entries in eight single-port 256x32 macros.
+Slot *k* of a dispatch group holds the instruction with PC[4:2] = *k* and reads SSIT bank *k*, so an aligned fetch group reads all eight banks at once.
+A row holds two 16-bit entries, laid out as the Interface gives in section SSIT entries and rows.
+The macros have no write mask, so every training write is a read-modify-write of the whole row.
+
+LFST
+~~~~
+
+The last-store table (LFST) has 256 entries of {valid, store ROB ID} in flops.
+A group has at most six memory operations, so the table has six read and six write ports, and a later slot sees the youngest earlier store of its own group in the same set.
+ROB IDs are reused, so an entry must not outlive its store.
+An entry is invalidated when ret_rob_head passes its store (the Design review, row S4), when a squash discards its store, and at the start of every clear walk.
+A squash also drops the LFST writes and wait tags of discarded groups still in D1 to D4 (the Design review, row R2).
+Invalidation by the ROB head costs one 10-bit age compare per entry in every cycle.
+
+Training
+~~~~~~~~
+
+Training takes store-caused flushes from a queue of four and runs one at a time.
+It reads the load's row and the store's row afresh in cycles in which the group in D1 does not need that bank, and decides from the entries it read, not from the load's dispatch-time set (the Design review, rows R4 and R5).
+Only the write cycles stall dispatch.
+When both changes fall in one row they are merged into one write, so neither update is lost (the Design review, row S5).
+The free-cycle rule, the 16-cycle bound, the decision rules and the stall of zero, one or two cycles are given in the Interface, section Training.
+
+Clearing
+~~~~~~~~
+
+A clear walk writes zero to one row of all eight banks in each of 256 cycles, and invalidates the LFST in its first cycle.
+It runs after every release of rst_n, so that no SSIT read is ever unknown (the Design review, row R9), and then at the interval set in CLEAR_INTERVAL.
+The interval counts from the end of the previous walk and compares at or above, with a floor of 4,096 cycles, so walks can never run back to back (the Design review, row R7).
+The exact rules are in the Interface, section Clear walk.
+
+Top
+---
+
+The top registers every input port near its edge and drives every output from a register near its edge.
+It fans the two store buses, the three load buses and the snoop out to the four banks, and computes each bank's head and squash entry from the LQ pointers as Partition ports describes.
+
+The picker sits at the crossing of the channels, where every bank's violation corner meets.
+It takes the oldest of up to four bank selections by ROB ID.
+It keeps the squashes of the last three cycles and drops every selection whose load one of them discards, so that no flush from cycle *q+2* on names a discarded load (the Design review, row S3).
+A dropped selection neither raises a flush nor starts training.
+
+The flush hold-off suppresses selections at or younger than the pending flush, and lets an older one raise a new flush.
+It ends with any squash presented after the flush, not only the squash for that flush (the Design review, rows R1 and S1).
+The port-visible rule is the Interface's, section Flush hold-off.
+One cycle after a store-caused flush the top hands the load's PC hash, the store's PC hash and the load's dispatch-time set to the training queue.
+
+The APB4 register file (CTRL, CLEAR_INTERVAL, STATUS and the pclk copies of the counters) is on pclk, and the event counters count on clk.
+A free-running request and acknowledge handshake through two-flop synchronizers carries CTRL and CLEAR_INTERVAL to clk and brings a snapshot of the counters and STATUS.CLEARING back on every round trip (the Design review, row R8).
+Only the request and acknowledge pass through synchronizers.
+The data are held stable from request to acknowledge, so their paths are bounded by a maximum delay rather than cut.
+APB accesses complete from the pclk copies and never wait for clk.
+STATUS.CORE_READY has a synchronizer of its own.
+
+The top also holds both reset synchronizers and the copies of the clk reset stage, and the P1 and P2 registers of the load-result bus.
+
+Floorplan
+---------
+
+The die is a 5:2 rectangle, wide in x, because the block sits between the load-store unit and the integer cluster.
+The four banks form a 2 x 2 group at the west end and the predictor fills the east end at full height, under the dispatch pins.
+Channels between partitions are at most 12 um wide.
+The top's own cells sit in a west column next to the load and store pins, in a north and a south strip along the long edges of the bank group, and in the channels.
+The strips and the west column lie along the die edge, so their widths are set from the bits they carry rather than by the channel limit.
+
+.. code-block:: text
+
+    north:  ret_  fl_  lrb_out_ (over the bank columns)              dsp_ (over u_pred)
+   +---+-------------------------------------------------------+---+----------------+
+   |   | north strip: load buses, allocations to u_bank0/1, P2 |   |   SSIT row     |
+   | w | +--------------------+   +--------------------+       |   |                |
+   | e | | u_bank0  MX        | v | u_bank1  R180      |       | v |                |
+   | s | +--------------------+ c +--------------------+       | c |                |
+   | t | center channel: stores, snoop, training   picker at   | h |  LFST,         |
+   |   | +--------------------+ h +--------------------+       |   |  training      |
+   | c | | u_bank2  R0        |   | u_bank3  MY        |       |   |                |
+   | o | +--------------------+   +--------------------+       |   |                |
+   | l | south strip: load buses, allocations to u_bank2/3, P1 |   |   SSIT row     |
+   +---+-------------------------------------------------------+---+----------------+
+    south:  lrb_in_ (under the bank columns)    snp_  apb_  clk  rst_n  scan_
+
+The picker sits where the center channel crosses the vertical channel (vch) between the bank columns.
+
+Placement
+~~~~~~~~~
+
+The banks are one master placed in four orientations, so that each bank's entry-write edge faces its strip, its search edge faces the center channel and its violation corner faces the crossing.
+
+=========  ==========  ===========  ================  ==================  ================
+Instance   Place       Orientation  Entry-write edge  Search edge         Violation corner
+=========  ==========  ===========  ================  ==================  ================
+u_bank2    south-west  R0           south             north               north-east
+u_bank0    north-west  MX           north             south               south-east
+u_bank3    south-east  MY           south             north               north-west
+u_bank1    north-east  R180         north             south               south-west
+=========  ==========  ===========  ================  ==================  ================
+
+In the ldq_bank master the load writes and the allocation (``ldN_``, ``al_``) enter on the south edge, the stores and the snoop (``stN_``, ``sn_``) on the north edge, and the violation record (``vio_``) leaves at the north-east corner.
+u_pchash is placed on the master's east edge next to that corner, so its read is short.
+The remaining bank pins (clock, reset, scan, lq_head, ``sq_``) are placed near the violation corner, next to the picker, which also needs the squash.
+
+The predictor's allocation pins face the strips at its north and south ends, its training pins face the center channel, and the top's dispatch registers sit at the east end of the north strip, beside it.
+
+Routing by side
+~~~~~~~~~~~~~~~
+
+=========  ==========  ==============================================================
+Level      Layers      Horizontal routing of the top
+=========  ==========  ==============================================================
+ldq_bank   M1 to M6    none over a bank, where the top has only M7, which is vertical
+ldq_pred   M1 to M5    M6 over the predictor
+ldq_top    M1 to M7    M2, M4 and M6 in the strips, channels and west column
+=========  ==========  ==============================================================
+
+Supply nets use the same layers.
+The horizontal traffic is split by side so that no channel carries all of it.
+The strips carry the load buses east from the west column and the allocations west from the predictor.
+The center channel carries the store buses east from the west column and the training hand-off east from the crossing to the predictor.
+The snoop comes up from the south strip on M7 over the south banks.
+The load-result bus crosses on M7 over the bank columns and takes no repeater sites or via stacks in the center channel (the Design review, row R10).
+
+SSIT macros
+~~~~~~~~~~~
+
+The eight SSIT macros stand in two rows of four, one at the north end and one at the south end of u_pred (the Design review, row R11).
+Each row is two pairs, a macro in MY beside one in R0, whose pin edges face a 5 um pin channel between them.
+The pin channels open toward the LFST, which lies between the rows.
+A row is 4 x 8.36 um + 2 x 5 um = 43.4 um wide and 42 um tall, and fits in the predictor's width of about 76 um.
+
+Power
+-----
+
+=========  ==================  ===============  ==========================
+Level      Supply pins         IR drop share    Macro power for analysis
+=========  ==================  ===============  ==========================
+ldq_bank   M6 straps           1.5%             0.6 mW per fakeregfile_64x64
+ldq_pred   M5 straps           1.5%             1.5 mW per fakeram7_256x32
+ldq_top    M7 straps           1.5%             none of its own
+=========  ==================  ===============  ==========================
+
+The top joins the banks' straps from M7, and the predictor's from M6 and M7.
+Static IR drop is limited to 3% per rail, which is 18.9 mV at 0.63 V.
+Because the drops of a partition and the top add, the limit is shared as 1.5% (9.45 mV) inside each partition and 1.5% at the top.
+The predictor's eight macros draw 12 mW, about 19 mA, and each bank's macro about 1 mA.
+Switching activity comes from the testbench's workload run.
+
+Timing
+------
+
+Both clocks are analyzed with a setup uncertainty of 27 ps and a hold uncertainty of 5 ps (10 ps in the late change).
+Cells and nets carry 5% early and late derates, and instances with only a typical view carry 10%.
+The fakeram7 and fakeregfile macros have typical Liberty only, so every figure on a path through them is an estimate.
+The data-net maximum transition is 90 ps in the base revision and 70 ps after the late change.
+At most 35% of the cells are SLVT, and hold buffers take less than 7% of the cell area.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets below are external delays in the functional mode.
+They count from the mean clock arrival at the registers, and every port is driven by BUFx4_ASAP7_75t_R and loaded with 5 fF.
+The last column is what is left inside the block after the setup uncertainty (0.9009 ns - budget - 27 ps).
+
+==============================  ========  =========  ==============
+Ports                           Input     Output     Left inside
+==============================  ========  =========  ==============
+ldx*, sta*                      360 ps               514 ps
+dsp_*                           400 ps    450 ps     474 ps in, 424 ps out
+ret_*                           400 ps               474 ps
+fl_*                                      450 ps     424 ps
+snp_*                           495 ps               379 ps
+lrb_in_*, lrb_out_*             315 ps    315 ps     559 ps
+apb_* (pclk)                    5 ns      5 ns       4.97 ns
+any other port                  450 ps    450 ps     424 ps
+==============================  ========  =========  ==============
+
+In the shift mode every port has 5 ns, half the shift period.
+The picker sits at the crossing and the flush register (S4) near the north edge, so the picker's cycle also carries the flush about 80 um north.
+The lrb hops and the short load writes into bank entries will carry most of the hold repair.
+
+Exceptions
+~~~~~~~~~~
+
+The paths between clk and pclk are the handshake's request, acknowledge and held data, and the CORE_READY synchronizer.
+They and the paths from the asynchronous reset ports to their synchronizers are bounded by a maximum delay with the hold check removed, and no clock group or full false path is declared.
+Every exception carries a comment that gives its reason.
+
+Throughput
+----------
+
+In every cycle the block checks three loads, two stores and one snoop, and accepts one fetch group except while training or clearing writes the SSIT.
+The top testbench's workload run drives every port in every cycle, with violations, trainings and one periodic walk inside the measured window, and prints two figures.
+
+=======================  ======  ===============================================================================
+Figure                   Target  Measured as
+=======================  ======  ===============================================================================
+fetch_group_rate         1.0     groups accepted / (cycles with a group offered - cycles in which dsp_ready is low for an SSIT write)
+mem_ops_per_cycle        6.0     (load-execute transfers + store checks + snoops checked by the scoreboard) / cycles of the window
+=======================  ======  ===============================================================================
+
+Verification
+------------
+
+The ordering and replay rules of the load queue (store checks, snoops, flush, squash and retire, with their pipelines) are a main job of the block.
+They are model-checked in Murphi before the bank and picker RTL is written, with one model of the messages and one of the pipeline at the smallest size at which requests collide.
+``make model`` runs them outside CI, and the Model checking document gives their sizes, what they leave out and what they found.
+Each counterexample becomes a testbench case.
+
+A reference model of the whole block predicts every output cycle by cycle, and the self-checking top testbench uses it as its scoreboard.
+The testbench is written from this specification and the Interface by a member other than the RTL's author.
+Its runs cover every row of the Design review that names a testbench case, each reset alone and together in mid-traffic, and the workload.
+A case that fails stays in tb/pending.
+
+The project's own scripts cover what the sign-off command does not measure:
+
+- a scan shift simulation through all 13 chains of the netlist,
+- a four-state simulation in which fl_valid, dsp_ready, dsp_wait_valid, apb_pready and apb_pslverr are never unknown after reset,
+- flat timing across the hierarchy from every level's routed netlist and parasitics,
+- SLVT share, hold-buffer area, utilization, channel widths, clock skew and insertion delay,
+- a check in CI that holds the placed design and the flow's settings to the floorplan and scan targets (utilization, keep-outs, pin sides, macro orientation, chains and routing layers).
+
+Sign-off is the `signoff` command with one configuration for each level in signoff/.
+The design is signed off when one run of `make signoff` from a clean checkout gives SIGNOFF PASS at every level and the scripts above pass.
+Until then each miss stands in signoff/pending with its figure.
+
+Late change
+-----------
+
+The extended-lifetime revision raises the hold uncertainty to 10 ps and lowers the data-net transition limit to 70 ps.
+It is delivered as an ECO script on each level's routed database, with no RTL change and equivalence to the frozen netlists.
+Floorplan, pins, macros and clock tree stay frozen.
+Cells may be added, resized or moved, touching at most 4% of the instances of each level.
+The ECO has its own sign-off configuration with the same limits, a [frozen] table and its own targets.
+Any RTL or test change that it needs is a patch in eco/, which make applies to a copy, so the frozen design still rebuilds its own database.
+
+To leave the ECO little to do, the base flow keeps free area near the macros and the port registers, and closes hold and transition with a margin that the base limits do not require (see Sizing).
+
+Sizing
+------
+
+LQ_ENTRIES, the entries in each bank, is set after the first synthesis so that ldq_bank comes nearest 56,000 cells, within the allowed range of 24 to 56.
+Loads in flight are 4 x LQ_ENTRIES.
+The LQ ID's six entry bits and the 64 rows of u_pchash hold every value in the range.
+The first synthesis of ldq_bank gave about 34,600 cells at 56 entries, below the planned 56,000 even at the top of the range, so LQ_ENTRIES is 56.
+
+The sizes below are the planned first estimates, from the planned cell counts and an average placed ASAP7 cell of 0.115 um2.
+A bank of the synthesized size needs less area than this, and the outline is fixed from the first placement of every level.
+
+Partitions
+~~~~~~~~~~
+
+A bank has 56,000 x 0.115 um2 = 6,440 um2 of cells, which at 56% is a core of 11,500 um2.
+u_pchash (8.36 x 28 um, 234 um2) lies within the rounding.
+
+The predictor has 50,000 x 0.115 um2 = 5,750 um2 of cells, which at 62% is 9,270 um2.
+The eight macros add 8 x 8.36 x 42 um = 2,810 um2 and the four pin channels 4 x 5 x 42 um = 840 um2, which gives a core of about 13,000 um2.
+At the die's full height of 172 um it is about 76 um wide.
+
+Die
+~~~
+
+The partitions take 4 x 11,500 + 13,000 = 59,000 um2.
+With about 15,000 um2 for the top's column, strips and channels the die is about 74,000 um2, and a 5:2 rectangle of that area is 430 x 172 um.
+With a west column of 10 um and two vertical channels of 12 um, the bank columns are 430 - 10 - 24 - 76 = 320 um wide, so a bank is 160 x 72 um.
+Two banks and the center channel then take 156 um of the height, which leaves 8 um for each strip.
+
+Tracks
+~~~~~~
+
+In 12 um a channel has 250 M4 tracks (48 nm pitch) and 187 M6 tracks (64 nm pitch), which is 437 in all.
+A channel or strip is planned at no more than 60% of these tracks, to leave room for repeater vias and pin access.
+The center channel carries two store buses of 62 bits, the 41-bit snoop and the 48-bit training hand-off, 213 bits in all, which is 49% of its tracks.
+Before the review it carried 606 bits, because the loads, the store PC hashes, the allocations and the violation records also ran through it.
+
+A strip carries one copy of the three load buses (3 x 70 = 210 bits) and two 46-bit allocations, 302 bits at its busiest cut above the inner bank.
+An 8 um strip has only 291 M4 and M6 tracks.
+At 60% track use a strip needs 302 / 0.6 = 503 tracks, about 14 um.
+With strips of 14 um the banks become about 68 um tall and 168 um wide, and the 5:2 outline grows to about 443 x 177 um.
+The first placement decides between these two outlines.
+
+Margins for the late change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base flow repairs hold against 10 ps of uncertainty, 5 ps more than the base limit, as far as the 7% hold-buffer limit allows.
+It repairs data-net transitions to 70 ps, 20 ps inside the base limit of 90 ps.
+The ECO then only has what the base repair could not reach.
+Its 4% budget is about 2,240 instances in each bank, 2,000 in the predictor and 800 at the top, at the planned cell counts.
+The 7% hold-buffer limit is about 450 um2 in a bank and 400 um2 in the predictor.
