@@ -318,7 +318,7 @@ Flush hold-off
 ~~~~~~~~~~~~~~
 
 After a flush is raised for a load L, a later selection at or younger than L is suppressed, and a selection older than L raises a new flush, which then takes L's place.
-The hold-off ends with the first squash that the core presents after the flush, whatever its ROB ID.
+The hold-off ends with the first squash that the core presents in or after the cycle before the flush is visible, whatever its ROB ID.
 A squash older than L ends it, as does the core's own squash from L.
 Ending the hold-off early can only add flushes, never lose one.
 
@@ -347,7 +347,8 @@ Every store that found a set then becomes its set's last store, the youngest one
 When CTRL.PRED_EN is clear every wait tag is zero, and the tables are still read and written.
 
 An LFST entry is invalidated when ret_rob_head passes its store, when a squash discards its store, and at the start of every clear walk.
-A squash in cycle *q* also drops the wait tags and LFST writes of every discarded slot whose group was accepted in cycle *q* or earlier.
+A squash in cycle *q* also drops the LFST writes of every discarded slot whose group was accepted in cycle *q* or earlier, and zeroes the wait tags of those slots that would appear in cycle *q+3* or later.
+Wait tags that appear in cycles *q+1* and *q+2* for discarded slots can be non-zero, and the core ignores them.
 
 SSIT entries and rows
 ~~~~~~~~~~~~~~~~~~~~~
