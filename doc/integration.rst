@@ -85,7 +85,7 @@ Power
 The block's supply pins are the VDD and VSS straps of ldq_top on M7.
 Inside, the top joins each bank's M6 straps from M7 and the predictor's M5 straps from M6 and M7, so the chip connects only to the top's straps.
 Static IR drop inside the block is at most 3% per rail, shared as 1.5% in each partition and 1.5% at the top, with the M7 supply pins taken as ideal sources.
-The chip's own drop down to those pins is not included and must be budgeted by the chip.
+The drop in the chip's grid down to those pins is not included and must be budgeted by the chip.
 The analysis uses 1.5 mW for each fakeram7_256x32 and 0.6 mW for each fakeregfile_64x64, and the switching activity of the testbench's workload run.
 
 Port timing
@@ -115,7 +115,7 @@ Each is stated in full in the Interface section given.
 - A store is not passed by the ROB head earlier than five cycles after its store-address transfer, and a snoop is ordered after the loads that retire up to four cycles after it (Ordering against retirement).
 - A flush that names a load already retired discards everything from the oldest instruction not yet retired (Ordering against retirement).
 - A flush that appears in the cycle after a squash and names a load that the squash discarded is ignored (Squash and selections in flight).
-- The store's PC hash on sta0_pchash and sta1_pchash is computed with the block's own hash function (PC hash).
+- The store's PC hash on sta0_pchash and sta1_pchash is computed with the hash function of the Interface (PC hash).
 
 APB writes take effect only when they are privileged and secure (Registers).
 Note that a wait tag can name a store that has already retired, because wait tags leave six cycles after dispatch, so the core must treat such a tag as already satisfied.

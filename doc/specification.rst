@@ -20,8 +20,8 @@ ldq_pred    u_pred                50,000               eight fakeram7_256x32 (u_
 ldq_bank    u_bank0 to u_bank3    56,000 each          one fakeregfile_64x64 (u_pchash)
 ==========  ====================  ===================  =========================================
 
-The partitions are hardened blocks, each with its own layout, abstract, timing models and sign-off run.
-The top instantiates them with no parameter override, so every size comes from ldq_pkg.
+The partitions are hardened blocks, each with a layout, abstract, timing models and sign-off run.
+The top instantiates them with no parameter override, and all sizes come from ldq_pkg.
 SRAMs, clock gates and synchronizers are instantiated only through their wrapper modules.
 
 Internal buses
@@ -53,20 +53,20 @@ pclk    10 ns             10 ns           the top's APB register file only
 ======  ================  ==============  =================================================
 
 pclk is asynchronous to clk.
-The two modes are func (scan_en held at 0) and shift (scan_en held at 1), with the same names at every level.
+The two modes are func (scan_en held at 0) and shift (scan_en held at 1), with the same names at all levels.
 A clock gate's test enable is scan_en.
 
 Every register has a synchronous reset or none, because ASAP7 has no scan flip-flop with an asynchronous reset.
 Only control state is reset.
 rst_n passes through a two-flop synchronizer (ldq_sync) and one further register stage, which drives the reset of all clk logic.
-That stage may be copied, one copy for each partition and for the top's own logic, but no copy may add a stage, because the Interface fixes the release cycle at every level (section Core reset).
+That stage may be copied, one copy for each partition and for the top's own logic, but no copy may add a stage, because the Interface fixes one release cycle for all levels (section Core reset).
 The partitions' rst_n ports are therefore timed paths of one cycle from the top's copies.
-presetn passes through its own two-flop synchronizer on pclk.
+presetn passes through a two-flop synchronizer on pclk.
 The release cycles, the minimum lengths and what a reset of one domain alone does are given in the Interface, sections Core reset and APB reset.
 
 Every level declares scan_en, scan_in and scan_out, with two chains in each partition and 13 at the top (ldq_pkg).
-A chain holds flops of one clock only, so the pclk registers have a chain of their own.
-Chains are stitched by location after the first global placement, and in the RTL every scan_out is 0.
+A chain holds flops of one clock only, so the pclk registers form a separate chain.
+Chains are stitched by location after the first global placement, and in the RTL the scan outputs are 0.
 
 Pipelines
 ---------
@@ -150,14 +150,14 @@ Each bank holds LQ_ENTRIES entries in flops.
 An entry holds valid, executed, paddr[45:3], byte mask, ROB ID with its wrap bit, the forwarding store, and the dispatch-time set (SSID and its valid).
 An age matrix of LQ_ENTRIES x LQ_ENTRIES bits records which entry is older, and an allocation makes its entry the youngest.
 
-In every cycle a bank takes up to three load-execute writes, one allocation, two store checks, one snoop line, the retire pointer and a squash.
+In one cycle a bank takes up to three load-execute writes, one allocation, two store checks, one snoop line, the retire pointer and a squash.
 An entry becomes valid only with its allocation write, never from the pointers, and is cleared when the LQ head passes it or a squash covers it (the Design review, row R3).
 The squash also cancels an allocation still in the bank's input register.
 
-The search compares each store with every entry in one cycle.
+The search compares each store with all entries in one cycle.
 An entry violates for a store when it is valid and executed, its granule and mask overlap the store's, and its ROB ID is younger.
 An entry whose bytes all came from a forwarding store younger than the checking store is not a violator, because it already holds newer data (the Design review, row R6).
-For the snoop the search compares the line of every executed entry, whatever its age.
+For the snoop the search compares the line of each executed entry, whatever its age.
 The age matrix selects the oldest violator over all three sources, and the violation register holds its entry, ROB ID, set and source.
 u_pchash is read at that entry in the next cycle for training.
 
@@ -172,7 +172,7 @@ SSIT
 The store-set ID table (SSIT) has 4,096 entries in eight single-port 256x32 macros.
 Slot *k* of a dispatch group holds the instruction with PC[4:2] = *k* and reads SSIT bank *k*, so an aligned fetch group reads all eight banks at once.
 A row holds two 16-bit entries, laid out as the Interface gives in section SSIT entries and rows.
-The macros have no write mask, so every training write is a read-modify-write of the whole row.
+The macros have no write mask, so a training write is a read-modify-write of the whole row.
 
 LFST
 ~~~~
@@ -180,9 +180,9 @@ LFST
 The last-store table (LFST) has 256 entries of {valid, store ROB ID} in flops.
 A group has at most six memory operations, so the table has six read and six write ports, and a later slot sees the youngest earlier store of its own group in the same set.
 ROB IDs are reused, so an entry must not outlive its store.
-An entry is invalidated when ret_rob_head passes its store (the Design review, row S4), when a squash discards its store, and at the start of every clear walk.
+An entry is invalidated when ret_rob_head passes its store (the Design review, row S4), when a squash discards its store, and at the start of each clear walk.
 A squash also drops the LFST writes and wait tags of discarded groups still in D1 to D4 (the Design review, row R2).
-Invalidation by the ROB head costs one 10-bit age compare per entry in every cycle.
+Invalidation by the ROB head costs one 10-bit age compare per entry each cycle.
 
 Training
 ~~~~~~~~
@@ -204,12 +204,12 @@ The exact rules are in the Interface, section Clear walk.
 Top
 ---
 
-The top registers every input port near its edge and drives every output from a register near its edge.
+The top registers each input port near its edge and drives each output from a register near its edge.
 It fans the two store buses, the three load buses and the snoop out to the four banks, and computes each bank's head and squash entry from the LQ pointers as Partition ports describes.
 
-The picker sits at the crossing of the channels, where every bank's violation corner meets.
+The picker sits at the crossing of the channels, where the four violation corners meet.
 It takes the oldest of up to four bank selections by ROB ID.
-It keeps the squashes of the last three cycles and drops every selection whose load one of them discards, so that no flush from cycle *q+2* on names a discarded load (the Design review, row S3).
+It keeps the squashes of the last three cycles and drops any selection whose load one of them discards, so that no flush from cycle *q+2* on names a discarded load (the Design review, row S3).
 A dropped selection neither raises a flush nor starts training.
 
 The flush hold-off suppresses selections at or younger than the pending flush, and lets an older one raise a new flush.
@@ -222,7 +222,7 @@ A free-running request and acknowledge handshake through two-flop synchronizers 
 Only the request and acknowledge pass through synchronizers.
 The data are held stable from request to acknowledge, so their paths are bounded by a maximum delay rather than cut.
 APB accesses complete from the pclk copies and never wait for clk.
-STATUS.CORE_READY has a synchronizer of its own.
+STATUS.CORE_READY is brought to pclk by a separate synchronizer.
 
 The top also holds both reset synchronizers and the copies of the clk reset stage, and the P1 and P2 registers of the load-result bus.
 
@@ -307,7 +307,7 @@ Level      Supply pins         IR drop share    Macro power for analysis
 =========  ==================  ===============  ==========================
 ldq_bank   M6 straps           1.5%             0.6 mW per fakeregfile_64x64
 ldq_pred   M5 straps           1.5%             1.5 mW per fakeram7_256x32
-ldq_top    M7 straps           1.5%             none of its own
+ldq_top    M7 straps           1.5%             none
 =========  ==================  ===============  ==========================
 
 The top joins the banks' straps from M7, and the predictor's from M6 and M7.
@@ -321,7 +321,7 @@ Timing
 
 Both clocks are analyzed with a setup uncertainty of 27 ps and a hold uncertainty of 5 ps (10 ps in the late change).
 Cells and nets carry 5% early and late derates, and instances with only a typical view carry 10%.
-The fakeram7 and fakeregfile macros have typical Liberty only, so every figure on a path through them is an estimate.
+The fakeram7 and fakeregfile macros have typical Liberty only, so figures on paths through them are estimates.
 The data-net maximum transition is 90 ps in the base revision and 70 ps after the late change.
 At most 35% of the cells are SLVT, and hold buffers take less than 7% of the cell area.
 
@@ -329,7 +329,7 @@ Port budgets
 ~~~~~~~~~~~~
 
 The budgets below are external delays in the functional mode.
-They count from the mean clock arrival at the registers, and every port is driven by BUFx4_ASAP7_75t_R and loaded with 5 fF.
+They count from the mean clock arrival at the registers, and each port is driven by BUFx4_ASAP7_75t_R and loaded with 5 fF.
 The last column is what is left inside the block after the setup uncertainty (0.9009 ns - budget - 27 ps).
 
 ==============================  ========  =========  ==============
@@ -345,7 +345,7 @@ apb_* (pclk)                    5 ns      5 ns       4.97 ns
 any other port                  450 ps    450 ps     424 ps
 ==============================  ========  =========  ==============
 
-In the shift mode every port has 5 ns, half the shift period.
+In the shift mode all ports have 5 ns, half the shift period.
 The picker sits at the crossing and the flush register (S4) near the north edge, so the picker's cycle also carries the flush about 80 um north.
 The lrb hops and the short load writes into bank entries will carry most of the hold repair.
 
@@ -360,7 +360,7 @@ Throughput
 ----------
 
 In every cycle the block checks three loads, two stores and one snoop, and accepts one fetch group except while training or clearing writes the SSIT.
-The top testbench's workload run drives every port in every cycle, with violations, trainings and one periodic walk inside the measured window, and prints two figures.
+The top testbench's workload run drives all ports in each cycle, with violations, trainings and one periodic walk inside the measured window, and prints two figures.
 
 =======================  ======  ===============================================================================
 Figure                   Target  Measured as
@@ -379,19 +379,19 @@ Each counterexample becomes a testbench case.
 
 A reference model of the whole block predicts every output cycle by cycle, and the self-checking top testbench uses it as its scoreboard.
 The testbench is written from this specification and the Interface by a member other than the RTL's author.
-Its runs cover every row of the Design review that names a testbench case, each reset alone and together in mid-traffic, and the workload.
+Its runs cover each row of the Design review that names a testbench case, each reset alone and together in mid-traffic, and the workload.
 A case that fails stays in tb/pending.
 
-The project's own scripts cover what the sign-off command does not measure:
+The project's scripts cover what the sign-off command does not measure:
 
 - a scan shift simulation through all 13 chains of the netlist,
 - a four-state simulation in which fl_valid, dsp_ready, dsp_wait_valid, apb_pready and apb_pslverr are never unknown after reset,
-- flat timing across the hierarchy from every level's routed netlist and parasitics,
+- flat timing across the hierarchy from each level's routed netlist and parasitics,
 - SLVT share, hold-buffer area, utilization, channel widths, clock skew and insertion delay,
 - a check in CI that holds the placed design and the flow's settings to the floorplan and scan targets (utilization, keep-outs, pin sides, macro orientation, chains and routing layers).
 
 Sign-off is the `signoff` command with one configuration for each level in signoff/.
-The design is signed off when one run of `make signoff` from a clean checkout gives SIGNOFF PASS at every level and the scripts above pass.
+The design is signed off when one run of ``make signoff`` from a clean checkout gives SIGNOFF PASS at every level and the scripts above pass.
 Until then each miss stands in signoff/pending with its figure.
 
 Late change
@@ -402,7 +402,7 @@ It is delivered as an ECO script on each level's routed database, with no RTL ch
 Floorplan, pins, macros and clock tree stay frozen.
 Cells may be added, resized or moved, touching at most 4% of the instances of each level.
 The ECO has its own sign-off configuration with the same limits, a [frozen] table and its own targets.
-Any RTL or test change that it needs is a patch in eco/, which make applies to a copy, so the frozen design still rebuilds its own database.
+Any RTL or test change that it needs is a patch in eco/, which make applies to a copy, so the frozen design still rebuilds its database.
 
 To leave the ECO little to do, the base flow keeps free area near the macros and the port registers, and closes hold and transition with a margin that the base limits do not require (see Sizing).
 
@@ -411,11 +411,11 @@ Sizing
 
 LQ_ENTRIES, the entries in each bank, is set after the first synthesis so that ldq_bank comes nearest 56,000 cells, within the allowed range of 24 to 56.
 Loads in flight are 4 x LQ_ENTRIES.
-The LQ ID's six entry bits and the 64 rows of u_pchash hold every value in the range.
+The LQ ID's six entry bits and the 64 rows of u_pchash hold any value in the range.
 The first synthesis of ldq_bank gave about 34,600 cells at 56 entries, below the planned 56,000 even at the top of the range, so LQ_ENTRIES is 56.
 
 The sizes below are the planned first estimates, from the planned cell counts and an average placed ASAP7 cell of 0.115 um2.
-A bank of the synthesized size needs less area than this, and the outline is fixed from the first placement of every level.
+A bank of the synthesized size needs less area than this, and the outline is fixed from the first placement of all levels.
 
 Partitions
 ~~~~~~~~~~
