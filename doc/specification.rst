@@ -234,6 +234,9 @@ The four banks form a 2 x 2 group at the west end and the predictor fills the ea
 Channels between partitions are at most 12 um wide.
 The top's own cells sit in a west column next to the load and store pins, in a north and a south strip along the long edges of the bank group, and in the channels.
 The strips and the west column lie along the die edge, so their widths are set from the bits they carry rather than by the channel limit.
+The load-execute and store-address ports are on the west edge.
+Dispatch, retire, flush and the outgoing load-result bus are on the north edge, and the snoop, APB, clocks, reset, scan and the incoming load-result bus on the south edge.
+Their positions along each edge are given in the Integration notes, section Pins.
 
 .. code-block:: text
 
