@@ -25,17 +25,17 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
 # port budgets from the top's stage plan
 set input_budget {
     {dsp_valid* dsp_load* dsp_store* dsp_pc* dsp_rob* dsp_lqid*}  120
-    {rob_head* sq_*}              200
-    tr_*                          170
-    cfg_*                         200
-    rst_n                         250
-    {scan_en scan_in*}            450
+    {rob_head* sq_*}                                              250
+    tr_*                                                          175
+    cfg_*                                                         200
+    rst_n                                                         250
+    {scan_en scan_in*}                                            450
 }
 set output_budget {
-    {dsp_ready dsp_wait_*}        50
-    al*                           525
-    {ev_* st_clearing}            250
-    scan_out*                     450
+    {dsp_ready dsp_wait_*}                                        75
+    al*                                                           525
+    {ev_* st_clearing}                                            150
+    scan_out*                                                     450
 }
 if {$mode eq "shift"} {
     set input_budget [dict map {ports delay} $input_budget { expr {5000} }]

@@ -9,8 +9,18 @@
     "rtl/ldq_bank.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.9009, "target_ns": 0.9009}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9009,
+      "target_ns": 0.9009
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "ldq_tb",
     "instance": "dut.u_bank0",
@@ -18,6 +28,8 @@
       "rtl/ldq_sync.sv",
       "rtl/ldq_ssit_ram.sv",
       "rtl/ldq_pred_lfst.sv",
+      "rtl/ldq_pred_ssit_ctrl.sv",
+      "rtl/ldq_pred_train_queue.sv",
       "rtl/ldq_pred.sv",
       "rtl/ldq_top_picker.sv",
       "rtl/ldq_apb_regs.sv",
@@ -28,13 +40,28 @@
     "inc": [],
     "data": [],
     "seconds": 30,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/partitions.rst",
   "model": null,
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/ldq_bank.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/ldq_bank.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -16,12 +16,12 @@ input_ns = [0.0, 0.120]        # from the top's D1 register over the predictor
 [[timing.port]]
 name = ["rob_head*", "sq_*"]
 modes = ["func"]
-input_ns = [0.0, 0.200]        # from the top's S1 retire registers in the north strip
+input_ns = [0.0, 0.250]        # from the top's S1 retire registers along the north strip
 
 [[timing.port]]
 name = ["tr_*"]
 modes = ["func"]
-input_ns = [0.0, 0.170]        # from the top's hand-off register at the channel crossing
+input_ns = [0.0, 0.175]        # from the top's hand-off register at the channel crossing
 
 [[timing.port]]
 name = ["cfg_*"]
@@ -36,7 +36,7 @@ input_ns = [0.0, 0.250]        # from the top's reset tree register
 [[timing.port]]
 name = ["dsp_ready", "dsp_wait_*"]
 modes = ["func"]
-output_ns = [0.0, 0.050]       # to the top's output registers over the predictor
+output_ns = [0.0, 0.075]       # to the top's output registers over the predictor
 
 [[timing.port]]
 name = ["al*"]
@@ -46,7 +46,7 @@ output_ns = [0.0, 0.525]       # to the banks' S2 registers, half of what the to
 [[timing.port]]
 name = ["ev_*", "st_clearing"]
 modes = ["func"]
-output_ns = [0.0, 0.250]       # to the top's event registers in the south strip
+output_ns = [0.0, 0.150]       # to the top's event registers in the south strip
 
 [[timing.port]]
 name = ["scan_en", "scan_in*", "scan_out*"]

@@ -1,0 +1,81 @@
+{
+  "top": "ldq_top",
+  "files": [
+    "rtl/ldq_pkg.sv",
+    "rtl/ldq_clock_gate.sv",
+    "rtl/ldq_sync.sv",
+    "rtl/ldq_pchash_ram.sv",
+    "rtl/ldq_bank_age.sv",
+    "rtl/ldq_bank_entry.sv",
+    "rtl/ldq_bank.sv",
+    "rtl/ldq_ssit_ram.sv",
+    "rtl/ldq_pred_lfst.sv",
+    "rtl/ldq_pred_ssit_ctrl.sv",
+    "rtl/ldq_pred_train_queue.sv",
+    "rtl/ldq_pred.sv",
+    "rtl/ldq_top_picker.sv",
+    "rtl/ldq_apb_regs.sv",
+    "rtl/ldq_apb_core.sv",
+    "rtl/ldq_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9009,
+      "target_ns": 0.9009
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ldq_tb",
+    "files": [
+      "tb/ldq_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [
+    "fakeram7_256x32",
+    "fakeregfile_64x64",
+    "ldq_bank",
+    "ldq_pred"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/ldq_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

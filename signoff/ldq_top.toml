@@ -1,0 +1,84 @@
+include = "signoff/ldq_top.limits.toml"
+design = "designs/ldq_top.json"
+
+[files]
+synth = "build/ldq_top/synth.v"
+def = "build/ldq_top/final.def"
+gds = "build/ldq_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ldq_top.sdc"]
+vars = { LDQ_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ldq_top.sdc"]
+vars = { LDQ_MODE = "shift" }
+
+# hardened partitions
+
+[[macro]]
+name = "ldq_bank"
+lef = "build/ldq_bank/ldq_bank.lef"
+gds = "build/ldq_bank/final.gds"
+lib = { slow = "build/ldq_bank/ldq_bank_slow.lib", typical = "build/ldq_bank/ldq_bank_typical.lib", fast = "build/ldq_bank/ldq_bank_fast.lib" }
+
+[[macro]]
+name = "ldq_pred"
+lef = "build/ldq_pred/ldq_pred.lef"
+gds = "build/ldq_pred/final.gds"
+lib = { slow = "build/ldq_pred/ldq_pred_slow.lib", typical = "build/ldq_pred/ldq_pred_typical.lib", fast = "build/ldq_pred/ldq_pred_fast.lib" }
+
+# kit macros inside the partitions
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by the layout scripts, after synthesis"
+
+# crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asynchronous core reset, taken through u_sync_rst"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+reason = "asynchronous APB reset, taken through u_apb_regs.u_sync_presetn on pclk and u_apb_core.u_sync_presetn on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.req"]
+reason = "handshake request, a level that toggles once per round trip"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_core.ack"]
+reason = "handshake acknowledge, a level that follows the request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+reason = "clk reset state read as STATUS.CORE_READY"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.hold_ctrl", "u_apb_regs.hold_clear_interval"]
+reason = "settings held on pclk while a transfer is open, loaded on clk only when the synchronized request differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_core.snap_*"]
+reason = "snapshots held on clk until the next transfer, loaded on pclk only when the synchronized acknowledge equals the request"
