@@ -24,7 +24,7 @@ A row stays planned until the test or run that covers it has passed, and the res
    * - R2
      - A group with a store in set 7 is still in D1 to D4 when a squash arrives and writes the LFST afterwards. After refetch that ROB ID is an add, and a load in set 7 waits for it forever.
      - high
-     - A wait tag names only a live store older than its instruction. A squash invalidates the LFST entries it covers and drops the writes, allocations and wait tags of discarded groups in D1 to D4.
+     - A wait tag names only a live store older than its instruction. A squash invalidates the LFST entries it covers, drops the LFST writes and allocations of discarded groups in D1 to D4, and zeroes their wait tags from the third cycle after it.
      - testbench case r2_squash_dispatch, planned
    * - R3
      - With liveness taken from the pointers, a reused entry is live two cycles before its allocation lands. A store to the previous load's granule flags it, the age matrix ranks it oldest, and a real violator in the same bank is dropped.
@@ -74,7 +74,7 @@ A row stays planned until the test or run that covers it has passed, and the res
    * - S1
      - A squash for an older branch arrives after a flush. The hold-off waited for the squash of that flush only, so it stays set and later violations of younger loads are suppressed.
      - high
-     - Any squash presented after the flush ends the hold-off, whatever its ROB ID. Ending it early can only add flushes.
+     - The first squash presented in or after the cycle before the flush is visible ends the hold-off, whatever its ROB ID. Ending it early can only add flushes.
      - testbench case s1_older_squash, planned
    * - S2
      - A core that retires fast passes a violating load before the flush for it reaches the core, so the load commits stale data.

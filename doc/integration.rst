@@ -115,6 +115,7 @@ Each is stated in full in the Interface section given.
 - A store is not passed by the ROB head earlier than five cycles after its store-address transfer, and a snoop is ordered after the loads that retire up to four cycles after it (Ordering against retirement).
 - A flush that names a load already retired discards everything from the oldest instruction not yet retired (Ordering against retirement).
 - A flush that appears in the cycle after a squash and names a load that the squash discarded is ignored (Squash and selections in flight).
+- Wait tags that appear in the two cycles after a squash for slots that it discarded are ignored (Prediction).
 - The store's PC hash on sta0_pchash and sta1_pchash is computed with the hash function of the Interface (PC hash).
 
 APB writes take effect only when they are privileged and secure (Registers).

@@ -181,7 +181,7 @@ The last-store table (LFST) has 256 entries of {valid, store ROB ID} in flops.
 A group has at most six memory operations, so the table has six read and six write ports, and a later slot sees the youngest earlier store of its own group in the same set.
 ROB IDs are reused, so an entry must not outlive its store.
 An entry is invalidated when ret_rob_head passes its store (the Design review, row S4), when a squash discards its store, and at the start of each clear walk.
-A squash also drops the LFST writes and wait tags of discarded groups still in D1 to D4 (the Design review, row R2).
+A squash in cycle *q* also drops the LFST writes of discarded groups still in D1 to D4, and zeroes their wait tags from cycle *q+3* on (the Design review, row R2).
 Invalidation by the ROB head costs one 10-bit age compare per entry each cycle.
 
 Training
@@ -213,7 +213,7 @@ It keeps the squashes of the last three cycles and drops any selection whose loa
 A dropped selection neither raises a flush nor starts training.
 
 The flush hold-off suppresses selections at or younger than the pending flush, and lets an older one raise a new flush.
-It ends with any squash presented after the flush, not only the squash for that flush (the Design review, rows R1 and S1).
+It ends with the first squash presented in or after the cycle before the flush is visible, not only with the squash for that flush (the Design review, rows R1 and S1).
 The port-visible rule is the Interface's, section Flush hold-off.
 One cycle after a store-caused flush the top hands the load's PC hash, the store's PC hash and the load's dispatch-time set to the training queue.
 
