@@ -37,7 +37,7 @@ For any two instructions in flight this is their program order, because the ROB 
 PC hash
 ~~~~~~~
 
-For a PC p = PC[47:2], with ``^`` as bitwise exclusive or:
+For a PC, with p[i] as PC bit *i* (dsp_pc bit *i-2* of the slot) and ``^`` as bitwise exclusive or:
 
 .. code-block:: text
 
@@ -70,7 +70,7 @@ Core reset
 
 rst_n passes through a two-flop synchronizer and one further register stage, which drives the reset of all clk logic in the top and in every partition.
 Let cycle 0 be the cycle at whose ending edge rst_n is first sampled high.
-The clk logic leaves reset at the edge that ends cycle 2, so transfers on ldx_, sta_, snp_, ret_ and dsp_ are accepted from cycle 3 on, and transfers up to cycle 2 are ignored.
+The clk logic leaves reset at the edge that ends cycle 2, so transfers on ldx\_, sta\_, snp\_ and ret\_ are accepted from cycle 3 on, and transfers up to cycle 2 are ignored. Dispatch follows dsp_ready, which stays low through the first walk.
 When rst_n is first sampled low at the end of cycle *a*, transfers from cycle *a+3* on are ignored until the release, and transfers in cycles *a* to *a+2* may or may not be processed.
 
 rst_n must stay low for at least 16 clk cycles.
@@ -106,7 +106,7 @@ Slot *k* of a dispatch bus occupies bits [W*k+W-1 : W*k] of a vector of 8 x W bi
 Load execute (west edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three identical ports, ldx0_ to ldx2_.
+Three identical ports, ldx0\_ to ldx2\_.
 
 ==================  ===  =====  ==========================================================
 Port                Dir  Bits   Description
@@ -128,7 +128,7 @@ A transfer for an entry that is not valid is ignored.
 Store address (west edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two identical ports, sta0_ and sta1_.
+Two identical ports, sta0\_ and sta1\_.
 
 ==================  ===  =====  ==========================================================
 Port                Dir  Bits   Description
@@ -174,13 +174,13 @@ A group must keep these rules:
 - Slot *k* holds an instruction whose PC[4:2] is *k*, and slots in ascending order are in program order, with ascending ROB IDs.
 - At most six slots are loads or stores, at most four are loads, and no slot is both.
 - The loads of a group have consecutive LQ pointers in slot order, so they go to four different banks.
-- A load's LQ pointer is given only once its previous occupant has been passed by ret_lq_head.
+- A load's LQ pointer is given only once its previous occupant has been passed by ret_lq_head, or discarded by a squash presented in an earlier cycle.
 
 The wait tags of a group accepted in cycle *t* are on dsp_wait_valid and dsp_wait_rob in cycle *t+6*. When no group was accepted in cycle *t* both are zero in cycle *t+6*.
 A slot that is empty, or neither a load nor a store, has a zero wait tag.
 
 dsp_ready is low in cycle *c* exactly when the SSIT is written at the edge that ends cycle *c+1*, or the clk logic is in reset.
-It is never low for any other reason, so a core that always presents a group sees one accepted in every cycle except the table's write cycles.
+It is never low for any other reason, so a core that always presents a group sees one accepted in every cycle except the cycle before each table write.
 
 Retire and recovery (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -197,7 +197,7 @@ ret_squash_lqid     in   9      LQ pointer of the first discarded load.
 
 ret_rob_head and ret_lq_head are sampled every cycle and only move forward.
 A squash presented in cycle *q* discards every load at or younger than ret_squash_lqid and every instruction at or younger than ret_squash_rob.
-The core presents the squash once, in the cycle in which it discards the instructions, and presents no ldx_ or sta_ transfer for a discarded instruction after cycle *q*.
+The core presents the squash once, in the cycle in which it discards the instructions, and presents no ldx\_ or sta\_ transfer for a discarded instruction after cycle *q*.
 
 Flush (north edge)
 ~~~~~~~~~~~~~~~~~~
@@ -221,7 +221,7 @@ lrb_in_lane0..2     in   140    One lane each, from the data cache.
 lrb_out_lane0..2    out  140    The same lanes, to the register file.
 ==================  ===  =====  ==========================================================
 
-lrb_out_laneN in cycle *t+2* equals lrb_in_laneN in cycle *t*, in every cycle and in both modes' clocking.
+lrb_out_laneN in cycle *t+2* equals lrb_in_laneN in cycle *t* in every cycle of the functional mode. In the shift mode P1 and P2 are on the scan chains.
 The bus has no reset and no logic, so rst_n does not affect it.
 
 APB (south edge)
@@ -301,7 +301,7 @@ Ordering against retirement
 
 A flush for a check presented in cycle *t* is visible in cycle *t+4*. The core must keep these two rules so that no load commits stale data:
 
-- A store presented on sta_ in cycle *t* may be passed by ret_rob_head no earlier than cycle *t+5*, so every younger load retires after its check.
+- A store presented on sta\_ in cycle *t* may be passed by ret_rob_head no earlier than cycle *t+5*, so every younger load retires after its check.
 - A snoop presented in cycle *t* is ordered after every load that retires in cycles up to *t+4*.
   Those loads need no flush, but they can still be named by the snoop's flush.
   A flush that names a load already retired discards everything from the oldest instruction not yet retired.
@@ -327,12 +327,12 @@ Squash and selections in flight
 
 A squash presented in cycle *q* removes every selection whose load it discards, so that no flush visible in cycle *q+2* or later names a discarded load.
 A flush visible in cycle *q+1* may still name one, and the core ignores it.
-A removed selection neither raises a flush nor starts training.
+A removed selection neither raises a flush nor starts training. A flush visible in cycle *q+1* that names a discarded load counts and trains like any other.
 
 Training hand-off
 ~~~~~~~~~~~~~~~~~
 
-Each flush raised with a store cause sends the load's PC hash (written at dispatch), the store's PC hash (presented on sta_) and the load's dispatch-time set to the predictor one cycle after the flush is raised, when CTRL.TRAIN_EN is set.
+Each flush raised with a store cause sends the load's PC hash (written at dispatch), the store's PC hash (presented on sta\_) and the load's dispatch-time set to the predictor one cycle after the flush is raised, when CTRL.TRAIN_EN is set.
 Snoop flushes and suppressed or removed selections do not train.
 
 Prediction
@@ -363,7 +363,7 @@ Hand-offs wait in a queue of four. A hand-off that finds the queue full is dropp
 Trainings run one at a time, in order. Each reads the load's row and the store's row afresh.
 A row is read in a cycle in which the group in its first stage (D1) does not need that bank, because slot *k* is empty or is neither a load nor a store, or no group was accepted.
 Both rows are read in one cycle when they are in different banks, and once when they are the same row.
-A training that has not read both rows within 16 cycles of its start is dropped and counted in TRAIN_DROP_COUNT.
+A training that has not read both rows within its read window is dropped and counted in TRAIN_DROP_COUNT.
 
 The training then decides from the two entries read. An entry has a set when it is valid and its tag equals the PC's tag.
 
@@ -376,6 +376,18 @@ An entry given a SSID is written {1, SSID, its own tag}. The other half of its r
 Only rows that change are written. When both changes fall in one row they are merged into one write.
 Two rows in different banks are written in the same cycle, and two rows in one bank in consecutive cycles, so a training stalls dispatch for zero, one or two cycles.
 A training counts in TRAIN_COUNT when it ends, and in TRAIN_STALE_COUNT when the load's dispatch-time set (valid flag and SSID) differs from the set found for the load in its fresh read.
+
+Training timing
+~~~~~~~~~~~~~~~
+
+Cycles here are clk cycles counted as at the ports.
+The hand-off of a flush visible in cycle *f* enters the queue at the edge that ends cycle *f+1*.
+A training leaves the queue in the first cycle *x*, from *f+2* on, in which no training is in progress and no walk is running or due.
+Its read window is cycles *x+1* to *x+16*. In a cycle *c* of the window bank *k* is free when the group accepted in cycle *c-1* (then in D1) leaves it free.
+When both rows are in one bank the load's row is read first.
+With its last read in cycle *c*, a training decides in cycle *c+3* and writes at the edges that end cycles *c+6* and, for a second row in the same bank, *c+7*, so dsp_ready is low in cycles *c+5* and *c+6*.
+A training ends in the cycle of its last write, in cycle *c+3* when it writes nothing, or in cycle *x+16* when it is dropped. The next training can leave the queue in the cycle after.
+When a walk and a training could both start in one cycle, the walk goes first.
 
 Clear walk
 ~~~~~~~~~~
@@ -403,7 +415,7 @@ Offset   Name                Type  Reset         Description
 0x0C     FLUSH_COUNT         RO    0x0000_0000   Flushes raised.
 0x10     SNOOP_FLUSH_COUNT   RO    0x0000_0000   Flushes raised with snoop cause.
 0x14     TRAIN_COUNT         RO    0x0000_0000   Trainings ended.
-0x18     TRAIN_DROP_COUNT    RO    0x0000_0000   Hand-offs dropped.
+0x18     TRAIN_DROP_COUNT    RO    0x0000_0000   Hand-offs and trainings dropped.
 0x1C     TRAIN_STALE_COUNT   RO    0x0000_0000   Trainings whose load's dispatch-time set was stale.
 0x20     CLEAR_COUNT         RO    0x0000_0000   Clear walks completed.
 =======  ==================  ====  ============  ==========================================
@@ -444,7 +456,7 @@ A flush pending when an older violation arrives        A new flush for the older
 A flush pending when a younger violation arrives       Suppressed until the next squash.
 A squash older than the pending flush                  Ends the hold-off.
 Retirement in the cycle of a check                     Loads passed by ret_lq_head before the check's cycle are not checked. Later ones are.
-Allocation and ldx_ for one entry in one cycle         Not allowed: ldx_ comes six or more cycles after dispatch.
+Allocation and ldx\_ for one entry in one cycle         Not allowed: ldx\_ comes six or more cycles after dispatch.
 Training and a clear walk                              The walk waits for the training in progress. Later trainings wait for the walk.
 Training and dispatch needing one SSIT bank            Dispatch reads first. Training reads the bank in a later free cycle or is dropped after 16 cycles.
 Training write and dispatch                            dsp_ready is low one cycle ahead of each write cycle.
