@@ -35,6 +35,11 @@
       "rtl/ldq_apb_regs.sv",
       "rtl/ldq_apb_core.sv",
       "rtl/ldq_top.sv",
+      "tb/ldq_ref_types.sv",
+      "tb/ldq_instr.sv",
+      "tb/ldq_ref.sv",
+      "tb/ldq_ref_apb.sv",
+      "tb/ldq_core.sv",
       "tb/ldq_tb.sv"
     ],
     "inc": [],

@@ -46,6 +46,11 @@
   "bench": {
     "top": "ldq_tb",
     "files": [
+      "tb/ldq_ref_types.sv",
+      "tb/ldq_instr.sv",
+      "tb/ldq_ref.sv",
+      "tb/ldq_ref_apb.sv",
+      "tb/ldq_core.sv",
       "tb/ldq_tb.sv"
     ],
     "inc": [],
