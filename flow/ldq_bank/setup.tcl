@@ -1,0 +1,25 @@
+set max_layer M6
+set supply_layer M6
+
+# outline
+set core_sites 3150
+set core_rows 268
+
+# power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_pitch 10.8
+
+# pins
+set corner_span 20.0
+
+# room kept for the late change
+set macro_keepout_depth 6.0
+set macro_keepout_density 50
+set port_keepout_depth 3.24
+set port_keepout_density 60
+
+set scan_chains {clk 2 0}
+set scan_partitions {}

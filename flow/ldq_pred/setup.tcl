@@ -1,0 +1,31 @@
+set max_layer M5
+set supply_layer M5
+
+# outline
+set core_sites 1742
+set core_rows 692
+
+# power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 5.4
+
+# macro rows
+set pin_channel 5.0
+set pair_gap 0.56
+
+# pins on the west edge, as shares of the height from the south end
+set west_pin_spans {
+  {al2_* al3_*}                                   0.01 0.075
+  {cfg_* ev_* st_*}                               0.20 0.40
+  {tr_* rob_head* sq_* clk rst_n scan_*}          0.465 0.535
+  {al0_* al1_*}                                   0.925 0.99
+}
+
+# room kept for the late change
+set channel_keepout_density 40
+set port_keepout_depth 3.24
+set port_keepout_density 60
+
+set scan_chains {clk 2 0}
+set scan_partitions {}

@@ -1,0 +1,28 @@
+source flow/lib/common.tcl
+set corner $::env(CORNER)
+if {$corner eq "fast"} {
+  set slow_libs $fast_libs
+}
+read_views
+read_db $build_dir/place.odb
+
+# The views are written from the constraints without set_driving_cell, which would
+# otherwise add the port driver's delay to every arc of the model.
+set source [open $::env(SDC_FILE)]
+set sdc [open $build_dir/abstract_$corner.sdc w]
+foreach line [split [read $source] \n] {
+  if {![string match "set_driving_cell*" [string trim $line]]} {
+    puts $sdc $line
+  }
+}
+close $source
+close $sdc
+read_sdc $build_dir/abstract_$corner.sdc
+source $platform_dir/setRC.tcl
+set_layers
+
+estimate_parasitics -placement
+write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+}

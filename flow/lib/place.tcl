@@ -1,0 +1,20 @@
+source flow/lib/common.tcl
+open_stage scan_stitch
+
+set keepouts [keepouts_on]
+global_placement -timing_driven -density [place_density]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
+detailed_placement
+keepouts_off $keepouts
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage place
+save_stage place -def
+file copy -force $build_dir/place.def $build_dir/placed.def
