@@ -97,4 +97,17 @@ case "$verdict" in
     *) fail "exit 0 without a verdict of equivalence after ${seconds} s" ;;
 esac
 
+# dropped cells
+# eqcheck drops cells without a function, which must be the layout's taps, fillers and decaps alone
+physical=$(grep -c -E '^\s*(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*_ASAP7_75t_[A-Z]+\s' "$work/in/net.v" || true)
+dropped_golden=0
+dropped_netlist=0
+if [[ "$verdict" =~ instances\ dropped:\ ([0-9]+)\ in\ the\ golden,\ ([0-9]+)\ in\ the\ candidate ]]; then
+    dropped_golden=${BASH_REMATCH[1]}
+    dropped_netlist=${BASH_REMATCH[2]}
+fi
+if [ "$dropped_golden" -ne 0 ] || [ "$dropped_netlist" -ne "$physical" ]; then
+    fail "dropped $dropped_golden cells of the reference and $dropped_netlist of the netlist, which has $physical physical cells"
+fi
+
 echo "equiv $level: PASS in ${seconds} s, $(basename "$netlist"): $verdict" | tee "$work/result.txt"
