@@ -1,8 +1,6 @@
 source flow/lib/common.tcl
 set corner $::env(CORNER)
-if {$corner eq "fast"} {
-  set slow_libs $fast_libs
-}
+set slow_libs [dict get [list slow $slow_libs fast $fast_libs typical $typical_libs] $corner]
 read_views
 read_db $build_dir/place.odb
 

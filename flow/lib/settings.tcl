@@ -15,12 +15,14 @@ set vt_names {R RVT L LVT SL SLVT}
 set cell_lefs {}
 set slow_libs {}
 set fast_libs {}
+set typical_libs {}
 foreach tag $vt_tags {
   set vt [dict get $vt_names $tag]
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
   foreach group {AO INVBUF OA SIMPLE SEQ} {
     lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
     lappend fast_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*]
+    lappend typical_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*]
   }
 }
 set macro_lefs [list $platform_dir/lef/fakeram7_256x32.lef $platform_dir/lef/fakeregfile_64x64.lef]

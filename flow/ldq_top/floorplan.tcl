@@ -1,0 +1,91 @@
+set banks [instances_of ldq_bank]
+set predictor [lindex [instances_of ldq_pred] 0]
+if {[llength $banks] != 4 || $predictor eq ""} {
+  error "expected four banks and one predictor"
+}
+set bank_width [to_microns [[[lindex $banks 0] getMaster] getWidth]]
+set bank_height [to_microns [[[lindex $banks 0] getMaster] getHeight]]
+set predictor_width [to_microns [[$predictor getMaster] getWidth]]
+set predictor_height [to_microns [[$predictor getMaster] getHeight]]
+
+# outline
+set die_height [expr {2 * $core_margin + 2 * $strip_height + 2 * $bank_height + $center_channel}]
+set die_width [snap [expr {$aspect * $die_height}] $site_width]
+set west_column [expr {$die_width - 2 * $core_margin - 2 * $bank_width - $bank_channel \
+  - $predictor_channel - $predictor_width}]
+if {$west_column < $min_west_column} {
+  error [format "west column of %.3f um is under %.3f um" $west_column $min_west_column]
+}
+if {abs($predictor_height - ($die_height - 2 * $core_margin)) > 0.001} {
+  error [format "predictor is %.3f um tall, the core %.3f um" $predictor_height [expr {$die_height - 2 * $core_margin}]]
+}
+set core_right [expr {$die_width - $core_margin}]
+set core_top [expr {$die_height - $core_margin}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin $core_right $core_top]
+source $platform_dir/openRoad/make_tracks.tcl
+set_layers
+
+# partitions
+# u_bank0 north-west, u_bank1 north-east, u_bank2 south-west, u_bank3 south-east, each
+# turned so that its entry writes face its strip and its violation corner the crossing
+set west_x [expr {$core_margin + $west_column}]
+set east_x [expr {$west_x + $bank_width + $bank_channel}]
+set south_y [expr {$core_margin + $strip_height}]
+set north_y [expr {$south_y + $bank_height + $center_channel}]
+foreach bank $banks x [list $west_x $east_x $west_x $east_x] y [list $north_y $north_y $south_y $south_y] \
+    orientation {MX R180 R0 MY} {
+  place_macro_at $bank $x $y $orientation
+}
+set predictor_x [expr {$core_right - $predictor_width}]
+place_macro_at $predictor $predictor_x $core_margin R0
+set banks_right [expr {$east_x + $bank_width}]
+
+# pins
+pin_region left [expr {$south_y + 1}] [expr {$north_y + $bank_height - 1}] {ldx*_* sta*_*}
+pin_region top [expr {$west_x + 1}] [expr {$banks_right - 1}] {ret_* fl_* lrb_out_*}
+pin_region top [expr {$predictor_x + 1}] [expr {$die_width - 2}] {dsp_*}
+pin_region bottom [expr {$west_x + 1}] [expr {$banks_right - 1}] {lrb_in_*}
+pin_region bottom [expr {$banks_right + 1}] [expr {$die_width - 2}] {snp_* apb_* pclk presetn clk rst_n scan_*}
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+# load and store port registers in the west column
+# Left free, the placer pulls them to the crossing, the centre of their four banks, and the
+# load buses then run through the center channel instead of the strips.
+fence west_column [list $core_margin $core_margin $west_x $core_top] [port_registers {ldx*_* sta*_*}]
+
+# load-result bus registers, P1 in the south strip and P2 in the north strip
+fence lrb_first [list $core_margin $core_margin $banks_right $south_y] [port_registers lrb_in_*]
+fence lrb_second [list $core_margin [expr {$north_y + $bank_height}] $banks_right $core_top] [port_registers lrb_out_*]
+
+# taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $block_halo -halo_width_y $block_halo
+
+# power grid
+# The top's M5 and M6 straps stay out of the banks, and its M5 straps out of the predictor,
+# because those layers belong to the partitions there.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+define_pdn_grid -name core -pins $supply_layer
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $m5_strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing 0.096 -pitch $m6_strap_pitch -offset 1.5
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing 0.096 -pitch $m7_strap_pitch -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+define_pdn_grid -name banks -macro -cells ldq_bank -halo [lrepeat 4 $block_halo]
+add_pdn_stripe -grid banks -layer M7 -width $m7_strap_width -spacing 0.096 -pitch $m7_strap_pitch -offset 2.0
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+define_pdn_grid -name predictor -macro -cells ldq_pred -halo [lrepeat 4 $block_halo]
+add_pdn_stripe -grid predictor -layer M6 -width $m6_strap_width -spacing 0.096 -pitch $m6_strap_pitch -offset 1.5
+add_pdn_stripe -grid predictor -layer M7 -width $m7_strap_width -spacing 0.096 -pitch $m7_strap_pitch -offset 2.0
+add_pdn_connect -grid predictor -layers {M5 M6}
+add_pdn_connect -grid predictor -layers {M6 M7} -cut_pitch 0.078
+pdngen

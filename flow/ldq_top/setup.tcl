@@ -1,0 +1,29 @@
+set max_layer M7
+set supply_layer M7
+
+set partitions {ldq_bank ldq_pred}
+foreach partition $partitions {
+  lappend block_lefs build/$partition/$partition.lef
+  lappend block_slow_libs build/$partition/${partition}_slow.lib
+}
+
+# outline, from the partitions' sizes
+set aspect 2.5
+set strip_height 14.04
+set center_channel 11.88
+set bank_channel 11.88
+set predictor_channel 11.88
+set min_west_column 10.8
+set block_halo 1.08
+
+# power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_pitch 10.8
+set m7_strap_width 0.544
+set m7_strap_pitch 10.8
+
+set scan_chains {clk 2 10 pclk 1 12}
+set scan_partitions {ldq_bank 0 2 ldq_pred 8 2}
