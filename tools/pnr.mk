@@ -42,12 +42,14 @@ $(foreach level,$(LEVELS),$(eval $(call pnr_level,$(level))))
 # partition views for the top, one corner a session
 define pnr_views
 .PHONY: views-$(1)
-views-$(1): build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_fast.lib
+views-$(1): build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_fast.lib build/$(1)/$(1)_typical.lib
 build/$(1)/$(1).lef: build/$(1)/place.odb flow/lib/abstract.tcl
 	$$(call pnr_run,$(1),abstract,CORNER=slow,_slow)
 build/$(1)/$(1)_slow.lib: build/$(1)/$(1).lef
 build/$(1)/$(1)_fast.lib: build/$(1)/place.odb flow/lib/abstract.tcl
 	$$(call pnr_run,$(1),abstract,CORNER=fast,_fast)
+build/$(1)/$(1)_typical.lib: build/$(1)/place.odb flow/lib/abstract.tcl
+	$$(call pnr_run,$(1),abstract,CORNER=typical,_typical)
 endef
 
 $(foreach partition,$(PNR_PARTITIONS),$(eval $(call pnr_views,$(partition))))
@@ -57,3 +59,8 @@ $(foreach partition,$(PNR_PARTITIONS),$(eval $(call pnr_views,$(partition))))
 route-ldq_top: build/ldq_top/global_route.odb
 build/ldq_top/global_route.odb: build/ldq_top/place.odb flow/lib/global_route.tcl
 	$(call pnr_run,ldq_top,global_route)
+
+# macro pin access and the paths from the macros' reads
+.PHONY: macros-ldq_pred
+macros-ldq_pred: build/ldq_pred/place.odb flow/lib/macro_report.tcl
+	$(call pnr_run,ldq_pred,macro_report)
