@@ -1,0 +1,7 @@
+run,level,stage,commit,outline_um,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,result
+1,ldq_bank,place,240fd44,159.08x67.50,67,+46.3,0,-3.0,not run,not run,6622,47762,outline too small for 56%; resized from this placement
+1,ldq_pred,place,240fd44,86.72x174.96,75,+44.5,0,-2.8,not run,not run,8043,58311,outline too small for 62%; resized from this placement
+2,ldq_bank,place,240fd44,172.26x74.52,57,+22.6,0,-2.9,not run,not run,6770,50250,early PARTIAL
+2,ldq_pred,place,240fd44,96.23x189.00,64,+24.7,0,-3.0,not run,not run,8435,64450,early PARTIAL
+1,ldq_top,global_route,this commit,477.90x191.16,,-581.9,-75572,-4.3,15% of die over 115%,not run,3932,30122,load buses through the center channel; early FAIL (no typical view)
+2,ldq_top,global_route,this commit,477.90x191.16,,-581.5,-127799,-3.6,20% of die over 115%,not run,4276,37586,port registers fenced in the west column; center channel still over its tracks
