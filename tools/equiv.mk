@@ -14,7 +14,7 @@ equiv_boxes_ldq_top := ldq_bank ldq_pred
 equiv_views_ldq_top := build/ldq_bank/ldq_bank.lef build/ldq_pred/ldq_pred.lef
 
 # the last netlist of the flow, or the synthesized one with EQUIV_STAGE=synth
-# layout is not rerun from here, so a stale placed netlist fails rather than being rebuilt
+# layout is never rerun from here, so a placed netlist is checked as it stands
 equiv_netlist = $(if $(filter synth,$(EQUIV_STAGE)),build/$(1)/synth.v,$(or \
 	$(wildcard build/$(1)/placed.v),\
 	$(if $(wildcard build/$(1)/placed.def),build/equiv/$(1)/placed.v),\
@@ -24,7 +24,9 @@ equiv_lefs = $(equiv_kit)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(equiv_kit)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(equiv_kit)/lef/fakeram7_256x32.lef $(equiv_kit)/lef/fakeregfile_64x64.lef $(equiv_views_$(1))
 
+# levels run one after another, even under -j, to stay within the thread budget
 .PHONY: equiv $(addprefix equiv-,$(LEVELS))
+.NOTPARALLEL: equiv
 equiv: $(addprefix equiv-,$(LEVELS))
 
 define equiv_level
