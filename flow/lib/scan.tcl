@@ -188,7 +188,11 @@ proc pass_chains {inst first_chain chains} {
     set scan_in [$inst findITerm scan_in\[$chain\]]
     if {[$scan_in getNet] ne "NULL"} { $scan_in disconnect }
     $scan_in connect [port_net scan_in\[$index\]]
-    drive_scan_out scan_out\[$index\] [net_of $inst scan_out\[$chain\]]
+    # the netlist may already join the partition's scan-out pin to the port, which then needs no buffer
+    set scan_out [$inst findITerm scan_out\[$chain\]]
+    if {[$scan_out getNet] ne [port_net scan_out\[$index\]]} {
+      drive_scan_out scan_out\[$index\] [net_of $inst scan_out\[$chain\]]
+    }
     puts "scan chain $index: through [$inst getName]"
   }
 }
