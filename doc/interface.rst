@@ -119,7 +119,7 @@ ldxN_fwd_valid      in   1      Every byte of the load came from one store in th
 ldxN_fwd_rob        in   10     ROB ID of that forwarding store.
 ==================  ===  =====  ==========================================================
 
-A load-execute transfer in cycle *t* marks the entry executed and writes its address, mask and forwarding store at the edge that ends cycle *t+1*.
+A load-execute transfer in cycle *t* marks the entry executed and writes its address, mask and forwarding store at the edge that ends cycle *t+2*.
 A later transfer for the same LQ ID overwrites them (a replayed load).
 Two ports must not carry the same LQ ID in one cycle. If they do, the highest-numbered port's values are written.
 The load's entry must have been allocated: its dispatch group must have been accepted in cycle *t-6* or earlier.
@@ -273,14 +273,14 @@ An entry is valid only from its allocation, never from the pointers alone.
 Retirement and squash
 ~~~~~~~~~~~~~~~~~~~~~
 
-An entry is cleared at the edge that ends cycle *r+2* when ret_lq_head in cycle *r* is younger than the entry's LQ pointer.
-A squash in cycle *q* clears every entry at or younger than ret_squash_lqid at the edge that ends cycle *q+2*, and cancels the allocations of every discarded load whose group was accepted in cycle *q* or earlier.
+An entry is cleared at the edge that ends cycle *r+3* when ret_lq_head in cycle *r* is younger than the entry's LQ pointer.
+A squash in cycle *q* clears every entry at or younger than ret_squash_lqid at the edge that ends cycle *q+3*, and cancels the allocations of every discarded load whose group was accepted in cycle *q* or earlier.
 Groups accepted in cycle *q+1* or later are not affected by the squash.
 
 Store check
 ~~~~~~~~~~~
 
-A store presented in cycle *t* is checked, in cycle *t+2*, against every entry that is valid and executed, whose load-execute transfer came in cycle *t* or earlier, and that ret_lq_head had not passed before cycle *t*.
+A store presented in cycle *t* is checked, in cycle *t+3*, against every entry that is valid and executed, whose load-execute transfer came in cycle *t* or earlier, and that ret_lq_head had not passed before cycle *t*.
 The entry violates when:
 
 - its granule address equals the store's,
@@ -294,15 +294,15 @@ A load that forwarded only part of its bytes presents fwd_valid low and is flagg
 Snoop check
 ~~~~~~~~~~~
 
-A snoop presented in cycle *t* is checked in cycle *t+2* against the same set of entries, and an entry violates when its line, paddr[45:6], equals the snoop's line, whatever its age.
+A snoop presented in cycle *t* is checked in cycle *t+3* against the same set of entries, and an entry violates when its line, paddr[45:6], equals the snoop's line, whatever its age.
 
 Ordering against retirement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A flush for a check presented in cycle *t* is visible in cycle *t+4*. The core must keep these two rules so that no load commits stale data:
+A flush for a check presented in cycle *t* is visible in cycle *t+5*. The core must keep these two rules so that no load commits stale data:
 
-- A store presented on sta\_ in cycle *t* may be passed by ret_rob_head no earlier than cycle *t+5*, so every younger load retires after its check.
-- A snoop presented in cycle *t* is ordered after every load that retires in cycles up to *t+4*.
+- A store presented on sta\_ in cycle *t* may be passed by ret_rob_head no earlier than cycle *t+6*, so every younger load retires after its check.
+- A snoop presented in cycle *t* is ordered after every load that retires in cycles up to *t+5*.
   Those loads need no flush, but they can still be named by the snoop's flush.
   A flush that names a load already retired discards everything from the oldest instruction not yet retired.
 
@@ -311,7 +311,7 @@ Selection and flush
 
 Each bank selects the oldest violating entry over both stores and the snoop, by its age order.
 The source of the selected entry is the store that flagged it, the younger of the two stores when both did, and the snoop only when neither did.
-The top takes the oldest of up to four bank selections, and raises fl_valid in cycle *t+4* for it unless the flush hold-off suppresses it.
+The top takes the oldest of up to four bank selections, and raises fl_valid in cycle *t+5* for it unless the flush hold-off suppresses it.
 Violations in other banks in the same cycle are dropped, since the flush discards them too.
 
 Flush hold-off

@@ -5,7 +5,7 @@ The top instantiates four ldq_bank copies (u_bank0 to u_bank3) and one ldq_pred 
 Sizes come from ldq_pkg. Both partitions have clk as their only clock and take rst_n as a synchronous, active-low reset driven by a register of the top's reset tree.
 Each partition declares scan_en, scan_in[1:0] and scan_out[1:0]. In the RTL scan_out is 0.
 
-Stage names follow the specification: S1 is the top's edge register of a store, load, snoop or retire transfer, S2 the bank's input register, S3 the bank's search and violation register, S4 the picker and flush register.
+Stage names follow the specification: S1 is the top's edge register of a store, load, snoop or retire transfer, S2 the top's distribution register beside the banks (in the strips for loads, in the center channel for stores, snoops, retire pointers and the squash), S3 the bank's input register, S4 the bank's search and violation register, S5 the picker and flush register.
 Dispatch stages D1 to D4 are as in the specification, and D1 is the top's edge register of the accepted group.
 
 ldq_bank
@@ -19,21 +19,21 @@ rst_n               in   1      Synchronous reset, active low.
 scan_en             in   1      Scan shift enable, also the clock gates' test enable.
 scan_in             in   2      Scan chain inputs.
 scan_out            out  2      Scan chain outputs.
-ldN_valid           in   1      Load-execute write for this bank from port N (0 to 2), from S1, already qualified by lqid[1:0].
+ldN_valid           in   1      Load-execute write for this bank from port N (0 to 2), from S2, already qualified by lqid[1:0].
 ldN_entry           in   6      Entry, lqid[7:2].
 ldN_addr            in   43     paddr[45:3].
 ldN_mask            in   8      Byte mask.
 ldN_fwd_valid       in   1      Forwarding store valid.
 ldN_fwd_rob         in   10     Forwarding store ROB ID.
-stN_valid           in   1      Store check from port N (0 or 1), from S1.
+stN_valid           in   1      Store check from port N (0 or 1), from S2.
 stN_addr            in   43     paddr[45:3].
 stN_mask            in   8      Byte mask.
 stN_rob             in   10     Store ROB ID.
-sn_valid            in   1      Snoop, from S1.
+sn_valid            in   1      Snoop, from S2.
 sn_line             in   40     paddr[45:6].
-lq_head             in   7      {wrap, entry} of this bank's oldest entry not yet retired, from S1.
-sq_valid            in   1      Squash, from S1.
-sq_entry            in   7      {wrap, entry} of this bank's first discarded entry, from S1.
+lq_head             in   7      {wrap, entry} of this bank's oldest entry not yet retired, from S2.
+sq_valid            in   1      Squash, from S2.
+sq_entry            in   7      {wrap, entry} of this bank's first discarded entry, from S2.
 al_valid            in   1      Allocation, from the predictor's D4 register.
 al_entry            in   6      Entry.
 al_wrap             in   1      Wrap bit of the load's LQ pointer.
@@ -52,9 +52,9 @@ vio_pchash          out  19     PC hash of the entry named by vio_entry in the p
 ==================  ===  =====  ==========================================================
 
 A load-execute write present at ldN in cycle *x* is written into its entry at the edge that ends cycle *x*, so the bank has no input register for loads.
-Stores, snoops, lq_head, the squash and the allocation are registered at the bank's input (S2) at the edge that ends cycle *x*, and act in cycle *x+1*.
+Stores, snoops, lq_head, the squash and the allocation are registered at the bank's input (S3) at the edge that ends cycle *x*, and act in cycle *x+1*.
 In cycle *x+1* the bank searches, writes the allocation into its entry and u_pchash, clears retired and discarded entries, and cancels the allocation in its input register if the squash in its input register covers it.
-The violation register is loaded at the edge that ends cycle *x+1*.
+The violation register (S4) is loaded at the edge that ends cycle *x+1*.
 u_pchash is read at vio_entry when vio_valid is set, at the edge that ends the cycle in which the violation register drives them, and vio_pchash is valid in the cycle after.
 
 The top computes lq_head and sq_entry for each bank from the LQ pointers.
@@ -82,7 +82,7 @@ dsp_ready           out  1      Registered. The top registers it once more to it
 dsp_wait_valid      out  8      Wait tags, from the D4 register. The top registers them once more.
 dsp_wait_rob        out  80     Wait-tag ROB IDs.
 rob_head            in   10     ret_rob_head, from S1.
-sq_valid            in   1      Squash, from S1.
+sq_valid            in   1      Squash, from S2.
 sq_rob              in   10     First discarded ROB ID, from S1.
 alN_valid           out  1      Allocation for bank N (0 to 3), from the D4 register.
 alN_entry           out  6      As ldq_bank al_entry.
