@@ -1,0 +1,637 @@
+`timescale 1ns/1ps
+
+module ldq_tb;
+
+  localparam int LRB_W = 140;
+
+  // clocks
+  real period_ns;
+  real pclk_offset;
+  logic clk;
+  logic pclk;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.9009;
+    clk = 0;
+    forever begin
+      #(period_ns / 2.0) clk = 1;
+      #(period_ns - period_ns / 2.0) clk = 0;
+    end
+  end
+
+  initial begin
+    pclk = 0;
+    wait (pclk_offset > 0.0);
+    #(pclk_offset);
+    forever begin
+      #5.0 pclk = 1;
+      #5.0 pclk = 0;
+    end
+  end
+
+  // design ports
+  logic rst_n;
+  logic presetn;
+  logic scan_en;
+  logic [12:0] scan_in;
+  logic [12:0] scan_out;
+  ldq_port_in_t pin;
+  logic [LRB_W-1:0] lrb_in [3];
+  logic [LRB_W-1:0] lrb_out [3];
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [7:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [3:0] apb_pstrb;
+  logic [2:0] apb_pprot;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic fl_valid;
+  logic [9:0] fl_rob;
+  logic [8:0] fl_lqid;
+  logic [1:0] fl_cause;
+  logic dsp_ready;
+  logic [7:0] dsp_wait_valid;
+  logic [79:0] dsp_wait_rob;
+  logic [367:0] dsp_pc_flat;
+  logic [79:0] dsp_rob_flat;
+  logic [71:0] dsp_lqid_flat;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      dsp_pc_flat[46*k +: 46] = pin.dsp_pc[k];
+      dsp_rob_flat[10*k +: 10] = pin.dsp_rob[k];
+      dsp_lqid_flat[9*k +: 9] = pin.dsp_lqid[k];
+    end
+  end
+
+  ldq_top dut (
+    .clk(clk), .rst_n(rst_n), .pclk(pclk), .presetn(presetn),
+    .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out),
+    .ldx0_valid(pin.ldx_valid[0]), .ldx0_lqid(pin.ldx_lqid[0]), .ldx0_addr(pin.ldx_addr[0]),
+    .ldx0_mask(pin.ldx_mask[0]), .ldx0_fwd_valid(pin.ldx_fwd_valid[0]), .ldx0_fwd_rob(pin.ldx_fwd_rob[0]),
+    .ldx1_valid(pin.ldx_valid[1]), .ldx1_lqid(pin.ldx_lqid[1]), .ldx1_addr(pin.ldx_addr[1]),
+    .ldx1_mask(pin.ldx_mask[1]), .ldx1_fwd_valid(pin.ldx_fwd_valid[1]), .ldx1_fwd_rob(pin.ldx_fwd_rob[1]),
+    .ldx2_valid(pin.ldx_valid[2]), .ldx2_lqid(pin.ldx_lqid[2]), .ldx2_addr(pin.ldx_addr[2]),
+    .ldx2_mask(pin.ldx_mask[2]), .ldx2_fwd_valid(pin.ldx_fwd_valid[2]), .ldx2_fwd_rob(pin.ldx_fwd_rob[2]),
+    .sta0_valid(pin.sta_valid[0]), .sta0_addr(pin.sta_addr[0]), .sta0_mask(pin.sta_mask[0]),
+    .sta0_rob(pin.sta_rob[0]), .sta0_pchash(pin.sta_pchash[0]),
+    .sta1_valid(pin.sta_valid[1]), .sta1_addr(pin.sta_addr[1]), .sta1_mask(pin.sta_mask[1]),
+    .sta1_rob(pin.sta_rob[1]), .sta1_pchash(pin.sta_pchash[1]),
+    .snp_valid(pin.snp_valid), .snp_line(pin.snp_line),
+    .dsp_valid(pin.dsp_valid), .dsp_load(pin.dsp_load), .dsp_store(pin.dsp_store),
+    .dsp_pc(dsp_pc_flat), .dsp_rob(dsp_rob_flat), .dsp_lqid(dsp_lqid_flat),
+    .dsp_ready(dsp_ready), .dsp_wait_valid(dsp_wait_valid), .dsp_wait_rob(dsp_wait_rob),
+    .ret_rob_head(pin.rob_head), .ret_lq_head(pin.lq_head),
+    .ret_squash_valid(pin.squash_valid), .ret_squash_rob(pin.squash_rob), .ret_squash_lqid(pin.squash_lqid),
+    .fl_valid(fl_valid), .fl_rob(fl_rob), .fl_lqid(fl_lqid), .fl_cause(fl_cause),
+    .lrb_in_lane0(lrb_in[0]), .lrb_in_lane1(lrb_in[1]), .lrb_in_lane2(lrb_in[2]),
+    .lrb_out_lane0(lrb_out[0]), .lrb_out_lane1(lrb_out[1]), .lrb_out_lane2(lrb_out[2]),
+    .apb_psel(apb_psel), .apb_penable(apb_penable), .apb_pwrite(apb_pwrite), .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata), .apb_pstrb(apb_pstrb), .apb_pprot(apb_pprot),
+    .apb_prdata(apb_prdata), .apb_pready(apb_pready), .apb_pslverr(apb_pslverr)
+  );
+
+  // bench state
+  ldq_ref model;
+  ldq_ref_apb apb_model;
+  ldq_core core;
+  string test;
+  int seed;
+  longint cyc;
+  longint max_cycles;
+  event cyc_ev;
+  event pcyc_ev;
+  bit failed;
+  bit rst_drive;
+  int rst_low_count;
+  logic [LRB_W-1:0] lrb_hist [3][2];
+  int lrb_seen;
+
+  // figures
+  bit measuring;
+  longint win_cycles;
+  longint win_offered;
+  longint win_accepted;
+  longint win_written;
+  longint win_ops;
+
+  task automatic fail(string msg);
+    if (!failed) begin
+      failed = 1;
+      $display("BENCH FAIL test=%s seed=%0d cycle %0d: %s", test, seed, cyc, msg);
+      $finish;
+    end
+  endtask
+
+  function automatic ldq_port_out_t sample();
+    ldq_port_out_t o;
+    o.fl_valid = fl_valid === 1'b1;
+    o.fl_rob = fl_rob;
+    o.fl_lqid = fl_lqid;
+    o.fl_cause = fl_cause;
+    o.dsp_ready = dsp_ready === 1'b1;
+    o.wait_valid = dsp_wait_valid;
+    for (int k = 0; k < 8; k++)
+      o.wait_rob[k] = dsp_wait_rob[10*k +: 10];
+    return o;
+  endfunction
+
+  function automatic bit unknown_outputs();
+    return $isunknown({fl_valid, dsp_ready, dsp_wait_valid});
+  endfunction
+
+  // clk cycle: check, drive, step
+  always @(negedge clk) begin
+    ldq_port_out_t o;
+    ldq_port_in_t next;
+    string msg;
+    o = sample();
+    if (model.out_known(cyc) && unknown_outputs())
+      fail($sformatf("control output unknown: fl_valid %b dsp_ready %b dsp_wait_valid %b", fl_valid, dsp_ready, dsp_wait_valid));
+    msg = model.compare(cyc, o);
+    if (msg != "")
+      fail(msg);
+
+    // load-result bus, two cycles
+    if (lrb_seen >= 2)
+      for (int n = 0; n < 3; n++)
+        if (lrb_out[n] !== lrb_hist[n][1])
+          fail($sformatf("lrb_out_lane%0d %h, expected %h", n, lrb_out[n], lrb_hist[n][1]));
+    for (int n = 0; n < 3; n++) begin
+      lrb_hist[n][1] = lrb_hist[n][0];
+      lrb_in[n] = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+      lrb_hist[n][0] = lrb_in[n];
+    end
+    lrb_seen++;
+
+    // the core, which keeps driving for three cycles into a reset
+    if (!rst_drive)
+      rst_low_count++;
+    else
+      rst_low_count = 0;
+    if (rst_low_count == 4)
+      core.reset_state();
+    next = core.drive(cyc, o, rst_drive || rst_low_count <= 3);
+    next.rst_n = rst_drive;
+    pin = next;
+    rst_n = rst_drive;
+
+    msg = model.step(cyc, next, o.dsp_ready, $realtime);
+    if (msg != "")
+      fail(msg);
+
+    if (measuring) begin
+      win_cycles++;
+      if (next.dsp_valid != 0) begin
+        win_offered++;
+        if (o.dsp_ready)
+          win_accepted++;
+        else if (model.ssit_write.exists(cyc) && model.ssit_write[cyc])
+          win_written++;
+      end
+      win_ops += $countones(next.ldx_valid) + $countones(next.sta_valid) + next.snp_valid;
+    end
+
+    cyc++;
+    if (cyc > max_cycles)
+      fail("watchdog: the run did not end");
+    ->cyc_ev;
+  end
+
+  // pclk cycle check
+  always @(negedge pclk) begin
+    string msg;
+    msg = apb_model.step($realtime, presetn, apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata,
+                         apb_pstrb, apb_pprot, apb_prdata, apb_pready === 1'b1, apb_pslverr === 1'b1);
+    if (msg != "")
+      fail(msg);
+    if (apb_model.known && !apb_model.in_reset(apb_model.pcyc) && $isunknown({apb_pready, apb_pslverr}))
+      fail("apb: pready or pslverr unknown");
+    ->pcyc_ev;
+  end
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(cyc_ev);
+  endtask
+
+  task automatic wait_pclk(int n);
+    repeat (n) @(posedge pclk);
+  endtask
+
+  // APB master, one transfer
+  task automatic apb_transfer(bit write, bit [7:0] addr, bit [31:0] data, bit [3:0] strb, bit [2:0] prot,
+                              output bit [31:0] rdata, output bit err);
+    @(posedge pclk);
+    #1;
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = data;
+    apb_pstrb = write ? strb : 4'h0;
+    apb_pprot = prot;
+    @(posedge pclk);
+    #1;
+    apb_penable = 1;
+    do
+      @(posedge pclk);
+    while (apb_pready !== 1'b1);
+    rdata = apb_prdata;
+    err = apb_pslverr;
+    #1;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = $urandom();
+    apb_pwdata = $urandom();
+  endtask
+
+  task automatic apb_write(bit [7:0] addr, bit [31:0] data, bit [3:0] strb = 4'hf, bit [2:0] prot = 3'b001);
+    bit [31:0] r;
+    bit e;
+    apb_transfer(1, addr, data, strb, prot, r, e);
+  endtask
+
+  task automatic apb_read(bit [7:0] addr, output bit [31:0] data);
+    bit e;
+    apb_transfer(0, addr, 0, 0, 3'b001, data, e);
+  endtask
+
+  task automatic read_all();
+    bit [31:0] v;
+    for (int a = 0; a <= 8'h20; a += 4)
+      apb_read(a, v);
+  endtask
+
+  // resets at their minimum lengths
+  task automatic core_reset(int low_cycles = 16);
+    @(cyc_ev);
+    rst_drive = 0;
+    wait_cycles(low_cycles);
+    rst_drive = 1;
+  endtask
+
+  task automatic apb_reset(int low_cycles = 8);
+    @(posedge pclk);
+    #2;
+    presetn = 0;
+    wait_pclk(low_cycles);
+    #2;
+    presetn = 1;
+  endtask
+
+  task automatic wait_walk_end();
+    wait_cycles(300);
+  endtask
+
+  task automatic traffic_on();
+    core.auto_dispatch = 1;
+    core.auto_ldx = 1;
+    core.auto_sta = 1;
+    core.auto_snoop = 1;
+    core.auto_retire = 1;
+  endtask
+
+  task automatic traffic_off();
+    core.auto_dispatch = 0;
+    core.auto_ldx = 0;
+    core.auto_sta = 0;
+    core.auto_snoop = 0;
+    core.replay = 0;
+    core.seed_per_mille = 0;
+    core.snoop_seed_per_mille = 0;
+    core.squash_per_mille = 0;
+    core.pool = 0;
+  endtask
+
+  // let everything in flight retire and the trainings end
+  task automatic drain();
+    traffic_off();
+    core.auto_ldx = 1;
+    core.auto_sta = 1;
+    wait_cycles(200);
+  endtask
+
+  // directed traffic
+  typedef int kinds_t[8];
+
+  ldq_instr grp_instr[$];
+
+  task automatic group(kinds_t kinds, bit [42:0] base);
+    core.want_kind = kinds;
+    core.want_base = base;
+    core.want_group = 1;
+    while (core.want_group)
+      @(cyc_ev);
+    grp_instr = core.last_group;
+  endtask
+
+  function automatic ldq_instr slot_of(int k);
+    foreach (grp_instr[i])
+      if (grp_instr[i].slot == k)
+        return grp_instr[i];
+    return null;
+  endfunction
+
+  task automatic ldx(ldq_instr x, bit [42:0] addr, bit [7:0] mask = 8'hff, bit fwd = 0, bit [9:0] fwd_rob = 0);
+    x.addr = addr;
+    x.mask = mask;
+    x.fwd_valid = fwd;
+    x.fwd_rob = fwd_rob;
+    core.want_ldx.push_back(x);
+  endtask
+
+  task automatic sta(ldq_instr x, bit [42:0] addr, bit [7:0] mask = 8'hff, int port = -1);
+    x.addr = addr;
+    x.mask = mask;
+    x.has_addr = 1;
+    core.want_sta.push_back(x);
+    core.want_sta_port.push_back(port);
+  endtask
+
+  task automatic snoop(bit [39:0] line);
+    core.want_snoop = 1;
+    core.want_line = line;
+  endtask
+
+  task automatic squash(ldq_instr x, bit now = 1);
+    core.want_squash = x;
+    core.want_squash_valid = 1;
+    core.want_squash_now = now;
+  endtask
+
+  task automatic expect_flushes(longint start_count, int n, string what);
+    if (core.flushes_seen - start_count != n)
+      fail($sformatf("%s: %0d flushes seen, the case needs %0d", what, core.flushes_seen - start_count, n));
+  endtask
+
+  task automatic directed_on();
+    traffic_off();
+    core.auto_retire = 1;
+    core.auto_ldx = 1;
+    core.auto_sta = 1;
+    core.retire_delay = 8;
+  endtask
+
+  function automatic bit [42:0] granule();
+    return {$urandom(), $urandom()};
+  endfunction
+
+  // one load group of four loads and two older stores, loads executed
+  ldq_instr st_a;
+  ldq_instr st_b;
+  ldq_instr ld[4];
+
+  task automatic stores_then_loads(bit [42:0] base);
+    group('{2, 2, 0, 1, 1, 1, 1, 0}, base);
+    st_a = slot_of(0);
+    st_b = slot_of(1);
+    for (int i = 0; i < 4; i++)
+      ld[i] = slot_of(3 + i);
+    st_a.has_addr = 1;
+    st_b.has_addr = 1;
+    for (int i = 0; i < 4; i++)
+      ldx(ld[i], granule(), 8'h0f);
+    wait_cycles(10);
+  endtask
+
+  // R1, R6, case 1 and the requests that meet on the load queue
+  task automatic test_flush();
+    longint f0;
+    bit [42:0] a;
+    wait_walk_end();
+    directed_on();
+    core.hold_retire = 1;
+
+    // the store sees a younger overlapping load; an older or disjoint one is not flagged
+    f0 = core.flushes_seen;
+    stores_then_loads(43'h100);
+    sta(st_a, ld[1].addr, 8'h01);
+    sta(st_b, ld[2].addr, 8'hf0);
+    wait_cycles(12);
+    expect_flushes(f0, 1, "store check");
+    wait_cycles(10);
+
+    // R6: a load forwarded whole from a younger store is not flagged, a partial forward is
+    f0 = core.flushes_seen;
+    group('{2, 2, 0, 1, 1, 0, 0, 0}, 43'h200);
+    st_a = slot_of(0);
+    st_b = slot_of(1);
+    a = granule();
+    ldx(slot_of(3), a, 8'hff, 1, st_b.rob);
+    ldx(slot_of(4), a, 8'hff, 0, 0);
+    wait_cycles(8);
+    sta(st_a, a, 8'hff);
+    wait_cycles(12);
+    expect_flushes(f0, 1, "forwarding store");
+    wait_cycles(10);
+
+    // two stores on one granule in one cycle: the younger store is the cause
+    f0 = core.flushes_seen;
+    stores_then_loads(43'h300);
+    sta(st_a, ld[0].addr, 8'hff, 1);
+    sta(st_b, ld[0].addr, 8'hff, 0);
+    wait_cycles(12);
+    expect_flushes(f0, 1, "two stores");
+    wait_cycles(10);
+
+    // a store and a snoop on one load: one flush, store cause
+    f0 = core.flushes_seen;
+    stores_then_loads(43'h400);
+    sta(st_a, ld[1].addr, 8'h0f);
+    snoop(ld[1].addr[42:3]);
+    wait_cycles(12);
+    expect_flushes(f0, 1, "store and snoop");
+    wait_cycles(10);
+
+    // violations in two banks in one cycle: one flush for the oldest
+    f0 = core.flushes_seen;
+    stores_then_loads(43'h500);
+    a = ld[3].addr;
+    sta(st_a, ld[3].addr, 8'h0f);
+    sta(st_b, ld[1].addr, 8'h0f);
+    wait_cycles(12);
+    expect_flushes(f0, 1, "two banks");
+    wait_cycles(10);
+
+    // a store one cycle ahead of a load on its granule does not see it; in one cycle it does
+    f0 = core.flushes_seen;
+    group('{2, 2, 0, 1, 1, 0, 0, 0}, 43'h600);
+    st_a = slot_of(0);
+    st_b = slot_of(1);
+    wait_cycles(6);
+    a = granule();
+    sta(st_a, a, 8'hff);
+    @(cyc_ev);
+    ldx(slot_of(3), a, 8'hff);
+    wait_cycles(12);
+    sta(st_b, {a[42:1], ~a[0]}, 8'hff);
+    ldx(slot_of(4), {a[42:1], ~a[0]}, 8'hff);
+    wait_cycles(12);
+    expect_flushes(f0, 1, "store ahead of load");
+    wait_cycles(10);
+
+    // R1 and case 1: pending flush, younger violation held off, an older one raised,
+    // the hold-off ended by an older squash and by the flush's own squash
+    core.react = 0;
+    f0 = core.flushes_seen;
+    group('{2, 2, 2, 2, 0, 0, 0, 0}, 43'h700);
+    st_a = slot_of(0);
+    st_b = slot_of(1);
+    begin
+      ldq_instr s2;
+      ldq_instr s3;
+      ldq_instr br;
+      s2 = slot_of(2);
+      s3 = slot_of(3);
+      group('{0, 1, 1, 1, 1, 0, 0, 0}, 43'h701);
+      br = slot_of(0);
+      for (int i = 0; i < 4; i++)
+        ld[i] = slot_of(1 + i);
+      for (int i = 0; i < 4; i++)
+        ldx(ld[i], granule(), 8'hff);
+      wait_cycles(10);
+      sta(st_a, ld[2].addr);
+      wait_cycles(6);
+      sta(st_b, ld[3].addr);
+      wait_cycles(6);
+      sta(s2, ld[0].addr);
+      wait_cycles(8);
+      expect_flushes(f0, 2, "hold-off");
+      core.react = 1;
+      squash(br, 0);
+      wait_cycles(10);
+      group('{0, 1, 1, 0, 0, 0, 0, 0}, 43'h702);
+      ld[0] = slot_of(1);
+      ld[1] = slot_of(2);
+      ldx(ld[0], granule());
+      ldx(ld[1], granule());
+      wait_cycles(10);
+      f0 = core.flushes_seen;
+      sta(s3, ld[1].addr);
+      wait_cycles(10);
+      expect_flushes(f0, 1, "hold-off ended by an older squash");
+    end
+    wait_cycles(20);
+
+    // retirement in the cycle of a check
+    core.hold_retire = 0;
+    core.retire_delay = 0;
+    f0 = core.flushes_seen;
+    group('{1, 1, 1, 1, 0, 0, 0, 0}, 43'h800);
+    for (int i = 0; i < 4; i++)
+      ldx(slot_of(i), granule());
+    ld[0] = slot_of(0);
+    @(cyc_ev);
+    @(cyc_ev);
+    wait_cycles(5);
+    snoop(ld[0].addr[42:3]);
+    wait_cycles(5);
+    snoop(ld[0].addr[42:3]);
+    wait_cycles(20);
+    core.retire_delay = 8;
+
+    // mixed traffic afterwards
+    traffic_on();
+    core.seed_per_mille = 20;
+    core.snoop_seed_per_mille = 10;
+    core.squash_per_mille = 5;
+    wait_cycles(1500);
+    drain();
+    read_all();
+  endtask
+
+  // sustained traffic with violations, trainings and one periodic walk in the window
+  task automatic test_workload();
+    longint start;
+    wait_cycles(40);
+    apb_write(8'h04, 32'd4095);
+    wait_walk_end();
+    traffic_on();
+    core.replay = 1;
+    core.pool = 120;
+    core.squash_per_mille = 3;
+    core.seed_per_mille = 6;
+    core.snoop_seed_per_mille = 4;
+    wait_cycles(60);
+    measuring = 1;
+    start = cyc;
+    while (cyc < start + 4400) begin
+      bit [31:0] v;
+      apb_read(8'h0c + 4 * $urandom_range(5, 0), v);
+      apb_read(8'h08, v);
+      wait_pclk(20);
+    end
+    measuring = 0;
+    $display("FIGURE fetch_group_rate %0.4f", real'(win_accepted) / real'(win_offered - win_written));
+    $display("FIGURE mem_ops_per_cycle %0.4f", real'(win_ops) / real'(win_cycles));
+    $display("window: %0d cycles, %0d groups offered, %0d accepted, %0d in SSIT write cycles, %0d memory operations",
+             win_cycles, win_offered, win_accepted, win_written, win_ops);
+    drain();
+    read_all();
+  endtask
+
+  task automatic run_test();
+    case (test)
+      "workload": test_workload();
+      "flush": test_flush();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    pclk_offset = 0.1 + $urandom_range(9700, 0) / 1000.0;
+    max_cycles = 20000;
+    model = new();
+    model.clk_period = period_ns > 0 ? period_ns : 0.9009;
+    model.verbose = $test$plusargs("verbose");
+    apb_model = new(model);
+    core = new(model);
+    rst_drive = 0;
+    rst_n = 0;
+    presetn = 0;
+    scan_en = 0;
+    scan_in = 0;
+    pin = '0;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = 0;
+    apb_pwdata = 0;
+    apb_pstrb = 0;
+    apb_pprot = 0;
+    for (int n = 0; n < 3; n++)
+      lrb_in[n] = 0;
+
+    fork
+      begin
+        wait_pclk(8 + $urandom_range(3, 0));
+        #2;
+        presetn = 1;
+      end
+      begin
+        wait_cycles(16 + $urandom_range(5, 0));
+        rst_drive = 1;
+      end
+    join
+
+    run_test();
+
+    if (!failed) begin
+      $display("run %s: %0d clk cycles, %0d flushes seen, %0d squashes, %0d store seeds, %0d snoop seeds, %0d APB reads",
+               test, cyc, core.flushes_seen, core.squashes, core.seeds, core.snoop_seeds, apb_model.n_reads);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
