@@ -28,7 +28,7 @@ $(addprefix synth-,$(LEVELS)): synth-%: build/%/synth.v
 
 # sign-off
 $(addprefix early-,$(LEVELS)): early-%: build/%/synth.v
-	signoff run signoff/$*.toml -j $(THREADS) --early $(or $(wildcard build/$*/placed.def),build/$*/synth.v)
+	signoff run signoff/$*.toml -j $(THREADS) --out build/$*/early --early $(or $(wildcard build/$*/placed.def),build/$*/synth.v)
 
 $(addprefix bench-,$(LEVELS)): bench-%:
 	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench

@@ -31,6 +31,7 @@
       "rtl/ldq_bank_age.sv",
       "rtl/ldq_bank_entry.sv",
       "rtl/ldq_bank.sv",
+      "rtl/ldq_top_dist.sv",
       "rtl/ldq_top_picker.sv",
       "rtl/ldq_apb_regs.sv",
       "rtl/ldq_apb_core.sv",

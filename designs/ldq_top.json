@@ -13,6 +13,7 @@
     "rtl/ldq_pred_ssit_ctrl.sv",
     "rtl/ldq_pred_train_queue.sv",
     "rtl/ldq_pred.sv",
+    "rtl/ldq_top_dist.sv",
     "rtl/ldq_top_picker.sv",
     "rtl/ldq_apb_regs.sv",
     "rtl/ldq_apb_core.sv",

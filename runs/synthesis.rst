@@ -18,7 +18,7 @@ Level       Cells   Registers  Area (um2)  SLVT share  Slack, estimate   Slack, 
 ==========  ======  =========  ==========  ==========  ================  =====================
 ldq_bank    35,024  6,499      5,268       11.0%       +3 ps             -127 ps
 ldq_pred    43,366  4,925      8,871       14.5%       +7 ps             -84 ps
-ldq_top     7,765   2,879      1,179       2.5%        +15 ps            +21 ps
+ldq_top     11,132  4,476      1,729       4.0%        0 ps              +10 ps
 ==========  ======  =========  ==========  ==========  ================  =====================
 
 Every register is an LVT DFFHQNx1 or DFFHQNx2, and the 96 instantiated clock gates of each bank are kept.
@@ -35,7 +35,8 @@ ldq_bank    ``st0_addr_q[11]`` (S2 store address)       ``vio_ssid_valid`` (S3 v
 ldq_bank    ``al_wrap_q`` (S2 allocation)               ``u_age.g_row[1].g_pair[20].i_older``          one inverter drives 58 loads at 691 ps slew before repair
 ldq_pred    ``d4_ssid[27]`` (D4)                        ``dsp_wait_rob[70]``                           in-group bypass of the LFST read
 ldq_pred    port ``sq_rob`` (250 ps budget)              ``u_lfst.g_entry[195].rob_q``                  squash compare fanned out to 256 LFST entries
-ldq_top     ``u_apb_core.snoop_flush_event``            ``u_apb_core.snoop_flush_count[30]``           32-bit counter carry
+ldq_top     ``u_bank2`` pin ``scan_out[0]``             port ``scan_out[4]``                           a black-box output at its guessed 40% of the period
+ldq_top     ``u_apb_core.snoop_flush_count[0]``         ``u_apb_core.snoop_flush_count[31]``           32-bit counter carry
 ==========  ==========================================  =============================================  ==================================================
 
 The bank's search and the predictor's bypass have under 10 ps of margin by the estimate, so the layout of both partitions must keep their registers close and repair the fanout nets early.
@@ -119,5 +120,8 @@ Early sign-off
 ``make early`` was run on each synthesized netlist.
 All three levels end PARTIAL with lock, sdc, constrained and exceptions passed, and no early row in signoff/pending.
 Before the partitions' configurations gave their port budgets and the macros' 10% derate, the bank's run failed sdc on both, which showed that the check reads the budgets.
-At ldq_top the partitions have no Liberty yet, so paths into and out of them, and whether the crossing exceptions match paths inside them, were not judged.
+At ldq_top the partitions had no Liberty at that time, so paths into and out of them, and whether the crossing exceptions match paths inside them, were not judged.
+The partitions' placed DEFs have since been judged too, and pass with their taps.
+Now that the partitions' slow and fast views exist, the top's run stops with an error until their typical views (``build/NAME/NAME_typical.lib``) are written as well, because the kit's corners include TT.
+On the final top netlist, with the partition views left out of a scratch copy of the configuration, the four checks pass.
 The scan chains are not stitched, so the scan inputs and outputs were not judged either.

@@ -22,13 +22,13 @@ vars = { LDQ_MODE = "shift" }
 name = "ldq_bank"
 lef = "build/ldq_bank/ldq_bank.lef"
 gds = "build/ldq_bank/final.gds"
-lib = { slow = "build/ldq_bank/ldq_bank_slow.lib", fast = "build/ldq_bank/ldq_bank_fast.lib" }
+lib = { slow = "build/ldq_bank/ldq_bank_slow.lib", typical = "build/ldq_bank/ldq_bank_typical.lib", fast = "build/ldq_bank/ldq_bank_fast.lib" }
 
 [[macro]]
 name = "ldq_pred"
 lef = "build/ldq_pred/ldq_pred.lef"
 gds = "build/ldq_pred/final.gds"
-lib = { slow = "build/ldq_pred/ldq_pred_slow.lib", fast = "build/ldq_pred/ldq_pred_fast.lib" }
+lib = { slow = "build/ldq_pred/ldq_pred_slow.lib", typical = "build/ldq_pred/ldq_pred_typical.lib", fast = "build/ldq_pred/ldq_pred_fast.lib" }
 
 # kit macros inside the partitions
 
