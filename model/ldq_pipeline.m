@@ -36,7 +36,7 @@ type
     fwd_valid: boolean;
     fwd_rob: rob_t;
     sta_sent: boolean;
-    sta_age: 0..5;
+    sta_age: 0..6;
     stale: boolean;
     snooped: boolean;
   end;
@@ -112,7 +112,7 @@ var
   snoops: 0..SNOOPS;
   branches: 0..BRANCHES;
   replays: 0..REPLAYS;
-  snoop_age: 0..5;
+  snoop_age: 0..6;
   pend: squash_t;
   life: array [serial_t] of life_t;
   disc_now: array [serial_t] of boolean;
@@ -129,15 +129,20 @@ var
   -- load queue pipeline
   dsp: array [stage_t] of alloc_t;
   ld_s1: ldx_t;
+  ld_s2: ldx_t;
   sta_s1: sta_t;
   sta_s2: sta_t;
+  sta_s3: sta_t;
   snp_s1: snp_t;
   snp_s2: snp_t;
+  snp_s3: snp_t;
   lqh_s1: lq_t;
   lqh_s2: lq_t;
+  lqh_s3: lq_t;
   sq_s1: squash_t;
   sq_s2: squash_t;
   sq_s3: squash_t;
+  sq_s4: squash_t;
   ent: array [bank_t] of array [entry_t] of lq_entry_t;
   older_entry: array [bank_t] of entry_t;
   vio: array [bank_t] of selection_t;
@@ -304,19 +309,27 @@ begin
   endfor;
   undefine ld_s1;
   ld_s1.valid := false;
+  undefine ld_s2;
+  ld_s2.valid := false;
   undefine sta_s1;
   sta_s1.valid := false;
   undefine sta_s2;
   sta_s2.valid := false;
+  undefine sta_s3;
+  sta_s3.valid := false;
   undefine snp_s1;
   snp_s1.valid := false;
   undefine snp_s2;
   snp_s2.valid := false;
+  undefine snp_s3;
+  snp_s3.valid := false;
   lqh_s1 := 3;
   lqh_s2 := 3;
+  lqh_s3 := 3;
   clear_squash(sq_s1);
   clear_squash(sq_s2);
   clear_squash(sq_s3);
+  clear_squash(sq_s4);
   for b: bank_t do
     for e: entry_t do
       clear_entry(ent[b][e]);
@@ -353,7 +366,7 @@ begin
   if inst[h].kind = LOAD then
     return inst[h].executed;
   else
-    return inst[h].sta_sent & inst[h].sta_age >= 5;
+    return inst[h].sta_sent & inst[h].sta_age >= 6;
   endif;
 end;
 
@@ -446,7 +459,7 @@ begin
   h := oldest();
   if inst[h].kind = LOAD then
     assert !inst[h].stale "load retired with data made stale by an older store";
-    assert !(inst[h].snooped & snoop_age >= 5) "load retired after the ordering point of a snoop that hit it";
+    assert !(inst[h].snooped & snoop_age >= 6) "load retired after the ordering point of a snoop that hit it";
     lq_head := (lq_head + 1) % LQ_PTRS;
     live_loads := live_loads - 1;
   endif;
@@ -530,12 +543,12 @@ begin
       store_hit[ee] := false;
       hit[ee] := false;
       if ent[bb][ee].valid & ent[bb][ee].executed then
-        if sta_s2.valid & ent[bb][ee].addr = sta_s2.addr & rob_older(sta_s2.rob, ent[bb][ee].rob) then
-          if !(ent[bb][ee].fwd_valid & rob_older(sta_s2.rob, ent[bb][ee].fwd_rob)) then
+        if sta_s3.valid & ent[bb][ee].addr = sta_s3.addr & rob_older(sta_s3.rob, ent[bb][ee].rob) then
+          if !(ent[bb][ee].fwd_valid & rob_older(sta_s3.rob, ent[bb][ee].fwd_rob)) then
             store_hit[ee] := true;
           endif;
         endif;
-        hit[ee] := store_hit[ee] | (snp_s2.valid & ent[bb][ee].addr = snp_s2.addr);
+        hit[ee] := store_hit[ee] | (snp_s3.valid & ent[bb][ee].addr = snp_s3.addr);
       endif;
     endfor;
     if hit[0] | hit[1] then
@@ -575,7 +588,8 @@ begin
   endfor;
   removed := false;
   if sel.valid & SQUASH_WINDOW then
-    removed := covered(sq_s1, sel.lq) | covered(sq_s2, sel.lq) | covered(sq_s3, sel.lq);
+    removed := covered(sq_s1, sel.lq) | covered(sq_s2, sel.lq) | covered(sq_s3, sel.lq)
+      | covered(sq_s4, sel.lq);
   endif;
   release := false;
   if hold.valid & sq_s1.valid then
@@ -596,15 +610,15 @@ begin
   endif;
 
   -- entry writes at the edge
-  if ld_s1.valid then
-    b := lq_bank(ld_s1.lq);
-    e := lq_entry(ld_s1.lq);
-    assert ent[b][e].valid & ent[b][e].serial = ld_s1.serial "load execute for an entry its load does not own";
+  if ld_s2.valid then
+    b := lq_bank(ld_s2.lq);
+    e := lq_entry(ld_s2.lq);
+    assert ent[b][e].valid & ent[b][e].serial = ld_s2.serial "load execute for an entry its load does not own";
     ent[b][e].executed := true;
-    ent[b][e].addr := ld_s1.addr;
-    ent[b][e].fwd_valid := ld_s1.fwd_valid;
-    if ld_s1.fwd_valid then
-      ent[b][e].fwd_rob := ld_s1.fwd_rob;
+    ent[b][e].addr := ld_s2.addr;
+    ent[b][e].fwd_valid := ld_s2.fwd_valid;
+    if ld_s2.fwd_valid then
+      ent[b][e].fwd_rob := ld_s2.fwd_rob;
     else
       undefine ent[b][e].fwd_rob;
     endif;
@@ -613,11 +627,19 @@ begin
     for ee: entry_t do
       if ent[bb][ee].valid then
         p := entry_ptr(bb, ee);
-        if lq_older(p, lqh_s2) | covered(sq_s2, p) then
+        if lq_older(p, lqh_s3) | covered(sq_s3, p) then
           clear_entry(ent[bb][ee]);
         endif;
       endif;
     endfor;
+  endfor;
+  -- the squash at the bank input drops every group accepted up to its own cycle
+  for k: stage_t do
+    if k >= 3 & dsp[k].valid then
+      if covered(sq_s3, dsp[k].lq) then
+        clear_alloc(dsp[k]);
+      endif;
+    endif;
   endfor;
   if dsp[DSP_STAGES].valid then
     b := lq_bank(dsp[DSP_STAGES].lq);
@@ -632,23 +654,25 @@ begin
     older_entry[b] := 1 - e;
   endif;
 
-  -- dispatch pipeline, with the squash dropping groups accepted up to its cycle
+  -- dispatch pipeline
   for k := DSP_STAGES to 2 by -1 do
     dsp[k] := dsp[k-1];
-    if dsp[k].valid & covered(sq_s1, dsp[k].lq) then
-      clear_alloc(dsp[k]);
-    endif;
   endfor;
   dsp[1] := port_dsp;
 
   -- edge registers
+  ld_s2 := ld_s1;
   ld_s1 := port_ldx;
+  sta_s3 := sta_s2;
   sta_s2 := sta_s1;
   sta_s1 := port_sta;
+  snp_s3 := snp_s2;
   snp_s2 := snp_s1;
   snp_s1 := port_snp;
+  lqh_s3 := lqh_s2;
   lqh_s2 := lqh_s1;
   lqh_s1 := lq_head;
+  sq_s4 := sq_s3;
   sq_s3 := sq_s2;
   sq_s2 := sq_s1;
   sq_s1 := port_sq;
@@ -659,13 +683,13 @@ begin
   for s: serial_t do
     if life[s] = LIVE then
       if inst[s].kind = STORE & inst[s].sta_sent then
-        if inst[s].sta_age < 5 then
+        if inst[s].sta_age < 6 then
           inst[s].sta_age := inst[s].sta_age + 1;
         endif;
       endif;
     endif;
   endfor;
-  if !isundefined(snoop_age) & snoop_age < 5 then
+  if !isundefined(snoop_age) & snoop_age < 6 then
     snoop_age := snoop_age + 1;
   endif;
   disc_prev := disc_now;
@@ -715,19 +739,6 @@ ruleset q: 0..BUDGET+1; r: boolean; d: 0..2*ADDRS do
 endruleset;
 
 -- properties
-
-function quiet(): boolean;
-begin
-  for k: stage_t do
-    if dsp[k].valid then return false; endif;
-  endfor;
-  for bb: bank_t do
-    if vio[bb].valid then return false; endif;
-  endfor;
-  return live = 0 & !pend.valid & !hold.valid & !fl.valid
-    & !ld_s1.valid & !sta_s1.valid & !sta_s2.valid & !snp_s1.valid & !snp_s2.valid
-    & !sq_s1.valid & !sq_s2.valid & !sq_s3.valid;
-end;
 
 invariant "the hold-off always has a squash coming"
   hold.valid -> (pend.valid | fl.valid | sq_s1.valid);
