@@ -8,12 +8,12 @@ The cycle-level model follows the stage timing of the Interface and of Partition
 Models
 ------
 
-=================  ===================  ============================================================
-Model              File                 Contents
-=================  ===================  ============================================================
-Message            model/ldq_message.m  The core, the load queue and the picker as agents joined by FIFO channels. The core sends allocations, load executions, store addresses, snoops, retirements and squashes to the load queue, and sends each squash to the picker directly as well. The load queue sends violations, check completions and a squash marker to the picker, and the picker sends flushes and completions to the core. A message that its receiver does not expect in its state is an error.
-Pipeline           model/ldq_pipeline.m One rule a cycle. It contains the dispatch pipeline (allocation at the edge that ends *t+6*), the load-execute registers S1 and S2, the store, snoop, retire and squash registers S1 to S3, the bank entries with valid and executed bits and a two-entry age order per bank, the S4 violation registers, the S5 picker with its squash window and hold-off, and the flush register.
-=================  ===================  ============================================================
+=================  ====================  ============================================================
+Model              File                  Contents
+=================  ====================  ============================================================
+Message            model/ldq_message.m   The core, the load queue and the picker as agents joined by FIFO channels. The core sends allocations, load executions, store addresses, snoops, retirements and squashes to the load queue, and sends each squash to the picker directly as well. The load queue sends violations, check completions and a squash marker to the picker, and the picker sends flushes and completions to the core. A message that its receiver does not expect in its state is an error.
+Pipeline           model/ldq_pipeline.m  One rule a cycle. It contains the dispatch pipeline (allocation at the edge that ends *t+6*), the load-execute registers S1 and S2, the store, snoop, retire and squash registers S1 to S3, the bank entries with valid and executed bits and a two-entry age order per bank, the S4 violation registers, the S5 picker with its squash window and hold-off, and the flush register.
+=================  ====================  ============================================================
 
 In the message model the core may retire a store only after the completion of its check has come back through the picker. This stands for the rule that ret_rob_head passes a store no earlier than *t+6*. A snoop's completion marks its ordering point, so a load hit by the snoop that has not retired by then holds stale data.
 
@@ -80,26 +80,26 @@ Findings
 
 The models found two faults. Each is a testbench case in tests/cases.
 
-========================================  ===================================  ==============================================================================
-Case                                      File                                 Finding
-========================================  ===================================  ==============================================================================
-Squash in the cycle before a flush        model_holdoff_early_squash.txt       A squash presented in cycle *q* that discards load L lets a flush for L through in cycle *q+1*, which the core ignores. If only a squash presented after the flush ends the hold-off, the hold-off stays set and later violations at or younger than L are suppressed for good. The hold-off must end with any squash presented in or after the cycle before the flush is visible, as Flush hold-off in the Interface now states.
-Squash window with the distribution stage  model_squash_window.txt              With the S2 distribution register a squash clears the entries at the end of *q+3*, and the search in *q+3* still sees them. A window of *q+1* to *q+3* lets the selection through as a flush in *q+5* that names a discarded load. The window must cover *q+1* to *q+4*.
-========================================  ===================================  ==============================================================================
+==========================================  ==============================  ==============================================================================
+Case                                        File                            Finding
+==========================================  ==============================  ==============================================================================
+Squash in the cycle before a flush          model_holdoff_early_squash.txt  A squash presented in cycle *q* that discards load L lets a flush for L through in cycle *q+1*, which the core ignores. If only a squash presented after the flush ends the hold-off, the hold-off stays set and later violations at or younger than L are suppressed for good. The hold-off must end with any squash presented in or after the cycle before the flush is visible, as Flush hold-off in the Interface now states.
+Squash window with the distribution stage   model_squash_window.txt         With the S2 distribution register a squash clears the entries at the end of *q+3*, and the search in *q+3* still sees them. A window of *q+1* to *q+3* lets the selection through as a flush in *q+5* that names a discarded load. The window must cover *q+1* to *q+4*.
+==========================================  ==============================  ==============================================================================
 
 The first was found against the wording of Flush hold-off in which the hold-off ended with the first squash after the flush. The Interface now states the rule that the models use. The second is a design rule, and the Interface is right as written.
 
 Every model was also seen to fail on a bad input. The inputs were copies in build/model, as follows.
 
-===============================  ========  ===========================================================================
-Bad input                        Model     Result
-===============================  ========  ===========================================================================
-Hold-off ends only on a squash   Pipeline  The hold-off invariant fails after 592,931 states.
-presented after the flush        Message   Deadlock with the hold-off set, after 187,971 states.
-Squash window removed            Pipeline  A flush visible at *q+3* names a discarded load, after 591,330 states.
-                                 Message   A flush sent after the picker took the squash names a discarded load, after 39,387 states.
-Squash window of three cycles    Pipeline  A flush visible at *q+5* names a discarded load, after 576,247 states.
-===============================  ========  ===========================================================================
+=============================================  ========  ==========================================================================================
+Bad input                                      Model     Result
+=============================================  ========  ==========================================================================================
+Hold-off ended by a later squash only          Pipeline  The hold-off invariant fails after 592,931 states.
+Hold-off ended by a later squash only          Message   Deadlock with the hold-off set, after 187,971 states.
+Squash window removed                          Pipeline  A flush visible in *q+2* names a discarded load, after 591,330 states.
+Squash window removed                          Message   A flush sent after the picker took the squash names a discarded load, after 39,387 states.
+Squash window of three cycles                  Pipeline  A flush visible in *q+5* names a discarded load, after 576,247 states.
+=============================================  ========  ==========================================================================================
 
 Not covered
 -----------
