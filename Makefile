@@ -38,3 +38,4 @@ model:
 
 include tools/tools.mk
 -include tools/pnr.mk
+include tools/equiv.mk
