@@ -36,6 +36,11 @@ $(addprefix bench-,$(LEVELS)): bench-%:
 model:
 	$(MAKE) -C model
 
+# the test command of the README and of CI
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
 include tools/tools.mk
 -include tools/pnr.mk
 include tools/equiv.mk
