@@ -42,13 +42,13 @@ Fields that a state does not use are undefined, and each instruction has its own
 Results
 ~~~~~~~
 
-Both models were run with two threads on the team's machine.
+Both models were run with two threads on the team's machine. The pipeline model took between 199 s and 209 s in two runs, which is within the limit of 300 s but leaves little margin on a busy machine.
 
 ========  ===========  ========  ========
 Model     States       Time      Result
 ========  ===========  ========  ========
 Message   1,640,885    45 s      No error
-Pipeline  8,818,372    199 s     No error
+Pipeline  8,818,372    209 s     No error
 ========  ===========  ========  ========
 
 Properties
