@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by working concrete cases through it and recomputing its budgets.
 Rows R1 to R11 are the faults that this review showed, each with its failing case.
-Rows S1 to S5 came from a second review of the plan.
+Rows C1 to C5 came from a second review of the plan.
 Every fix is now in the Specification and, where it is seen at the ports, in the Interface.
 A row stays planned until the test or run that covers it has passed, and the result is then entered with its run.
 
@@ -71,27 +71,27 @@ A row stays planned until the test or run that covers it has passed, and the res
      - high
      - Two rows of four at the north and south ends of u_pred, each of two pin-facing pairs around a 5 um pin channel that opens toward the LFST.
      - predictor floorplan and first placement, runs/, planned
-   * - S1
+   * - C1
      - A squash for an older branch arrives after a flush. The hold-off waited for the squash of that flush only, so it stays set and later violations of younger loads are suppressed.
      - high
      - The first squash presented in or after the cycle before the flush is visible ends the hold-off, whatever its ROB ID. Ending it early can only add flushes.
      - testbench case s1_older_squash, planned
-   * - S2
+   * - C2
      - A core that retires fast passes a violating load before the flush for it reaches the core, so the load commits stale data.
      - high
-     - The core must not let the ROB head pass a store earlier than five cycles after its store-address transfer, and a snoop is ordered after the loads that retire up to four cycles after it. The testbench asserts the first rule.
+     - The core must not let the ROB head pass a store earlier than six cycles after its store-address transfer, and a snoop is ordered after the loads that retire up to five cycles after it. The testbench asserts the first rule.
      - testbench case s2_fast_retire, planned
-   * - S3
+   * - C3
      - A store check is in flight when a squash arrives. Its selection reaches the picker after the squash and raises a flush for a load that the core has already discarded.
      - high
      - The picker drops every selection that a squash of the last three cycles covers, so no flush from cycle *q+2* on names a discarded load.
      - testbench case s3_squash_in_flight, planned
-   * - S4
+   * - C4
      - A store retires but its LFST entry stays valid. When its ROB ID comes round again with the same wrap bit, the entry looks live and a later load waits for an unrelated instruction.
      - high
      - An LFST entry is invalidated when the ROB head passes its store.
      - testbench case s4_lfst_reuse, planned
-   * - S5
+   * - C5
      - The load and the store of a training share one SSIT row in different halves. Two read-modify-writes of the row are made from the same read, so the second overwrites the first and one update is lost.
      - medium
      - The two changes are merged into one row write.

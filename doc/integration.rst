@@ -112,7 +112,7 @@ Each is stated in full in the Interface section given.
 - A load-execute transfer is made only for an allocated load, six or more cycles after its group was accepted, and never on two ports for one LQ ID in one cycle (Load execute).
 - Each squash is presented once, in the cycle of the discard, and no load-execute or store-address transfer follows for a discarded instruction (Retire and recovery).
 - The ROB head and LQ head only move forward (Retire and recovery).
-- A store is not passed by the ROB head earlier than five cycles after its store-address transfer, and a snoop is ordered after the loads that retire up to four cycles after it (Ordering against retirement).
+- A store is not passed by the ROB head earlier than six cycles after its store-address transfer, and a snoop is ordered after the loads that retire up to five cycles after it (Ordering against retirement).
 - A flush that names a load already retired discards everything from the oldest instruction not yet retired (Ordering against retirement).
 - A flush that appears in the cycle after a squash and names a load that the squash discarded is ignored (Squash and selections in flight).
 - Wait tags that appear in the two cycles after a squash for slots that it discarded are ignored (Prediction).

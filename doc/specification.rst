@@ -81,21 +81,24 @@ Store and snoop path
 Stage  Register                     Loaded at   Logic in front of it
 =====  ===========================  ==========  ==========================================================
 S1     top edge register            *t*         port input (west column for stores, south strip for snoops)
-S2     bank input register          *t+1*       fan-out to the four banks
-S3     bank violation register      *t+2*       search: address and mask compare, age, forwarding rule, oldest select
-S4     flush register               *t+3*       picker across the banks, squash filter, flush hold-off
+S2     top distribution register    *t+1*       fan-out to one copy for each bank, placed beside the bank's pins
+S3     bank input register          *t+2*       wire from the distribution register into the bank
+S4     bank violation register      *t+3*       search: address and mask compare, age, forwarding rule, oldest select
+S5     flush register               *t+4*       picker across the banks, squash filter, flush hold-off
 =====  ===========================  ==========  ==========================================================
 
-fl_valid is visible in cycle *t+4*, so the path from a store-address port to the flush is four cycles against the specification's limit of five.
-The spare cycle is held for the floorplan.
-Using it would move the flush to cycle *t+5* and change the Interface.
+fl_valid is visible in cycle *t+5*, so the path from a store-address port to the flush takes the specification's limit of five cycles.
+The plan held the fifth cycle for the floorplan, and the first top placement used it.
+A bank writes a load into its entry in the cycle the load reaches its ports, and the entry decode, write multiplexers and clock-gate enables take about 560 ps of that cycle.
+From the west column that left about 340 ps for up to 370 um of wire to the far banks, and the load writes missed by 580 ps (runs/, first top placement).
+The distribution register gives the wire its own cycle.
 
-A load-execute transfer is registered at S1 at the end of cycle *t* and written into its entry at the end of *t+1*, because the bank has no input register for loads.
-A store at the ports in the same cycle searches in *t+2* and so sees the load.
-Retire pointers and squashes take the same S1 and S2 registers as stores, and entries are cleared at the end of *t+2*.
+A load-execute transfer is registered at S1 at the end of cycle *t*, at S2 at the end of *t+1*, and written into its entry at the end of *t+2*, because the bank has no input register for loads.
+A store at the ports in the same cycle searches in *t+3* and so sees the load.
+Retire pointers and squashes take the same S1, S2 and S3 registers as stores, and entries are cleared at the end of *t+3*.
 
-Because the flush appears four cycles after the check's transfer, the core must not retire a younger load before then.
-The Interface gives its two rules in section Ordering against retirement: a store is passed by the ROB head no earlier than five cycles after its ``sta_`` transfer, and a snoop is ordered after every load that retires up to four cycles after it (the Design review, row S2).
+Because the flush appears five cycles after the check's transfer, the core must not retire a younger load before then.
+The Interface gives its two rules in section Ordering against retirement: a store is passed by the ROB head no earlier than six cycles after its ``sta_`` transfer, and a snoop is ordered after every load that retires up to five cycles after it (the Design review, row C2).
 The testbench asserts the first rule on the core's side.
 
 Dispatch
@@ -122,9 +125,9 @@ Training hand-off
 =========  ============================================================================================
 Cycle      Work
 =========  ============================================================================================
-*t+3*      The violation registers drive the picker, and each bank reads u_pchash at its violating entry.
-*t+4*      The flush is visible. The picked bank's load PC hash is valid and the hand-off register is loaded.
-*t+5*      The hand-off is at the predictor and enters the training queue at the end of the cycle.
+*t+4*      The violation registers drive the picker, and each bank reads u_pchash at its violating entry.
+*t+5*      The flush is visible. The picked bank's load PC hash is valid and the hand-off register is loaded.
+*t+6*      The hand-off is at the predictor and enters the training queue at the end of the cycle.
 =========  ============================================================================================
 
 The store's PC hash is not sent to the banks.
@@ -180,7 +183,7 @@ LFST
 The last-store table (LFST) has 256 entries of {valid, store ROB ID} in flops.
 A group has at most six memory operations, so the table has six read and six write ports, and a later slot sees the youngest earlier store of its own group in the same set.
 ROB IDs are reused, so an entry must not outlive its store.
-An entry is invalidated when ret_rob_head passes its store (the Design review, row S4), when a squash discards its store, and at the start of each clear walk.
+An entry is invalidated when ret_rob_head passes its store (the Design review, row C4), when a squash discards its store, and at the start of each clear walk.
 A squash in cycle *q* also drops the LFST writes of discarded groups still in D1 to D4, and zeroes their wait tags from cycle *q+3* on (the Design review, row R2).
 Invalidation by the ROB head costs one 10-bit age compare per entry each cycle.
 
@@ -190,7 +193,7 @@ Training
 Training takes store-caused flushes from a queue of four and runs one at a time.
 It reads the load's row and the store's row afresh in cycles in which the group in D1 does not need that bank, and decides from the entries it read, not from the load's dispatch-time set (the Design review, rows R4 and R5).
 Only the write cycles stall dispatch.
-When both changes fall in one row they are merged into one write, so neither update is lost (the Design review, row S5).
+When both changes fall in one row they are merged into one write, so neither update is lost (the Design review, row C5).
 The free-cycle rule, the 16-cycle bound, the decision rules and the stall of zero, one or two cycles are given in the Interface, section Training.
 
 Clearing
@@ -209,11 +212,11 @@ It fans the two store buses, the three load buses and the snoop out to the four 
 
 The picker sits at the crossing of the channels, where the four violation corners meet.
 It takes the oldest of up to four bank selections by ROB ID.
-It keeps the squashes of the last three cycles and drops any selection whose load one of them discards, so that no flush from cycle *q+2* on names a discarded load (the Design review, row S3).
+It keeps the squashes of the last four cycles and drops any selection whose load one of them discards, so that no flush from cycle *q+2* on names a discarded load (the Design review, row C3).
 A dropped selection neither raises a flush nor starts training.
 
 The flush hold-off suppresses selections at or younger than the pending flush, and lets an older one raise a new flush.
-It ends with the first squash presented in or after the cycle before the flush is visible, not only with the squash for that flush (the Design review, rows R1 and S1).
+It ends with the first squash presented in or after the cycle before the flush is visible, not only with the squash for that flush (the Design review, rows R1 and C1).
 The port-visible rule is the Interface's, section Flush hold-off.
 One cycle after a store-caused flush the top hands the load's PC hash, the store's PC hash and the load's dispatch-time set to the training queue.
 
@@ -349,7 +352,7 @@ any other port                  450 ps    450 ps     424 ps
 ==============================  ========  =========  ==============
 
 In the shift mode all ports have 5 ns, half the shift period.
-The picker sits at the crossing and the flush register (S4) near the north edge, so the picker's cycle also carries the flush about 80 um north.
+The picker sits at the crossing and the flush register (S5) near the north edge, so the picker's cycle also carries the flush about 80 um north.
 The lrb hops and the short load writes into bank entries will carry most of the hold repair.
 
 Exceptions
