@@ -301,7 +301,8 @@ SSIT macros
 ~~~~~~~~~~~
 
 The eight SSIT macros stand in two rows of four, one at the north end and one at the south end of u_pred (the Design review, row R11).
-Each row is two pairs, a macro in MY beside one in R0, whose pin edges face a 5 um pin channel between them.
+Each row is two pairs whose pin edges face a 5 um pin channel between them.
+The north row has MY beside R0, and the south row is its mirror image (R180 beside MX), so that the data pins, which sit toward one end of each pin edge, face the LFST in both rows.
 The pin channels open toward the LFST, which lies between the rows.
 A row is 4 x 8.36 um + 2 x 5 um = 43.4 um wide and 42 um tall, and fits in the predictor's width of about 76 um.
 
