@@ -27,17 +27,20 @@ module ldq_top_picker
 );
 
   // squash window
-  logic [1:0] past_sq_valid;
-  logic [ROB_W-1:0] past_sq_rob [2];
+  // A bank clears discarded entries at the edge that ends the second cycle after the squash is in S1,
+  // and its search in that cycle still sees them, so the squashes of the last four S1 cycles are checked.
+  logic [2:0] past_sq_valid;
+  logic [ROB_W-1:0] past_sq_rob [3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      past_sq_valid <= 2'b00;
+      past_sq_valid <= 3'b000;
     end else begin
-      past_sq_valid <= {past_sq_valid[0], sq_valid};
+      past_sq_valid <= {past_sq_valid[1:0], sq_valid};
     end
     past_sq_rob[0] <= sq_rob;
     past_sq_rob[1] <= past_sq_rob[0];
+    past_sq_rob[2] <= past_sq_rob[1];
   end
 
   logic pending_valid;
@@ -58,6 +61,8 @@ module ldq_top_picker
       if (past_sq_valid[0] && !rob_older(rob, past_sq_rob[0]))
         live[b] = 1'b0;
       if (past_sq_valid[1] && !rob_older(rob, past_sq_rob[1]))
+        live[b] = 1'b0;
+      if (past_sq_valid[2] && !rob_older(rob, past_sq_rob[2]))
         live[b] = 1'b0;
       before_pending[b] = rob_older(rob, pending_rob);
     end
