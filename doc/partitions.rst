@@ -41,7 +41,7 @@ al_rob              in   10     ROB ID.
 al_ssid_valid       in   1      The load found a set at dispatch.
 al_ssid             in   8      Its SSID.
 al_pchash           in   19     Its PC hash, written into u_pchash.
-vio_valid           out  1      Violation register (S3).
+vio_valid           out  1      Violation register (S4).
 vio_entry           out  6      Entry of the oldest violator.
 vio_wrap            out  1      Its wrap bit.
 vio_rob             out  10     Its ROB ID.
@@ -82,7 +82,7 @@ dsp_ready           out  1      Registered. The top registers it once more to it
 dsp_wait_valid      out  8      Wait tags, from the D4 register. The top registers them once more.
 dsp_wait_rob        out  80     Wait-tag ROB IDs.
 rob_head            in   10     ret_rob_head, from S1.
-sq_valid            in   1      Squash, from S2.
+sq_valid            in   1      Squash, from S1.
 sq_rob              in   10     First discarded ROB ID, from S1.
 alN_valid           out  1      Allocation for bank N (0 to 3), from the D4 register.
 alN_entry           out  6      As ldq_bank al_entry.
