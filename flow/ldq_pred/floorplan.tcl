@@ -31,7 +31,8 @@ foreach inst [lrange $ssit 4 7] offset $offsets orientation {R180 MX R180 MX} {
 }
 
 # pins
-pin_region top 2 [expr {$die_width - 2}] {dsp_*}
+# The dispatch pins face the top's D1 and wait-tag registers in the channel to the west,
+# because over the predictor the top has only M7 to bring wires down from the north edge.
 foreach {patterns low high} $west_pin_spans {
   pin_region left [expr {$low * $die_height}] [expr {$high * $die_height}] $patterns
 }

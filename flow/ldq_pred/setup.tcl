@@ -19,6 +19,7 @@ set west_pin_spans {
   {al2_* al3_*}                                   0.01 0.075
   {cfg_* ev_* st_*}                               0.20 0.40
   {tr_* rob_head* sq_* clk rst_n scan_*}          0.465 0.535
+  {dsp_*}                                         0.55 0.915
   {al0_* al1_*}                                   0.925 0.99
 }
 
