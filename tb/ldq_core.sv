@@ -35,6 +35,10 @@ class ldq_core;
   int     ldx_delay;
   int     sta_delay;
   int     retire_delay;
+  int     stale_per_mille;
+  bit     fixed_group;
+  int     fixed_kind[8];
+  bit [42:0] fixed_base;
   bit     react;
   bit     hold_retire;
 
@@ -54,6 +58,7 @@ class ldq_core;
   // reaction to flushes
   ldq_instr   pending;
   bit         pending_valid;
+  bit         pending_tail;
   ldq_instr   barrier;
   bit         barrier_valid;
 
@@ -89,6 +94,7 @@ class ldq_core;
     head_rob = 0;
     head_lq = 0;
     pending_valid = 0;
+    pending_tail = 0;
     barrier_valid = 0;
     want_group = 0;
     want_ldx.delete();
@@ -217,6 +223,7 @@ class ldq_core;
         if (rob_q.size() != 0) begin
           x = rob_q[0];
         end else begin
+          pending_tail = 1;
           return;
         end
       end else begin
@@ -256,9 +263,9 @@ class ldq_core;
         break;
       if (x.is_load() && (x.exec_cycle < 0 || x.exec_cycle > c - 1))
         break;
-      if (x.is_store() && (x.sta_cycle < 0 || c < x.sta_cycle + 5))
+      if (x.is_store() && (x.sta_cycle < 0 || c < x.sta_cycle + 6))
         break;
-      assert (!x.is_store() || c >= x.sta_cycle + 5)
+      assert (!x.is_store() || c >= x.sta_cycle + 6)
         else $error("core: ret_rob_head passes store rob %03h in cycle %0d, its sta_ was in %0d", x.rob, c, x.sta_cycle);
       void'(rob_q.pop_front());
       if (x.is_load()) begin
@@ -300,6 +307,9 @@ class ldq_core;
     if (want_group) begin
       kinds = want_kind;
       base = want_base;
+    end else if (fixed_group) begin
+      kinds = fixed_kind;
+      base = fixed_base;
     end else if (auto_dispatch) begin
       int b;
       choose_block(b);
@@ -455,6 +465,8 @@ class ldq_core;
           if ($urandom_range(999, 0) < seed_per_mille && model.walk_distance() > 120 && !model.training_busy() &&
               model.settled(model.settings[model.S_CTRL], c + 20))
             seed_violation(i);
+          else if ($urandom_range(999, 0) < stale_per_mille && retired_loads.size() != 0)
+            rob_q[i].addr = retired_loads[$urandom_range(retired_loads.size() - 1, 0)].addr;
           put_sta(in.sta_valid[0] ? 1 : 0, rob_q[i], in, c);
         end
       end
@@ -530,7 +542,11 @@ class ldq_core;
     end else if (pending_valid && squash_allowed(c, o)) begin
       squash_from(index_of(pending), in, c);
       pending_valid = 0;
+      pending_tail = 0;
       barrier_valid = 0;
+    end else if (pending_tail && squash_allowed(c, o)) begin
+      squash_from(rob_q.size(), in, c);
+      pending_tail = 0;
     end else if (squash_per_mille != 0 && $urandom_range(999, 0) < squash_per_mille && rob_q.size() > 40 &&
                !pending_valid && squash_allowed(c, o)) begin
       squash_from(rob_q.size() - $urandom_range(30, 1), in, c);

@@ -53,6 +53,10 @@ class ldq_ref;
     bit [7:0][18:0] hash;
     bit [7:0]       drop;
     bit [7:0]       drop_late;
+    bit [7:0]       lfst_drop;
+    bit [7:0]       lfst_either;
+    bit [7:0]       tag2_valid;
+    bit [7:0][9:0]  tag2_rob;
     bit [7:0]       cancel;
     bit [7:0]       tag_valid;
     bit [7:0][9:0]  tag_rob;
@@ -66,12 +70,14 @@ class ldq_ref;
     bit        ssid_valid;
     bit [7:0]  ssid;
     bit [63:0] handoff;
-    bit [63:0] start_min;
-    bit [63:0] start_max;
+    bit        started;
+    bit [63:0] leave;
+    bit        need_load;
+    bit        need_store;
+    bit        read_done;
+    bit [63:0] last_read;
     bit        decided;
-    bit        resolved;
     bit [1:0]  nwrite;
-    bit [1:0]  written;
     bit        merged_first;
     bit [2:0]  bank0;
     bit [7:0]  row0;
@@ -80,8 +86,7 @@ class ldq_ref;
     bit [7:0]  row1;
     bit [31:0] data1;
     bit        stale;
-    bit        new_set;
-    bit [63:0] last_write;
+    bit [63:0] finish;
   } train_t;
 
   typedef struct packed {
@@ -129,14 +134,16 @@ class ldq_ref;
   bit [31:0] ssit[8][256];
   bit        lfst_valid[256];
   bit [9:0]  lfst_rob[256];
+  bit        lfst_alt_valid[256];
+  bit [9:0]  lfst_alt_rob[256];
   bit [7:0]  alloc_ssid;
   train_t    tq[$];
   longint    wr_edge[$];
   bit [2:0]  wr_bank[$];
   bit [7:0]  wr_row[$];
   bit [31:0] wr_data[$];
-  longint    last_train_end_min;
-  longint    last_train_end_max;
+  longint    last_train_end;
+  bit        low_pred[longint];
 
   // clear walk
   bit     walk_on;
@@ -223,16 +230,22 @@ class ldq_ref;
   function void clear_clk_state();
     foreach (lq[b, e])
       lq[b][e] = '0;
-    foreach (lfst_valid[s])
+    foreach (lfst_valid[s]) begin
       lfst_valid[s] = 0;
+      lfst_alt_valid[s] = 0;
+    end
     hold_valid = 0;
     hold_ended = 0;
     tq.delete();
     alloc_ssid = 0;
     walk_on = 0;
     walk_seen = 0;
-    last_train_end_min = 0;
-    last_train_end_max = 0;
+    last_train_end = -1;
+    low_pred.delete();
+    wr_edge.delete();
+    wr_bank.delete();
+    wr_row.delete();
+    wr_data.delete();
     for (int i = 0; i < NCOUNT; i++) begin
       cnt_lo[i] = 0;
       cnt_hi[i] = 0;
@@ -264,7 +277,14 @@ class ldq_ref;
   endfunction
 
   // settings
-  function bit setting_may(setting_t s, longint c, bit [31:0] mask, bit [31:0] value);
+  longint wild_until[2];
+  longint pick_note;
+
+  function bit setting_may(int index, longint c, bit [31:0] mask, bit [31:0] value);
+    setting_t s;
+    s = settings[index];
+    if (c < wild_until[index])
+      return 1;
     if (c < s.lo)
       return (s.old_value & mask) == value;
     if (c >= s.hi)
@@ -279,7 +299,7 @@ class ldq_ref;
       s.old_value = s.new_value;
       s.lo = lo;
     end else if (value != s.new_value && value != s.old_value) begin
-      fail($sformatf("bench: setting %0d written again while in transfer", index));
+      wild_until[index] = hi;
     end
     s.new_value = value;
     s.hi = hi;
@@ -287,6 +307,8 @@ class ldq_ref;
   endfunction
 
   function bit settled(setting_t s, longint c);
+    if (c < wild_until[0] || c < wild_until[1])
+      return 0;
     return c >= s.hi || s.old_value == s.new_value;
   endfunction
 
@@ -447,7 +469,6 @@ class ldq_ref;
       l_new = alloc_ssid;
       s_new = alloc_ssid;
       alloc_ssid++;
-      tr.new_set = 1;
     end else if (lhas && !shas) begin
       give_s = 1;
       s_new = le[14:7];
@@ -512,140 +533,124 @@ class ldq_ref;
                cyc, tr.load_hash, tr.store_hash, lhas, shas, tr.nwrite, tr.stale);
   endfunction
 
-  // read window outcome of the head training for one start cycle
-  function bit train_reads_ok(train_t tr, longint s, bit together);
-    bit lok;
-    bit sok;
+  // training read of cycle c, which the group in D1 leaves free or not
+  function void train_read(longint c);
+    bit [7:0] f;
     bit [2:0] lb;
     bit [2:0] sb;
+    train_t tr;
+    tr = tq[0];
+    f = free_d1.exists(c) ? free_d1[c] : 8'hff;
     lb = tr.load_hash[2:0];
     sb = tr.store_hash[2:0];
-    lok = 0;
-    sok = 0;
-    for (longint x = s; x < s + 16; x++) begin
-      bit [7:0] f;
-      f = free_d1.exists(x) ? free_d1[x] : 8'hff;
-      if (lb == sb && tr.load_hash[11:4] != tr.store_hash[11:4]) begin
-        if (f[lb] && lok)
-          sok = 1;
-        if (f[lb])
-          lok = 1;
-      end else if (together && lb != sb) begin
-        if (f[lb] && f[sb]) begin
-          lok = 1;
-          sok = 1;
-        end
-      end else begin
-        if (f[lb])
-          lok = 1;
-        if (f[sb])
-          sok = 1;
+    if (lb == sb && tr.load_hash[11:4] == tr.store_hash[11:4]) begin
+      if (f[lb]) begin
+        tr.need_load = 0;
+        tr.need_store = 0;
       end
+    end else if (lb == sb) begin
+      if (f[lb] && tr.need_load)
+        tr.need_load = 0;
+      else if (f[lb] && tr.need_store)
+        tr.need_store = 0;
+    end else begin
+      if (f[lb])
+        tr.need_load = 0;
+      if (f[sb])
+        tr.need_store = 0;
     end
-    return lok && sok;
+    if (verbose)
+      $display("REF %0d: training read window, free banks %02h, load bank %0d store bank %0d", c, f, lb, sb);
+    if (!tr.need_load && !tr.need_store) begin
+      tr.read_done = 1;
+      tr.last_read = c;
+    end
+    tq[0] = tr;
   endfunction
 
-  function void train_finish(longint end_min, longint end_max, bit dropped);
+  function void train_end(longint e, bit dropped);
     train_t tr;
     tr = tq.pop_front();
     if (dropped) begin
-      if (tr.new_set)
-        alloc_ssid--;
-      count_at(C_DROP, end_max + 2, end_min);
+      count_at(C_DROP, e, e);
     end else begin
-      count_at(C_TRAIN, end_max + 2, end_min);
+      count_at(C_TRAIN, e, e);
       if (tr.stale)
-        count_at(C_STALE, end_max + 2, end_min);
+        count_at(C_STALE, e, e);
     end
-    last_train_end_min = end_min;
-    last_train_end_max = end_max;
-    if (tq.size() != 0)
-      train_setup_head();
+    last_train_end = e;
+    if (verbose)
+      $display("REF %0d: training handed off at %0d ends%s", e, tr.handoff, dropped ? ", dropped" : "");
   endfunction
 
-  function void train_setup_head();
-    longint smin;
-    longint smax;
-    smin = tq[0].handoff + 1;
-    if (last_train_end_min + 1 > smin)
-      smin = last_train_end_min + 1;
-    smax = tq[0].handoff + 3;
-    if (last_train_end_max + 3 > smax)
-      smax = last_train_end_max + 3;
-    if (walk_seen && walk_end + 1 > smin)
-      smin = walk_end + 1;
-    if (walk_seen && walk_end + 5 > smax)
-      smax = walk_end + 5;
-    tq[0].start_min = smin;
-    tq[0].start_max = smax;
+  // walk due or running as seen by a training that could leave the queue in cycle t
+  function int walk_blocks(longint t);
+    longint lo;
+    longint hi;
+    bit any;
+    if (walk_on)
+      return 1;
+    if (!walk_seen)
+      return 0;
+    if (t <= walk_end)
+      return 1;
+    walk_reach(lo, hi, any);
+    if (!any || t < lo - 1)
+      return 0;
+    if (t > hi + 1)
+      return 1;
+    return 2;
   endfunction
 
-  // per-cycle training upkeep
+  // per-cycle training progress, in step(t) after the D1 free banks of cycle t are known
   function void train_upkeep(longint t);
     if (tq.size() == 0)
       return;
-    if (walk_on) begin
-      if (tq[0].written != 0)
-        fail($sformatf("training writes not finished when the walk started at %0d", walk_w));
+    if (!tq[0].started) begin
+      int wb;
+      if (t < longint'(tq[0].handoff) + 2 || t <= last_train_end)
+        return;
+      wb = walk_blocks(t);
+      if (wb == 2) begin
+        fail($sformatf("bench: training handed off at %0d could leave the queue while a walk may be due", tq[0].handoff));
+        return;
+      end
+      if (wb == 1)
+        return;
+      tq[0].started = 1;
+      tq[0].leave = t;
+      tq[0].need_load = 1;
+      tq[0].need_store = 1;
       return;
     end
-    if (!tq[0].decided) begin
-      train_setup_head();
-      if (t >= longint'(tq[0].start_min))
-        train_decide();
-      else
-        return;
+    if (!tq[0].read_done) begin
+      if (t >= longint'(tq[0].leave) + 1 && t <= longint'(tq[0].leave) + 16)
+        train_read(t);
+      if (!tq[0].read_done && t == longint'(tq[0].leave) + 16)
+        train_end(t, 1);
+      return;
     end
-    if (t == longint'(tq[0].start_max) + 16 && !tq[0].resolved) begin
-      bit ok_first;
-      bit ok;
-      ok_first = train_reads_ok(tq[0], tq[0].start_min, 0);
-      for (longint s = tq[0].start_min; s <= tq[0].start_max; s++) begin
-        if (train_reads_ok(tq[0], s, 0) != ok_first || train_reads_ok(tq[0], s, 1) != ok_first)
-          fail($sformatf("bench: read window of the training handed off at %0d is not decided by the traffic", tq[0].handoff));
-      end
-      ok = ok_first;
-      if (!ok) begin
-        if (tq[0].written != 0)
-          fail($sformatf("training handed off at %0d wrote the SSIT but its banks were never free in 16 cycles", tq[0].handoff));
-        else
-          train_finish(tq[0].start_min + 15, tq[0].start_max + 17, 1);
-        return;
-      end
+    if (!tq[0].decided && t == longint'(tq[0].last_read) + 3) begin
+      longint c;
+      c = tq[0].last_read;
+      train_decide();
       if (tq[0].nwrite == 0) begin
-        train_finish(tq[0].start_min + 1, tq[0].start_max + 17, 0);
+        train_end(t, 0);
         return;
       end
-    end
-    if (tq.size() != 0 && tq[0].decided && tq[0].nwrite != 0 && tq[0].written == 0 &&
-        t > longint'(tq[0].start_max) + 40)
-      fail($sformatf("training handed off at %0d did not write the SSIT within 40 cycles of its start", tq[0].handoff));
-  endfunction
-
-  // a write seen now means that any head training without writes has ended
-  function void train_skip_silent(longint c);
-    while (tq.size() != 0 && !walk_on) begin
-      if (!tq[0].decided) begin
-        train_setup_head();
-        if (c >= longint'(tq[0].start_min))
-          train_decide();
-        else
-          break;
+      ssit_put(c + 6, tq[0].bank0, tq[0].row0, tq[0].data0);
+      low_pred[c + 5] = 1;
+      if (tq[0].merged_first)
+        ssit_put(c + 6, tq[0].bank1, tq[0].row1, tq[0].data1);
+      if (tq[0].nwrite == 2) begin
+        ssit_put(c + 7, tq[0].bank1, tq[0].row1, tq[0].data1);
+        low_pred[c + 6] = 1;
       end
-      if (tq[0].nwrite != 0 || tq[0].written != 0)
-        break;
-      if (!train_reads_ok(tq[0], tq[0].start_min, 0))
-        break;
-      train_finish(tq[0].start_min + 1, c, 0);
+      tq[0].finish = c + 5 + tq[0].nwrite;
+      return;
     end
-  endfunction
-
-  function bit train_write_allowed(longint at_edge);
-    if (tq.size() == 0 || walk_on)
-      return 0;
-    if (!tq[0].decided || tq[0].nwrite == 0 || tq[0].written != 0)
-      return 0;
-    return at_edge >= longint'(tq[0].start_min) + 3;
+    if (tq[0].decided && t == longint'(tq[0].finish))
+      train_end(t, 0);
   endfunction
 
   function void ssit_put(longint at_edge, bit [2:0] bank, bit [7:0] row, bit [31:0] data);
@@ -657,50 +662,26 @@ class ldq_ref;
       $display("REF %0d: ssit bank %0d row %0d <= %08h at edge %0d", cyc, bank, row, data, at_edge);
   endfunction
 
-  // training write at the edge that ends cycle t, seen as dsp_ready low in t-1
-  function void train_write(longint t);
-    if (tq[0].written == 0) begin
-      ssit_put(t, tq[0].bank0, tq[0].row0, tq[0].data0);
-      if (tq[0].merged_first)
-        ssit_put(t, tq[0].bank1, tq[0].row1, tq[0].data1);
-    end else begin
-      ssit_put(t, tq[0].bank1, tq[0].row1, tq[0].data1);
-    end
-    tq[0].written++;
-    tq[0].last_write = t;
-    if (tq[0].written == tq[0].nwrite) begin
-      tq[0].resolved = 1;
-      train_finish(t, t + 2, 0);
-    end
-  endfunction
-
-  // hand-off into the training queue at the edge that ends cycle h
-  function void handoff(longint h, sel_t s);
-    int waiting_min;
-    int waiting_max;
+  // hand-off of the flush visible in cycle f, entering the queue at the edge that ends f+1
+  function void handoff(longint f, sel_t s);
+    int waiting;
     train_t tr;
-    waiting_min = tq.size();
-    waiting_max = tq.size();
-    if (tq.size() != 0 && !walk_on) begin
-      if (longint'(tq[0].start_max) < h)
-        waiting_max--;
-      if (longint'(tq[0].start_min) <= h)
-        waiting_min--;
-    end
-    if (waiting_max < 4) begin
+    waiting = 0;
+    foreach (tq[i])
+      if (!tq[i].started)
+        waiting++;
+    if (waiting < 4) begin
       tr = '0;
       tr.load_hash = s.load_hash;
       tr.store_hash = s.store_hash;
       tr.ssid_valid = s.ssid_valid;
       tr.ssid = s.ssid;
-      tr.handoff = h;
+      tr.handoff = f;
       tq.push_back(tr);
-      if (tq.size() == 1)
-        train_setup_head();
-    end else if (waiting_min >= 4) begin
-      count_at(C_DROP, h + 2, h);
     end else begin
-      fail($sformatf("bench: training queue occupancy undecided at hand-off %0d", h));
+      count_at(C_DROP, f + 1, f + 1);
+      if (verbose)
+        $display("REF %0d: hand-off of the flush at %0d dropped, queue full", cyc, f);
     end
   endfunction
 
@@ -745,34 +726,28 @@ class ldq_ref;
         if (o.dsp_ready)
           msg = $sformatf("dsp_ready: cycle %0d high during the clear walk that started at %0d", c, walk_w);
         ssit_write[c] = 1;
+      end else if (low_pred.exists(c) && low_pred[c]) begin
+        ssit_write[c] = 1;
+        if (o.dsp_ready)
+          msg = $sformatf("dsp_ready: cycle %0d high, but a training writes the SSIT at the edge that ends cycle %0d", c, c + 1);
       end else if (!o.dsp_ready) begin
         ssit_write[c] = 1;
-        if (!(tq.size() != 0 && tq[0].written == 1 && tq[0].nwrite == 2 && tq[0].last_write == c))
-          train_skip_silent(c);
-        if (tq.size() != 0 && tq[0].written == 1 && tq[0].nwrite == 2 && tq[0].last_write == c) begin
-          train_write(c + 1);
-        end else if (train_write_allowed(c + 1)) begin
-          train_write(c + 1);
-        end else if (walk_may_start(c + 1) && tq.size() == 0) begin
+        if (walk_may_start(c + 1) && !(tq.size() != 0 && tq[0].started)) begin
           walk_on = 1;
           walk_w = c + 1;
           if (verbose)
             $display("REF %0d: periodic walk starts at %0d", c, walk_w);
-        end else if (walk_may_start(c + 1)) begin
-          msg = $sformatf("bench: walk start at %0d with training pending", c + 1);
         end else begin
           msg = $sformatf("dsp_ready: cycle %0d low with no SSIT write due", c);
         end
       end else begin
         ssit_write[c] = 0;
-        if (tq.size() != 0 && tq[0].written == 1 && tq[0].nwrite == 2 && tq[0].last_write == c)
-          msg = $sformatf("dsp_ready: cycle %0d high between the two write cycles of one training", c);
         if (walk_seen && !walk_on) begin
           longint lo;
           longint hi;
           bit any;
           walk_reach(lo, hi, any);
-          if (any && c + 1 > hi + 5 && tq.size() == 0)
+          if (any && c + 1 > hi + 5 && !(tq.size() != 0 && tq[0].started))
             msg = $sformatf("walk: no periodic walk by cycle %0d (counter reaches the interval at %0d..%0d)", c, lo, hi);
         end
       end
@@ -783,31 +758,34 @@ class ldq_ref;
       longint g;
       g = c - 6;
       for (int k = 0; k < 8; k++) begin
-        bit ev;
-        bit [9:0] er;
-        bit alt;
-        ev = 0;
-        er = 0;
-        alt = 0;
+        bit [10:0] got;
+        bit [10:0] main_tag;
+        bit [10:0] alt_tag;
+        bit zero_ok;
+        bit main_ok;
+        bit alt_ok;
+        got = {o.wait_valid[k], o.wait_rob[k]};
+        main_tag = 0;
+        alt_tag = 0;
+        zero_ok = 1;
+        main_ok = 0;
+        alt_ok = 0;
         if (acc.exists(g) && acc[g]) begin
           group_t gr;
           gr = grp[g];
-          if (gr.valid[k] && (gr.load[k] || gr.store[k]) && !gr.drop[k] && gr.tag_valid[k]) begin
-            if (gr.pred_may1) begin
-              ev = 1;
-              er = gr.tag_rob[k];
-              alt = gr.pred_may0;
-            end
-            if (gr.drop_late[k]) begin
-              ev = 0;
-              er = 0;
-              alt = 0;
-            end
+          if (gr.valid[k] && (gr.load[k] || gr.store[k]) && !gr.drop[k] && (gr.tag_valid[k] || gr.tag2_valid[k])) begin
+            main_tag = gr.tag_valid[k] ? {1'b1, gr.tag_rob[k]} : 11'h0;
+            alt_tag = gr.tag2_valid[k] ? {1'b1, gr.tag2_rob[k]} : 11'h0;
+            main_ok = gr.pred_may1;
+            alt_ok = gr.pred_may1;
+            zero_ok = gr.pred_may0 || gr.drop_late[k] || (main_ok && (main_tag == 0 || alt_tag == 0));
           end
         end
-        if (!(o.wait_valid[k] == ev && o.wait_rob[k] == er) && !(alt && o.wait_valid[k] == 0 && o.wait_rob[k] == 0)) begin
-          msg = $sformatf("dsp_wait: cycle %0d slot %0d expected valid %0d rob %03h, got valid %0d rob %03h (group of cycle %0d)",
-                          c, k, ev, er, o.wait_valid[k], o.wait_rob[k], g);
+        if (!(zero_ok && got == 0) && !(main_ok && got == main_tag) && !(alt_ok && got == alt_tag)) begin
+          msg = $sformatf("dsp_wait: cycle %0d slot %0d expected valid %0d rob %03h%s, got valid %0d rob %03h (group of cycle %0d)",
+                          c, k, main_ok ? main_tag[10] : 1'b0, main_ok ? main_tag[9:0] : 10'h0,
+                          (alt_ok && alt_tag != main_tag) ? $sformatf(" or %03x", alt_tag) : (zero_ok && main_ok && main_tag != 0 ? " or none" : ""),
+                          o.wait_valid[k], o.wait_rob[k], g);
           break;
         end
       end
@@ -922,11 +900,11 @@ class ldq_ref;
 
   // combinational work of cycle t on the state after the edge that ends t-1
   function void evaluate(longint t);
-    // search for the checks of cycle t-2
-    if (active(t - 2) && inh.exists(t - 2)) begin
+    // search for the checks of cycle t-3
+    if (active(t - 3) && inh.exists(t - 3)) begin
       ldq_port_in_t s;
       sel_t best;
-      s = inh[t - 2];
+      s = inh[t - 3];
       best = '0;
       for (int b = 0; b < 4; b++) begin
         for (int e = 0; e < ENTRIES; e++) begin
@@ -1006,6 +984,8 @@ class ldq_ref;
       g = grp[t - 4];
       g.tag_valid = 0;
       g.tag_rob = 0;
+      g.tag2_valid = 0;
+      g.tag2_rob = 0;
       for (int k = 0; k < 8; k++) begin
         bit [7:0] sid;
         if (!(g.valid[k] && (g.load[k] || g.store[k]) && g.found[k]))
@@ -1018,23 +998,34 @@ class ldq_ref;
             break;
           end
         end
+        g.tag2_valid[k] = g.tag_valid[k];
+        g.tag2_rob[k] = g.tag_rob[k];
         if (!g.tag_valid[k] && lfst_valid[sid] && older_rob(lfst_rob[sid], g.rob[k])) begin
           g.tag_valid[k] = 1;
           g.tag_rob[k] = lfst_rob[sid];
         end
+        if (!g.tag2_valid[k]) begin
+          if (lfst_alt_valid[sid] && older_rob(lfst_alt_rob[sid], g.rob[k])) begin
+            g.tag2_valid[k] = 1;
+            g.tag2_rob[k] = lfst_alt_rob[sid];
+          end else begin
+            g.tag2_valid[k] = g.tag_valid[k];
+            g.tag2_rob[k] = g.tag_rob[k];
+          end
+        end
       end
-      g.pred_may1 = setting_may(settings[S_CTRL], t, 32'h1, 32'h1);
-      g.pred_may0 = setting_may(settings[S_CTRL], t, 32'h1, 32'h0);
+      g.pred_may1 = setting_may(S_CTRL, t, 32'h1, 32'h1);
+      g.pred_may0 = setting_may(S_CTRL, t, 32'h1, 32'h0);
       grp[t - 4] = g;
     end
   endfunction
 
   // register updates at the edge that ends cycle t
   function void edge_update(longint t);
-    // load-execute writes of cycle t-1
-    if (active(t - 1) && inh.exists(t - 1)) begin
+    // load-execute writes of cycle t-2
+    if (active(t - 2) && inh.exists(t - 2)) begin
       ldq_port_in_t s;
-      s = inh[t - 1];
+      s = inh[t - 2];
       for (int p = 0; p < 3; p++) begin
         if (s.ldx_valid[p]) begin
           int b;
@@ -1052,10 +1043,10 @@ class ldq_ref;
       end
     end
 
-    // retirement and squash of cycle t-2
-    if (active(t - 2) && inh.exists(t - 2)) begin
+    // retirement and squash of cycle t-3
+    if (active(t - 3) && inh.exists(t - 3)) begin
       ldq_port_in_t s;
-      s = inh[t - 2];
+      s = inh[t - 3];
       for (int b = 0; b < 4; b++)
         for (int e = 0; e < ENTRIES; e++)
           if (lq[b][e].valid) begin
@@ -1086,22 +1077,34 @@ class ldq_ref;
       end
     end
 
-    // last-store table: retirement and squash of cycle t-1, then the D4 writes of the group of t-4
+    // last-store table: retirement of cycle t-1 and squash of cycle t-2, then the D4 writes of the group of t-4
     if (active(t - 1) && inh.exists(t - 1)) begin
       ldq_port_in_t s;
       s = inh[t - 1];
       for (int i = 0; i < 256; i++) begin
         if (lfst_valid[i] && older_rob(lfst_rob[i], s.rob_head))
           lfst_valid[i] = 0;
-        if (lfst_valid[i] && s.squash_valid && discards_rob(s.squash_rob, lfst_rob[i]))
+        if (lfst_alt_valid[i] && older_rob(lfst_alt_rob[i], s.rob_head))
+          lfst_alt_valid[i] = 0;
+      end
+    end
+    if (active(t - 2) && inh.exists(t - 2) && inh[t - 2].squash_valid) begin
+      ldq_port_in_t s;
+      s = inh[t - 2];
+      for (int i = 0; i < 256; i++) begin
+        if (lfst_valid[i] && discards_rob(s.squash_rob, lfst_rob[i]))
           lfst_valid[i] = 0;
+        if (lfst_alt_valid[i] && discards_rob(s.squash_rob, lfst_alt_rob[i]))
+          lfst_alt_valid[i] = 0;
       end
     end
     if (acc.exists(t - 4) && acc[t - 4]) begin
       group_t g;
       g = grp[t - 4];
       for (int k = 0; k < 8; k++)
-        if (g.valid[k] && g.store[k] && g.found[k] && !g.drop[k]) begin
+        if (g.valid[k] && g.store[k] && g.found[k] && !g.lfst_drop[k]) begin
+          lfst_alt_valid[g.ssid[k]] = g.lfst_either[k] && lfst_valid[g.ssid[k]];
+          lfst_alt_rob[g.ssid[k]] = lfst_rob[g.ssid[k]];
           lfst_valid[g.ssid[k]] = 1;
           lfst_rob[g.ssid[k]] = g.rob[k];
         end
@@ -1118,8 +1121,10 @@ class ldq_ref;
 
     // clear walk
     if (walk_on && t == walk_w) begin
-      foreach (lfst_valid[i])
+      foreach (lfst_valid[i]) begin
         lfst_valid[i] = 0;
+        lfst_alt_valid[i] = 0;
+      end
       foreach (ssit[b, r])
         ssit[b][r] = 0;
     end
@@ -1128,8 +1133,6 @@ class ldq_ref;
       walk_seen = 1;
       walk_end = t;
       count_at(C_CLEAR, t + 2, t);
-      if (tq.size() != 0)
-        train_setup_head();
     end
     if (walk_on && t >= walk_w)
       n_walk_cycles++;
@@ -1150,18 +1153,22 @@ class ldq_ref;
 
     // squash: slots in D1 to D4, allocations, the hold-off
     if (in.squash_valid) begin
-      for (longint g = t - 4; g <= t; g++) begin
+      for (longint g = t - 5; g <= t; g++) begin
         if (acc.exists(g) && acc[g]) begin
           group_t gr;
           gr = grp[g];
           for (int k = 0; k < 8; k++) begin
             if (gr.valid[k] && discards_rob(in.squash_rob, gr.rob[k])) begin
-              if (g == t - 4)
+              if (g <= t - 4)
                 gr.drop_late[k] = 1;
               else
                 gr.drop[k] = 1;
+              if (g >= t - 2)
+                gr.lfst_drop[k] = 1;
+              else if (g == t - 3)
+                gr.lfst_either[k] = 1;
             end
-            if (gr.valid[k] && gr.load[k] && discards_lq(in.squash_lqid, gr.lqid[k]))
+            if (g >= t - 3 && gr.valid[k] && gr.load[k] && discards_lq(in.squash_lqid, gr.lqid[k]))
               gr.cancel[k] = 1;
           end
           grp[g] = gr;
@@ -1195,12 +1202,12 @@ class ldq_ref;
     if (fl_raised.exists(t - 1) && fl_raised[t - 1] && pfl[t - 1].sel.source != 2) begin
       bit may1;
       bit may0;
-      may1 = setting_may(settings[S_CTRL], t, 32'h2, 32'h2);
-      may0 = setting_may(settings[S_CTRL], t, 32'h2, 32'h0);
+      may1 = setting_may(S_CTRL, t, 32'h2, 32'h2);
+      may0 = setting_may(S_CTRL, t, 32'h2, 32'h0);
       if (may1 && may0)
         fail($sformatf("bench: flush at %0d while TRAIN_EN is in transfer", t - 1));
       else if (may1)
-        handoff(t, pfl[t - 1].sel);
+        handoff(t - 1, pfl[t - 1].sel);
     end
   endfunction
 
@@ -1215,10 +1222,15 @@ class ldq_ref;
       return f;
     s = vsel[t - 1];
     removed = 0;
-    for (longint q = t - 3; q <= t - 1; q++)
+    for (longint q = t - 4; q <= t - 1; q++)
       if (squash_at(q) && discards_lq(inh[q].squash_lqid, s.lqptr))
         removed = 1;
     held = hold_valid && !hold_ended && !older_lq(s.lqptr, hold_lqptr);
+    if (verbose && (removed || held) && pick_note != t) begin
+      pick_note = t;
+      $display("REF %0d: selection rob %03h lqid %03h cause %0d %s (hold %0d lqid %03h from %0d)", t, s.rob, s.lqptr, s.source,
+               removed ? "removed" : "held off", hold_valid && !hold_ended, hold_lqptr, hold_f);
+    end
     if (!removed && !held) begin
       f.valid = 1;
       f.sel = s;

@@ -102,8 +102,11 @@ class ldq_ref_apb;
       end
       return msg;
     end
-    if (unchecked(pcyc))
+    if (unchecked(pcyc)) begin
+      if (psel && penable && pwrite && pready && offset_writable(paddr) && pprot[0] && !pprot[1])
+        apply_write(paddr, pwdata, pstrb);
       return msg;
+    end
 
     access = psel && penable;
     if (!pready)
@@ -133,34 +136,36 @@ class ldq_ref_apb;
         err = !offset_known(paddr) || !offset_writable(paddr) || !pprot[0] || pprot[1];
         if (pslverr != err)
           msg = $sformatf("apb: write of %08h to %02h (pprot %0d) pslverr %0d, expected %0d", pwdata, paddr, pprot, pslverr, err);
-        if (err) begin
+        if (err)
           n_errors++;
-        end else begin
-          bit [31:0] m;
-          m = {{8{pstrb[3]}}, {8{pstrb[2]}}, {8{pstrb[1]}}, {8{pstrb[0]}}};
-          if (paddr == 8'h00) begin
-            bit [31:0] v;
-            v = ((ctrl & ~m) | (pwdata & m)) & 32'h3;
-            if (v != ctrl) begin
-              ctrl = v;
-              clk_side.apb_ctrl = v;
-              clk_side.setting_change(clk_side.S_CTRL, v, clk_side.cyc + 1,
-                                      clk_side.cyc + longint'(8.0 * PCLK_NS / clk_side.period()) + 10);
-            end
-          end else begin
-            bit [31:0] v;
-            v = (interval & ~m) | (pwdata & m);
-            if (v != interval) begin
-              interval = v;
-              clk_side.apb_interval = v;
-              clk_side.setting_change(clk_side.S_INTERVAL, v, clk_side.cyc + 1,
-                                      clk_side.cyc + longint'(8.0 * PCLK_NS / clk_side.period()) + 10);
-            end
-          end
-        end
+        else
+          apply_write(paddr, pwdata, pstrb);
       end
     end
     return msg;
+  endfunction
+
+  function void apply_write(bit [7:0] paddr, bit [31:0] pwdata, bit [3:0] pstrb);
+    bit [31:0] m;
+    bit [31:0] v;
+    longint hi;
+    m = {{8{pstrb[3]}}, {8{pstrb[2]}}, {8{pstrb[1]}}, {8{pstrb[0]}}};
+    hi = clk_side.cyc + longint'(8.0 * PCLK_NS / clk_side.period()) + 10;
+    if (paddr == 8'h00) begin
+      v = ((ctrl & ~m) | (pwdata & m)) & 32'h3;
+      if (v != ctrl) begin
+        ctrl = v;
+        clk_side.apb_ctrl = v;
+        clk_side.setting_change(clk_side.S_CTRL, v, clk_side.cyc + 1, hi);
+      end
+    end else begin
+      v = (interval & ~m) | (pwdata & m);
+      if (v != interval) begin
+        interval = v;
+        clk_side.apb_interval = v;
+        clk_side.setting_change(clk_side.S_INTERVAL, v, clk_side.cyc + 1, hi);
+      end
+    end
   endfunction
 
   function string check_read(real now, bit [7:0] paddr, bit [31:0] prdata);

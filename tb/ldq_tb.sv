@@ -111,6 +111,9 @@ module ldq_tb;
   logic [LRB_W-1:0] lrb_hist [3][2];
   int lrb_seen;
 
+  bit acc_hist[longint];
+  bit [7:0][9:0] acc_rob[longint];
+
   // figures
   bit measuring;
   longint win_cycles;
@@ -156,6 +159,13 @@ module ldq_tb;
     if (msg != "")
       fail(msg);
 
+    // a wait tag names a store older than its own slot
+    for (int k = 0; k < 8; k++)
+      if (o.wait_valid[k] && model.out_known(cyc)) begin
+        assert (acc_hist.exists(cyc - 6) && acc_hist[cyc - 6] && ldq_ref::older_rob(o.wait_rob[k], acc_rob[cyc - 6][k]))
+          else $error("wait tag of slot %0d in cycle %0d names rob %03h, not older than its instruction", k, cyc, o.wait_rob[k]);
+      end
+
     // load-result bus, two cycles
     if (lrb_seen >= 2)
       for (int n = 0; n < 3; n++)
@@ -183,6 +193,12 @@ module ldq_tb;
     msg = model.step(cyc, next, o.dsp_ready, $realtime);
     if (msg != "")
       fail(msg);
+    acc_hist[cyc] = o.dsp_ready && next.dsp_valid != 0 && model.active(cyc);
+    acc_rob[cyc] = next.dsp_rob;
+    if (acc_hist.exists(cyc - 20)) begin
+      acc_hist.delete(cyc - 20);
+      acc_rob.delete(cyc - 20);
+    end
 
     if (measuring) begin
       win_cycles++;
@@ -288,7 +304,15 @@ module ldq_tb;
     wait_cycles(300);
   endtask
 
+  task automatic release_stores();
+    foreach (core.rob_q[i])
+      if (core.rob_q[i].is_store() && core.rob_q[i].sta_cycle < 0)
+        core.rob_q[i].has_addr = 0;
+  endtask
+
   task automatic traffic_on();
+    release_stores();
+    core.sta_delay = 6;
     core.auto_dispatch = 1;
     core.auto_ldx = 1;
     core.auto_sta = 1;
@@ -310,6 +334,7 @@ module ldq_tb;
 
   // let everything in flight retire and the trainings end
   task automatic drain();
+    release_stores();
     traffic_off();
     core.auto_ldx = 1;
     core.auto_sta = 1;
@@ -374,6 +399,7 @@ module ldq_tb;
     core.auto_retire = 1;
     core.auto_ldx = 1;
     core.auto_sta = 1;
+    core.sta_delay = 60;
     core.retire_delay = 8;
   endtask
 
@@ -545,6 +571,562 @@ module ldq_tb;
     read_all();
   endtask
 
+  // store at slot s of block bs in one group, then the load at slot l of block bl in the next
+  task automatic train_pair_two(bit [42:0] bs, int s, bit [42:0] bl, int l);
+    kinds_t k;
+    ldq_instr st;
+    ldq_instr lo;
+    foreach (k[i])
+      k[i] = -1;
+    k[s] = 2;
+    group(k, bs);
+    st = slot_of(s);
+    foreach (k[i])
+      k[i] = -1;
+    k[l] = 1;
+    group(k, bl);
+    lo = slot_of(l);
+    ldx(lo, granule(), 8'h3c);
+    wait_cycles(8);
+    sta(st, lo.addr, 8'h04);
+    wait_cycles(30);
+  endtask
+
+  task automatic empty_kinds(output kinds_t k);
+    foreach (k[i])
+      k[i] = -1;
+  endtask
+
+  // R2, R3, case 3 and case 4
+  task automatic test_squash();
+    kinds_t k;
+    ldq_instr a;
+    ldq_instr x;
+    ldq_instr b;
+    longint f0;
+    bit [9:0] rob_x;
+    wait_walk_end();
+    directed_on();
+
+    // a trained load and store pair in set order, store in slot 0, load in slot 1
+    train_pair_two(43'h1000, 0, 43'h2000, 1);
+
+    // R2: a squash in each cycle from D1 to the output around a group with the store
+    core.hold_retire = 1;
+    empty_kinds(k);
+    k[0] = 2;
+    group(k, 43'h1000);
+    a = slot_of(0);
+    wait_cycles(8);
+    for (int d = 1; d <= 7; d++) begin
+      empty_kinds(k);
+      k[0] = 2;
+      k[1] = 1;
+      k[2] = 0;
+      group(k, 43'h1000);
+      x = slot_of(0);
+      if (d > 1)
+        wait_cycles(d - 1);
+      squash(x);
+      @(cyc_ev);
+      empty_kinds(k);
+      k[0] = 0;
+      k[1] = 1;
+      group(k, 43'h1000);
+      empty_kinds(k);
+      k[1] = 1;
+      group(k, 43'h2000);
+      wait_cycles(10);
+    end
+    core.hold_retire = 0;
+    wait_cycles(40);
+
+    // case 3: a store check in flight during a squash of its load
+    for (int d = 0; d <= 5; d++) begin
+      f0 = core.flushes_seen;
+      group('{2, 0, 1, 1, 1, 1, -1, -1}, 43'h3000 + d);
+      x = slot_of(0);
+      b = slot_of(1);
+      for (int i = 0; i < 4; i++)
+        ldx(slot_of(2 + i), granule(), 8'hff);
+      wait_cycles(10);
+      sta(x, slot_of(4).addr, 8'h01);
+      if (d == 0) begin
+        squash(b);
+      end else begin
+        @(cyc_ev);
+        if (d > 1)
+          wait_cycles(d - 1);
+        squash(b);
+      end
+      wait_cycles(12);
+      if (d <= 3)
+        expect_flushes(f0, 0, $sformatf("check in flight, squash %0d cycles after it", d));
+      if (d == 5)
+        expect_flushes(f0, 1, "check with the squash after its flush");
+      wait_cycles(6);
+    end
+
+    // case 4: a retired store's entry gives no tag once its ROB ID comes round again
+    empty_kinds(k);
+    k[0] = 2;
+    group(k, 43'h1000);
+    x = slot_of(0);
+    rob_x = x.rob;
+    wait_cycles(30);
+    while (10'(rob_x - core.next_rob) >= 8)
+      group('{0, 0, 0, 0, 0, 0, 0, 0}, 43'h4000);
+    if (10'(rob_x - core.next_rob) != 0) begin
+      int n;
+      n = 10'(rob_x - core.next_rob);
+      empty_kinds(k);
+      for (int i = 0; i < n; i++)
+        k[i] = 0;
+      group(k, 43'h4000);
+    end
+    empty_kinds(k);
+    k[0] = 0;
+    k[1] = 1;
+    group(k, 43'h2000);
+    if (slot_of(1).rob != 10'(rob_x + 1))
+      fail($sformatf("case 4 set-up: load has rob %03h, wanted %03h", slot_of(1).rob, 10'(rob_x + 1)));
+    wait_cycles(20);
+
+    // R3: a full queue, wrapped entries and stores to the previous occupants' granules
+    core.hold_retire = 1;
+    core.fixed_group = 1;
+    core.fixed_kind = '{1, 1, 1, 1, -1, -1, -1, -1};
+    core.fixed_base = 43'h5000;
+    while (core.in_flight_loads() < 4 * ldq_pkg::LQ_ENTRIES - 8)
+      @(cyc_ev);
+    core.fixed_group = 0;
+    wait_cycles(20);
+    core.hold_retire = 0;
+    traffic_on();
+    core.replay = 1;
+    core.pool = 40;
+    core.stale_per_mille = 300;
+    core.seed_per_mille = 10;
+    core.squash_per_mille = 4;
+    wait_cycles(1200);
+    drain();
+    read_all();
+  endtask
+
+  task automatic busy_bank_case(int busy, bit [42:0] base);
+    kinds_t k;
+    ldq_instr st;
+    ldq_instr lo;
+    empty_kinds(k);
+    k[3] = 2;
+    group(k, base);
+    st = slot_of(3);
+    empty_kinds(k);
+    k[5] = 1;
+    group(k, base + 43'h100);
+    lo = slot_of(5);
+    ldx(lo, granule(), 8'hff);
+    wait_cycles(8);
+    sta(st, lo.addr, 8'hff);
+    wait_cycles(6);
+    core.fixed_kind = '{-1, -1, -1, -1, -1, 2, -1, -1};
+    core.fixed_base = 43'hc00;
+    core.fixed_group = 1;
+    wait_cycles(busy);
+    core.fixed_group = 0;
+    wait_cycles(30);
+  endtask
+
+  // SSIT training: decisions, merged and split writes, free banks, drops, stale sets, enables
+  task automatic test_train();
+    kinds_t k;
+    longint f0;
+    bit [31:0] v;
+    wait_walk_end();
+    directed_on();
+
+    // neither has a set, then each join rule
+    train_pair_two(43'h10, 0, 43'h20, 1);
+    train_pair_two(43'h10, 0, 43'h30, 2);
+    train_pair_two(43'h40, 3, 43'h20, 1);
+    train_pair_two(43'h50, 4, 43'h60, 5);
+    train_pair_two(43'h50, 4, 43'h20, 1);
+    train_pair_two(43'h10, 0, 43'h20, 1);
+
+    // case 5: load and store in one row, different halves, and then one entry
+    train_pair_two(43'h700, 6, 43'h701, 6);
+    train_pair_two(43'h800, 7, 43'h800 ^ 43'h201, 7);
+
+    // one bank, two rows: two write cycles, load row first
+    train_pair_two(43'h900, 2, 43'h955, 2);
+
+    // R4: the load's bank busy for some cycles after the hand-off, then free, and busy past the window
+    busy_bank_case(4, 43'ha04);
+    busy_bank_case(28, 43'ha28);
+
+    // R5: a stale dispatch-time set
+    begin
+      ldq_instr s1;
+      ldq_instr s2;
+      ldq_instr l1;
+      ldq_instr l2;
+      empty_kinds(k);
+      k[0] = 2;
+      k[1] = 2;
+      group(k, 43'hd00);
+      s1 = slot_of(0);
+      s2 = slot_of(1);
+      empty_kinds(k);
+      k[2] = 1;
+      group(k, 43'he00);
+      l1 = slot_of(2);
+      ldx(l1, granule(), 8'hff);
+      empty_kinds(k);
+      k[1] = 2;
+      group(k, 43'hf00);
+      empty_kinds(k);
+      k[2] = 1;
+      group(k, 43'he00);
+      l2 = slot_of(2);
+      ldx(l2, granule(), 8'hff);
+      wait_cycles(8);
+      sta(s2, l2.addr, 8'hff);
+      wait_cycles(30);
+      sta(s1, l1.addr, 8'hff);
+      wait_cycles(30);
+    end
+
+    // training off, then prediction off
+    apb_write(8'h00, 32'h1);
+    wait_cycles(150);
+    f0 = core.flushes_seen;
+    train_pair_two(43'h1100, 0, 43'h1200, 1);
+    apb_write(8'h00, 32'h2);
+    wait_cycles(150);
+    train_pair_two(43'h10, 0, 43'h20, 1);
+    empty_kinds(k);
+    k[0] = 2;
+    k[1] = 1;
+    group(k, 43'h10);
+    wait_cycles(10);
+    apb_write(8'h00, 32'h3);
+    wait_cycles(150);
+
+    if (model.cnt_hi[model.C_TRAIN] < 10 || model.cnt_hi[model.C_DROP] < 1 || model.cnt_hi[model.C_STALE] < 1)
+      fail($sformatf("training cases: %0d trainings, %0d drops, %0d stale, the cases need 10, 1 and 1",
+                     model.cnt_hi[model.C_TRAIN], model.cnt_hi[model.C_DROP], model.cnt_hi[model.C_STALE]));
+
+    // mixed traffic with training
+    traffic_on();
+    core.replay = 1;
+    core.pool = 60;
+    core.seed_per_mille = 30;
+    core.squash_per_mille = 3;
+    wait_cycles(1200);
+    drain();
+    read_all();
+  endtask
+
+  // case 2: a fast-retiring core, and snoops that name retired loads
+  task automatic test_retire();
+    longint f0;
+    ldq_instr l;
+    wait_walk_end();
+    directed_on();
+    core.retire_delay = 0;
+    for (int i = 0; i < 4; i++) begin
+      f0 = core.flushes_seen;
+      stores_then_loads(43'h2100 + i);
+      sta(i[0] ? st_b : st_a, ld[i].addr, 8'h0f);
+      wait_cycles(14);
+      expect_flushes(f0, 1, "fast retirement");
+      release_stores();
+    end
+    for (int d = 0; d <= 6; d++) begin
+      core.hold_retire = 1;
+      group('{1, 0, 0, 0, 0, 0, 0, 0}, 43'h2200 + d);
+      l = slot_of(0);
+      ldx(l, granule(), 8'hff);
+      group('{0, 0, 0, 0, 0, 0, 0, 0}, 43'h2300 + d);
+      wait_cycles(10);
+      snoop(l.addr[42:3]);
+      @(cyc_ev);
+      if (d > 0)
+        wait_cycles(d);
+      core.hold_retire = 0;
+      wait_cycles(20);
+    end
+    traffic_on();
+    core.replay = 1;
+    core.pool = 30;
+    core.seed_per_mille = 30;
+    core.snoop_seed_per_mille = 20;
+    core.squash_per_mille = 3;
+    wait_cycles(1500);
+    drain();
+    read_all();
+  endtask
+
+  task automatic busy_traffic();
+    traffic_on();
+    core.replay = 1;
+    core.pool = 60;
+    core.seed_per_mille = 10;
+    core.snoop_seed_per_mille = 5;
+    core.squash_per_mille = 3;
+  endtask
+
+  // a CTRL write with no store violation near its transfer
+  task automatic ctrl_write(bit [31:0] value);
+    int seeds;
+    seeds = core.seed_per_mille;
+    core.seed_per_mille = 0;
+    wait_cycles(20);
+    apb_write(8'h00, value);
+    wait_cycles(120);
+    core.seed_per_mille = seeds;
+  endtask
+
+  // core reset alone in mid-traffic, with APB accesses during it and right after
+  task automatic test_reset_core();
+    bit [31:0] v;
+    wait_walk_end();
+    busy_traffic();
+    wait_cycles(700);
+    core.seed_per_mille = 0;
+    wait_cycles(20);
+    fork
+      core_reset(16);
+      begin
+        wait_pclk(3);
+        apb_write(8'h00, 32'h1);
+        apb_read(8'h08, v);
+      end
+    join
+    core.seed_per_mille = 10;
+    wait_cycles(3);
+    wait_walk_end();
+    wait_cycles(300);
+    ctrl_write(32'h3);
+    wait_cycles(300);
+    fork
+      core_reset(40);
+      begin
+        wait_pclk(6);
+        apb_read(8'h08, v);
+        apb_read(8'h0c, v);
+      end
+    join
+    read_all();
+    wait_walk_end();
+    wait_cycles(500);
+    drain();
+    read_all();
+  endtask
+
+  // APB reset alone in mid-traffic, with a write held through it
+  task automatic test_reset_apb();
+    bit [31:0] v;
+    wait_walk_end();
+    busy_traffic();
+    apb_write(8'h04, 32'h0002_0000);
+    wait_cycles(400);
+    fork
+      apb_reset(8);
+      begin
+        wait_pclk(2);
+        apb_write(8'h04, 32'h0003_0000);
+      end
+    join
+    read_all();
+    wait_cycles(400);
+    fork
+      apb_reset(12);
+      begin
+        wait_pclk(11);
+        apb_read(8'h00, v);
+      end
+    join
+    read_all();
+    wait_cycles(300);
+    drain();
+    read_all();
+  endtask
+
+  // both resets together at their minimum lengths, from random points
+  task automatic test_reset_both();
+    wait_walk_end();
+    busy_traffic();
+    for (int i = 0; i < 3; i++) begin
+      wait_cycles($urandom_range(400, 100));
+      fork
+        core_reset(16);
+        begin
+          #($urandom_range(9000, 0) / 1000.0);
+          apb_reset(8);
+        end
+      join
+      read_all();
+      wait_walk_end();
+    end
+    wait_cycles(300);
+    drain();
+    read_all();
+  endtask
+
+  // resets started in each cycle of a round trip between the clocks
+  task automatic test_reset_sweep();
+    bit [31:0] v;
+    wait_walk_end();
+    busy_traffic();
+    core.seed_per_mille = 0;
+    for (int step = 0; step < 12; step++) begin
+      @(posedge pclk);
+      apb_write(8'h04, 32'h0001_0000 + step);
+      wait_cycles(step * 4);
+      core_reset(16);
+      apb_read(8'h08, v);
+      wait_walk_end();
+    end
+    for (int step = 0; step < 12; step++) begin
+      @(posedge pclk);
+      apb_write(8'h04, 32'h0002_0000 + step);
+      wait_cycles(step * 4);
+      #($urandom_range(900, 0) / 1000.0);
+      apb_reset(8);
+      apb_read(8'h04, v);
+      apb_read(8'h0c, v);
+      wait_cycles(40);
+    end
+    drain();
+    read_all();
+  endtask
+
+  // throughput over a window with no violations
+  task automatic throughput(int n, string what);
+    longint offered;
+    longint accepted;
+    longint written;
+    offered = win_offered;
+    accepted = win_accepted;
+    written = win_written;
+    measuring = 1;
+    wait_cycles(n);
+    measuring = 0;
+    if (win_accepted - accepted != win_offered - offered - (win_written - written) || win_offered - offered < n / 2)
+      fail($sformatf("%s: %0d groups accepted of %0d offered, %0d in SSIT write cycles", what,
+                     win_accepted - accepted, win_offered - offered, win_written - written));
+  endtask
+
+  // every register, byte strobes, protection and errors, and the clear interval
+  task automatic test_apb();
+    bit [31:0] v;
+    bit e;
+    kinds_t k;
+    read_all();
+    apb_read(8'h24, v);
+    apb_read(8'h80 + 4 * $urandom_range(30, 0), v);
+    apb_read(8'hfc, v);
+    apb_read(8'h01, v);
+    apb_read(8'h06, v);
+    apb_read(8'h0b, v);
+    apb_write(8'h00, 32'hffff_fffc);
+    apb_write(8'h00, 32'h0000_0002, 4'h1);
+    apb_write(8'h00, 32'h0000_0003, 4'h0);
+    apb_write(8'h00, 32'h0000_0003, 4'he);
+    apb_read(8'h00, v);
+    apb_write(8'h00, 32'h3, 4'hf, 3'b000);
+    apb_write(8'h00, 32'h3, 4'hf, 3'b011);
+    apb_write(8'h00, 32'h3, 4'hf, 3'b101);
+    apb_read(8'h00, v);
+    apb_write(8'h04, 32'h1234_5678, 4'h5);
+    apb_write(8'h04, 32'hab00_cd00, 4'ha, 3'b111);
+    apb_write(8'h04, 32'hab00_cd00, 4'ha, 3'b101);
+    apb_read(8'h04, v);
+    for (int a = 8'h08; a <= 8'h20; a += 4)
+      apb_write(a, 32'hffff_ffff);
+    apb_write(8'h24, 32'h1);
+    apb_write(8'h02, 32'h1);
+    apb_write(8'h81, 32'h1);
+    apb_write(8'h00, 32'h3);
+    apb_write(8'h04, 32'h0001_0000);
+    read_all();
+    wait_walk_end();
+    read_all();
+
+    // clear interval values, with dispatch throughput after each
+    traffic_on();
+    core.replay = 1;
+    core.pool = 40;
+    apb_write(8'h04, 32'd0);
+    wait_cycles(120);
+    throughput(200, "CLEAR_INTERVAL 0");
+    apb_write(8'h04, 32'd1);
+    wait_cycles(120);
+    throughput(200, "CLEAR_INTERVAL 1");
+    apb_write(8'h04, 32'd255);
+    wait_cycles(120);
+    throughput(200, "CLEAR_INTERVAL 255");
+    apb_write(8'h04, 32'd4095);
+    wait_cycles(120);
+    throughput(200, "CLEAR_INTERVAL 4095");
+    apb_write(8'h04, 32'd0);
+    if (model.verbose)
+      $display("TB %0d: clear interval off", cyc);
+
+    // stores held back for eight loads, for a training queue that fills during the walk
+    traffic_off();
+    core.auto_retire = 1;
+    wait_cycles(100);
+    begin
+      ldq_instr st[8];
+      ldq_instr lo[8];
+      group('{2, 2, 2, 2, 0, 0, 0, 0}, 43'h6000);
+      for (int i = 0; i < 4; i++) begin
+        st[i] = grp_instr[i];
+        st[i].has_addr = 1;
+      end
+      group('{2, 2, 2, 2, 0, 0, 0, 0}, 43'h6001);
+      for (int i = 0; i < 4; i++) begin
+        st[4 + i] = grp_instr[i];
+        st[4 + i].has_addr = 1;
+      end
+      group('{1, 1, 1, 1, -1, -1, -1, -1}, 43'h6100);
+      for (int i = 0; i < 4; i++)
+        lo[i] = grp_instr[i];
+      group('{1, 1, 1, 1, -1, -1, -1, -1}, 43'h6200);
+      for (int i = 0; i < 4; i++)
+        lo[4 + i] = grp_instr[i];
+      for (int i = 0; i < 8; i++)
+        ldx(lo[i], granule(), 8'hff);
+      while (cyc - model.walk_end < 4200)
+        @(cyc_ev);
+      apb_write(8'h04, 32'(cyc - model.walk_end - 1));
+      while (!model.walk_on)
+        @(cyc_ev);
+      core.react = 0;
+      for (int i = 7; i >= 0; i--) begin
+        sta(st[7 - i], lo[i].addr, 8'hff);
+        @(cyc_ev);
+      end
+      wait_cycles(20);
+      core.react = 1;
+      squash(lo[0], 0);
+      wait_cycles(60);
+      apb_read(8'h08, v);
+      apb_read(8'h18, v);
+    end
+    while (model.walk_on)
+      @(cyc_ev);
+    wait_cycles(100);
+    traffic_on();
+    core.pool = 40;
+    wait_cycles(50);
+    throughput(250, "after the walk");
+    drain();
+    read_all();
+  endtask
+
   // sustained traffic with violations, trainings and one periodic walk in the window
   task automatic test_workload();
     longint start;
@@ -579,6 +1161,14 @@ module ldq_tb;
     case (test)
       "workload": test_workload();
       "flush": test_flush();
+      "squash": test_squash();
+      "train": test_train();
+      "retire": test_retire();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "reset_both": test_reset_both();
+      "reset_sweep": test_reset_sweep();
+      "apb": test_apb();
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask
