@@ -544,6 +544,36 @@ module ldq_tb;
     end
     wait_cycles(20);
 
+    // a squash younger than the pending flush ends the hold-off for the selection two cycles later
+    core.react = 0;
+    f0 = core.flushes_seen;
+    group('{2, 2, -1, -1, -1, -1, -1, -1}, 43'h780);
+    st_a = slot_of(0);
+    st_b = slot_of(1);
+    group('{-1, 1, 1, 0, -1, -1, -1, -1}, 43'h781);
+    begin
+      ldq_instr l0;
+      ldq_instr l1;
+      ldq_instr br;
+      l0 = slot_of(1);
+      l1 = slot_of(2);
+      br = slot_of(3);
+      ldx(l0, granule());
+      ldx(l1, granule());
+      wait_cycles(10);
+      sta(st_a, l0.addr);
+      wait_cycles(10);
+      sta(st_b, l1.addr);
+      @(cyc_ev);
+      wait_cycles(2);
+      squash(br);
+      wait_cycles(8);
+      expect_flushes(f0, 2, "hold-off ended by a younger squash");
+      core.react = 1;
+      squash(l0, 0);
+    end
+    wait_cycles(20);
+
     // retirement in the cycle of a check
     core.hold_retire = 0;
     core.retire_delay = 0;
