@@ -42,23 +42,6 @@ set predictor_x [expr {$core_right - $predictor_width}]
 place_macro_at $predictor $predictor_x $core_margin R0
 set banks_right [expr {$east_x + $bank_width}]
 
-# pins
-pin_region left [expr {$south_y + 1}] [expr {$north_y + $bank_height - 1}] {ldx*_* sta*_*}
-pin_region top [expr {$west_x + 1}] [expr {$banks_right - 1}] {ret_* fl_* lrb_out_*}
-pin_region top [expr {$predictor_x + 1}] [expr {$die_width - 2}] {dsp_*}
-pin_region bottom [expr {$west_x + 1}] [expr {$banks_right - 1}] {lrb_in_*}
-pin_region bottom [expr {$banks_right + 1}] [expr {$die_width - 2}] {snp_* apb_* pclk presetn clk rst_n scan_*}
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
-
-# load and store port registers in the west column
-# Left free, the placer pulls them to the crossing, the centre of their four banks, and the
-# load buses then run through the center channel instead of the strips.
-fence west_column [list $core_margin $core_margin $west_x $core_top] [port_registers {ldx*_* sta*_*}]
-
-# load-result bus registers, P1 in the south strip and P2 in the north strip
-fence lrb_first [list $core_margin $core_margin $banks_right $south_y] [port_registers lrb_in_*]
-fence lrb_second [list $core_margin [expr {$north_y + $bank_height}] $banks_right $core_top] [port_registers lrb_out_*]
-
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $block_halo -halo_width_y $block_halo
@@ -89,3 +72,67 @@ add_pdn_stripe -grid predictor -layer M7 -width $m7_strap_width -spacing 0.096 -
 add_pdn_connect -grid predictor -layers {M5 M6}
 add_pdn_connect -grid predictor -layers {M6 M7} -cut_pitch 0.078
 pdngen
+
+# pins
+# Over the predictor the top has M6 and M7 only, so the dispatch ports are on M7 and come
+# straight down to their registers. On M5 they had to turn along the die edge.
+pin_row top [expr {$predictor_x + 1}] [expr {$die_width - 2}] M7 {dsp_*}
+
+# Each bit of the load-result bus leaves over the same x at which it enters, so that P1, the
+# climb over the bank on M7 and P2 all stand in one line.
+pin_row bottom [expr {$west_x + 1}] [expr {$banks_right - 1}] M5 {lrb_in_*}
+pin_row top [expr {$west_x + 1}] [expr {$banks_right - 1}] M5 {lrb_out_*}
+pin_region left [expr {$south_y + 1}] [expr {$north_y + $bank_height - 1}] {ldx*_* sta*_*}
+pin_region top [expr {$west_x + 1}] [expr {$banks_right - 1}] {ret_* fl_*}
+pin_region bottom [expr {$banks_right + 1}] [expr {$die_width - 2}] {snp_* apb_* pclk presetn clk rst_n scan_*}
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+# Every fence is a narrow band, because cells outside a fence cannot stand in it, and the
+# repair then finds no room for the buffers of the wires that pass.
+
+# load and store port registers in the west column
+# Left free, the placer pulls them to the crossing, the centre of their four banks, and the
+# load buses then run through the center channel instead of the strips.
+fence west_column [list [list $core_margin $core_margin $west_x $core_top]] [port_registers {ldx*_* sta*_*}]
+
+# load-result bus registers along the die edge, P1 in the south strip and P2 in the north strip
+set strip_bottom [expr {$north_y + $bank_height}]
+fence lrb_first [list [list $west_x $core_margin $banks_right [expr {$core_margin + $lrb_band}]]] [port_registers lrb_in_*]
+fence lrb_second [list [list $west_x [expr {$core_top - $lrb_band}] $banks_right $core_top]] [port_registers lrb_out_*]
+
+# distribution registers beside their banks
+# Each copy's load registers stand in its strip along the bank's load pins, and its search,
+# head and squash registers in the center channel along the bank's search pins.
+foreach bank $banks index {0 1 2 3} {
+  set north [expr {$index < 2}]
+  lassign [pin_span $bank {ld*}] low high
+  set band [expr {$north ? [list $strip_bottom [expr {$strip_bottom + $dist_band}]] : [list [expr {$south_y - $dist_band}] $south_y]}]
+  fence dist${index}_load [list [list [expr {$low - $dist_margin}] [lindex $band 0] [expr {$high + $dist_margin}] [lindex $band 1]]] \
+    [cells_named u_dist$index.ld_*]
+  lassign [pin_span $bank {st* sn_* lq_head* sq_*}] low high
+  set band [expr {$north ? [list [expr {$north_y - $search_band}] $north_y] : [list [expr {$south_y + $bank_height}] [expr {$south_y + $bank_height + $search_band}]]}]
+  fence dist${index}_search [list [list $low [lindex $band 0] $high [lindex $band 1]]] \
+    [concat [cells_named u_dist$index.st_*] [cells_named u_dist$index.sn_*] \
+      [cells_named u_dist$index.lq_head*] [cells_named u_dist$index.sq_*]]
+}
+
+# load buses by the strips
+# Each load-bus bit is buffered once for the north banks and once for the south banks at the
+# west end of their strip. With one net to all four copies the shortest tree runs along the
+# center channel and climbs over the banks on M7, and its repeaters fill the channel.
+set north_loads [concat [cells_named u_dist0.ld_*] [cells_named u_dist1.ld_*]]
+set south_loads [concat [cells_named u_dist2.ld_*] [cells_named u_dist3.ld_*]]
+set north_middle [expr {($strip_bottom + $core_top - $lrb_band) / 2}]
+set south_middle [expr {($core_margin + $lrb_band + $south_y) / 2}]
+lassign [split_loads strip [list $north_loads $south_loads] \
+  [list [list $west_x $north_middle] [list $west_x $south_middle]]] north_buffers south_buffers
+set strip_end [expr {$west_x + $strip_buffer_reach}]
+fence strip_north [list [list $west_x [expr {$strip_bottom + $dist_band}] $strip_end [expr {$core_top - $lrb_band}]]] $north_buffers
+fence strip_south [list [list $west_x [expr {$core_margin + $lrb_band}] $strip_end [expr {$south_y - $dist_band}]]] $south_buffers
+
+# dispatch registers along the predictor's dispatch pins
+fence dispatch [list [list [expr {$predictor_x - $dispatch_band}] $north_y $predictor_x $core_top]] [port_registers {dsp_*}]
+
+# apb registers and counters in the channel beside the predictor's settings pins, above their ports
+fence apb [list [list $banks_right $core_margin $predictor_x $apb_top]] \
+  [concat [cells_named u_apb_regs.*] [cells_named u_apb_core.*]]

@@ -16,6 +16,16 @@ set predictor_channel 11.88
 set min_west_column 10.8
 set block_halo 1.08
 
+# fences
+set lrb_band 3.24
+set dist_band 5.4
+set dist_margin 10.0
+set search_band 3.24
+set strip_buffer_reach 10.0
+set split_buffer BUFx6f_ASAP7_75t_R
+set dispatch_band 7.0
+set apb_top 85.0
+
 # power grid
 set rail_width 0.018
 set m5_strap_width 0.12
@@ -24,6 +34,12 @@ set m6_strap_width 0.288
 set m6_strap_pitch 10.8
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
+
+# placement
+# Buffers that the timed placement adds while the cells still spread are left behind as chains
+# of small buffers on the long top-level wires (six to nine in a row, 150 to 250 ps), so the
+# top is buffered only once the cells stand.
+set place_repair_overflow 0.0
 
 set scan_chains {clk 2 10 pclk 1 12}
 set scan_partitions {ldq_bank 0 2 ldq_pred 8 2}

@@ -2,7 +2,7 @@ source flow/lib/common.tcl
 open_stage scan_stitch
 
 set keepouts [keepouts_on]
-global_placement -timing_driven -density [place_density]
+global_placement -timing_driven -density [place_density] -keep_resize_below_overflow $place_repair_overflow
 estimate_parasitics -placement
 repair_design
 detailed_placement

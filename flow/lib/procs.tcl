@@ -110,6 +110,10 @@ proc report_stage {stage} {
   set summary [open $::report_dir/$stage.summary w]
   puts $summary $line
   close $summary
+  if {[file exists flow/$::level/interfaces.tcl]} {
+    uplevel #0 [list set stage $stage]
+    uplevel #0 {source flow/$level/interfaces.tcl}
+  }
 }
 
 # standard cells over the rows that the macros and blockages leave
@@ -205,18 +209,145 @@ proc port_registers {pattern} {
   return [lsort -unique $found]
 }
 
-# cells that must stay inside a box, while others may share it
-proc fence {name box insts} {
+# cells that must stay inside one of the boxes, while others may share them
+proc fence {name boxes insts} {
   if {[llength $insts] == 0} {
     error "fence $name has no cells"
   }
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
-  lassign $box x1 y1 x2 y2
-  odb::dbBox_create $region [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]
+  }
   set group [odb::dbGroup_create $region $name]
   foreach inst $insts {
     $group addInst $inst
   }
   puts "fence $name: [llength $insts] cells"
+}
+
+proc cells_named {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] == 0} {
+    error "no cells match $pattern"
+  }
+  return $found
+}
+
+# x range, in microns, of an instance's pins that match the patterns
+proc pin_span {inst patterns} {
+  set xs {}
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $pin]} {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} { lappend xs [to_microns $x] }
+        break
+      }
+    }
+  }
+  if {[llength $xs] == 0} {
+    error "[$inst getName] has no pins that match $patterns"
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+}
+
+# ports of one group on one layer along an edge, every other track, clear of the straps
+proc pin_row {edge begin end layer patterns} {
+  set block [ord::get_db_block]
+  set names [lsort -dictionary [port_names $patterns]]
+  set tech_layer [[$block getTech] findLayer $layer]
+  set straps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} { continue }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] eq $tech_layer} {
+          lappend straps [list [to_microns [$box xMin]] [to_microns [$box xMax]]]
+        }
+      }
+    }
+  }
+  set spacing [expr {2 * [to_microns [$tech_layer getPitch]]}]
+  set free {}
+  foreach track [[$block findTrackGrid $tech_layer] getGridX] {
+    set x [to_microns $track]
+    if {$x < $begin || $x > $end} { continue }
+    set clear 1
+    foreach strap $straps {
+      if {$x > [lindex $strap 0] - $spacing && $x < [lindex $strap 1] + $spacing} { set clear 0 }
+    }
+    if {$clear && ([llength $free] == 0 || $x - [lindex $free end] >= $spacing - 0.001)} {
+      lappend free $x
+    }
+  }
+  set count [llength $names]
+  if {$count > [llength $free]} {
+    error "$count ports of $patterns need more than the [llength $free] tracks of $layer on $edge"
+  }
+  set y [expr {$edge eq "top" ? [to_microns [[$block getDieArea] yMax]] : 0.0}]
+  set step [expr {double([llength $free]) / $count}]
+  for {set index 0} {$index < $count} {incr index} {
+    set x [lindex $free [expr {int($index * $step)}]]
+    place_pin -pin_name [lindex $names $index] -layer $layer -location [list $x $y] -force_to_die_boundary
+  }
+  puts "pin row $edge $layer: $count ports over [llength $free] tracks"
+}
+
+# One buffer for each group of registers that a net feeds, so that the net reaches each group
+# by its own path. The buffers are kept from the repair, which would otherwise take them out again.
+proc split_loads {name groups locations} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::split_buffer]
+  set nets {}
+  foreach group $groups {
+    foreach inst $group {
+      set iterm [$inst findITerm D]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict lappend nets [[$iterm getNet] getName] $iterm
+      }
+    }
+  }
+  set buffers [lrepeat [llength $groups] {}]
+  set count 0
+  dict for {net_name iterms} $nets {
+    set reached {}
+    foreach group $groups {
+      set pins {}
+      foreach iterm $iterms {
+        if {[$iterm getInst] in $group} { lappend pins $iterm }
+      }
+      lappend reached $pins
+    }
+    if {[llength [lsearch -all -not -exact $reached {}]] < 2} { continue }
+    set net [$block findNet $net_name]
+    set index 0
+    foreach pins $reached location $locations {
+      if {[llength $pins] > 0} {
+        set buffer [odb::dbInst_create $block $master ${name}_${index}_$count]
+        set branch [odb::dbNet_create $block ${name}_${index}_$count]
+        foreach iterm $pins {
+          $iterm disconnect
+          $iterm connect $branch
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $branch
+        $buffer setLocation [to_dbu [lindex $location 0]] [to_dbu [lindex $location 1]]
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        lset buffers $index [concat [lindex $buffers $index] [list $buffer]]
+      }
+      incr index
+    }
+    incr count
+  }
+  puts "$name: $count nets split"
+  return $buffers
 }

@@ -47,6 +47,7 @@ set min_clock_layer M4
 
 # placement
 set place_density_margin 0.04
+set place_repair_overflow 1.0
 set scan_band_height 8.64
 set scan_buffer BUFx2_ASAP7_75t_R
 
