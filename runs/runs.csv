@@ -5,3 +5,6 @@ run,level,stage,commit,outline_um,utilization_pct,wns_ps,tns_ps,hold_ps,overflow
 2,ldq_pred,place,240fd44,96.23x189.00,64,+24.7,0,-3.0,not run,not run,8435,64450,early PARTIAL
 1,ldq_top,global_route,this commit,477.90x191.16,,-581.9,-75572,-4.3,15% of die over 115%,not run,3932,30122,load buses through the center channel; early FAIL (no typical view)
 2,ldq_top,global_route,this commit,477.90x191.16,,-581.5,-127799,-3.6,20% of die over 115%,not run,4276,37586,port registers fenced in the west column; center channel still over its tracks
+3,ldq_pred,place,this commit,96.23x189.00,64,+27.5,0,-2.1,not run,not run,8348,63928,dispatch pins on the west edge; early PARTIAL
+3,ldq_top,global_route,this commit,477.90x191.16,,-943.5,-344985,-4.2,67% of die over 115%,not run,4123,29552,fences over whole strips and channels left the rest 2157 um2
+4,ldq_top,global_route,this commit,477.90x191.16,,-583.2,-11950,-4.0,18% of die over 115%,not run,5700,42303,functional WNS -230.0; narrow fences beside the banks; early PARTIAL
