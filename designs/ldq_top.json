@@ -58,7 +58,16 @@
     "data": [],
     "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=flush +seed=1",
+      "+test=squash +seed=1",
+      "+test=train +seed=1",
+      "+test=retire +seed=1",
+      "+test=reset_core +seed=1",
+      "+test=reset_apb +seed=1",
+      "+test=reset_both +seed=3",
+      "+test=reset_sweep +seed=1",
+      "+test=apb +seed=1"
     ]
   },
   "spec": "doc/interface.rst",
