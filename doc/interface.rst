@@ -347,8 +347,9 @@ Every store that found a set then becomes its set's last store, the youngest one
 When CTRL.PRED_EN is clear every wait tag is zero, and the tables are still read and written.
 
 An LFST entry is invalidated when ret_rob_head passes its store, when a squash discards its store, and at the start of every clear walk.
-A squash in cycle *q* also drops the LFST writes of every discarded slot whose group was accepted in cycle *q* or earlier, and zeroes the wait tags of those slots that would appear in cycle *q+3* or later.
+A squash in cycle *q* also drops the LFST writes of every discarded slot whose group was accepted in cycles *q-3* to *q*, and zeroes the wait tags of those slots that would appear in cycle *q+3* or later.
 Wait tags that appear in cycles *q+1* and *q+2* for discarded slots can be non-zero, and the core ignores them.
+A discarded store of a group accepted in cycle *q-4* or earlier has already written its set's entry, which the squash then invalidates.
 
 SSIT entries and rows
 ~~~~~~~~~~~~~~~~~~~~~
