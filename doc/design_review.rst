@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before any design work, by workin
 Rows R1 to R11 are the faults that this review showed, each with its failing case.
 Rows C1 to C5 came from a second review of the plan.
 Every fix is now in the Specification and, where it is seen at the ports, in the Interface.
-A row stays planned until the test or run that covers it has passed, and the result is then entered with its run.
+Results are those of the sign-off bench run at commit fc5ca15 (all ten testbench runs pass) and of the runs recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -20,79 +20,79 @@ A row stays planned until the test or run that covers it has passed, and the res
      - After a flush for load ROB 100 the core refetches and reuses IDs from 100. A late store check then finds load 105, which is younger than the pending flush, so no flush is raised and 105 keeps stale data.
      - high
      - The retire port carries an explicit squash. The hold-off lasts only until a squash arrives, and an older violation always raises a new flush.
-     - testbench case r1_flush_holdoff and the pipeline model (make model), planned
+     - testbench run test=flush and both Murphi models (make model), passed
    * - R2
      - A group with a store in set 7 is still in D1 to D4 when a squash arrives and writes the LFST afterwards. After refetch that ROB ID is an add, and a load in set 7 waits for it forever.
      - high
      - A wait tag names only a live store older than its instruction. A squash invalidates the LFST entries it covers, drops the LFST writes and allocations of discarded groups in D1 to D4, and zeroes their wait tags from the third cycle after it.
-     - testbench case r2_squash_dispatch, planned
+     - testbench run test=squash, with the assertion that no wait tag names its own or a younger ROB ID, passed
    * - R3
      - With liveness taken from the pointers, a reused entry is live two cycles before its allocation lands. A store to the previous load's granule flags it, the age matrix ranks it oldest, and a real violator in the same bank is dropped.
      - high
      - An entry becomes valid only with its allocation write, and is cleared when the LQ head passes it or a squash covers it.
-     - testbench case r3_entry_reuse, planned
+     - testbench run test=squash (full queue, wrapped entries, stores to previous occupants' granules), passed
    * - R4
      - The SSIT macros are single-port and every group reads all eight. A training read either gives a slot the wrong row or refuses a group in a cycle with no write, and fetch_group_rate falls to 0.98.
      - high
      - Training reads a bank only in a cycle in which the group in D1 does not need it, and only write cycles stall dispatch. A training that finds no free cycle within 16 cycles is dropped and counted.
-     - testbench case r4_training_free_bank and the workload's fetch_group_rate, planned
+     - testbench run test=train (bank busy 4 cycles trains, 28 cycles drops) and test=workload (fetch_group_rate 1.0), passed
    * - R5
      - A load dispatched with no set violates after another instance of it has trained into set 5. Training from its dispatch-time record makes a new set, so the dependence swings between sets.
      - medium
      - Training decides from the two entries that it reads afresh. The bank still keeps each load's dispatch-time set for counting.
-     - testbench case r5_stale_set, planned
+     - testbench run test=train, passed
    * - R6
      - Stores 10 and 20 write one granule and load 30 takes its data from store 20. When store 10's address arrives it flushes load 30, and training adds a false dependence.
      - medium
      - Each load-execute port carries the store that supplied every byte of the load, and the search skips a load whose forwarding store is younger than the checking store. A partly forwarded load is still flagged.
-     - testbench case r6_forwarding, planned
+     - testbench run test=flush, with the partial-forwarding variant, passed
    * - R7
      - A walk holds dsp_ready low for 256 cycles, so an interval of 200 starts walks back to back and dispatch stops. Lowering the interval below the running count misses an equality compare and delays the next walk by 2^32 cycles.
      - high
      - The interval counts from the end of the previous walk and compares at or above, and values from 1 to 4,095 act as 4,096.
-     - testbench case r7_clear_interval, planned
+     - testbench run test=apb (0, 1, 255, 4095 and one below the running count, throughput checked after each), passed
    * - R8
      - A core reset alone clears the clk copy of the clear interval and nothing sends it again. A toggle handshake loses a write made during the core reset, and counters kept on pclk miss events that come every cycle.
      - high
      - Counters count on clk. A free-running handshake carries every setting to clk and a snapshot back on every round trip. APB completes from the pclk copies, and apb_pready is low during the APB reset.
-     - testbench case r8_reset_domains, planned
+     - testbench runs test=reset_core, reset_apb, reset_both and reset_sweep, passed
    * - R9
      - The first group after reset reads SSIT rows that were never written, so its wait tags are unknown in four-state simulation and arbitrary in silicon.
      - high
      - A clear walk runs after every release of rst_n, with dsp_ready low through it.
-     - testbench case r9_reset_walk and the four-state simulation, planned
+     - dsp_ready through the walk in every testbench run, passed; workload and reset_apb in the four-state simulator, passed; the project's own four-state script is not written yet
    * - R10
      - Loads, stores with their PC hash, allocations, violation records and the training hand-off came to 606 bits in the center channel, against about 437 M4 and M6 tracks, and the top has no horizontal layer over the banks.
      - high
      - The store PC hash stays at the top. Entry writes enter from the strips and searches from the center channel, the picker sits at the crossing, and the banks are placed in four orientations. The channel now carries 213 bits.
-     - first top-level global route, runs/, planned
+     - top global route with the partitions as placed abstracts (runs/, layout records of the top): open, the strips and channels still overflow
    * - R11
      - Eight SSIT macros of 8.36 um with pin channels need 79.3 um along the predictor's north edge before any halo, against 76.5 um, and their pins face each other instead of the logic.
      - high
      - Two rows of four at the north and south ends of u_pred, each of two pin-facing pairs around a 5 um pin channel that opens toward the LFST.
-     - predictor floorplan and first placement, runs/, planned
+     - predictor placement (runs/, layout record of the partitions): no pin without access, D2 path +557 ps, passed (typical-only macro views, an estimate)
    * - C1
      - A squash for an older branch arrives after a flush. The hold-off waited for the squash of that flush only, so it stays set and later violations of younger loads are suppressed.
      - high
      - The first squash presented in or after the cycle before the flush is visible ends the hold-off, whatever its ROB ID. Ending it early can only add flushes.
-     - testbench case s1_older_squash, planned
+     - testbench run test=flush, passed; both Murphi models
    * - C2
      - A core that retires fast passes a violating load before the flush for it reaches the core, so the load commits stale data.
      - high
      - The core must not let the ROB head pass a store earlier than six cycles after its store-address transfer, and a snoop is ordered after the loads that retire up to five cycles after it. The testbench asserts the first rule.
-     - testbench case s2_fast_retire, planned
+     - testbench run test=retire, with the core-side assertion, passed
    * - C3
      - A store check is in flight when a squash arrives. Its selection reaches the picker after the squash and raises a flush for a load that the core has already discarded.
      - high
      - The picker drops every selection that a squash of the last three cycles covers, so no flush from cycle *q+2* on names a discarded load.
-     - testbench case s3_squash_in_flight, planned
+     - testbench run test=squash (squash 0 to 5 cycles after the check) and the pipeline model, passed
    * - C4
      - A store retires but its LFST entry stays valid. When its ROB ID comes round again with the same wrap bit, the entry looks live and a later load waits for an unrelated instruction.
      - high
      - An LFST entry is invalidated when the ROB head passes its store.
-     - testbench case s4_lfst_reuse, planned
+     - testbench run test=squash (ROB ID reused 1,025 instructions later), passed
    * - C5
      - The load and the store of a training share one SSIT row in different halves. Two read-modify-writes of the row are made from the same read, so the second overwrites the first and one update is lost.
      - medium
      - The two changes are merged into one row write.
-     - testbench case s5_same_row_training, planned
+     - testbench run test=train, passed
