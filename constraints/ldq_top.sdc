@@ -26,13 +26,12 @@ set input_budget {
     ret_*                                                          400
     snp_*                                                          495
     lrb_in_*                                                       315
-    {scan_en scan_in*}                                             450
+    scan_en                                                        450
 }
 set output_budget {
     {dsp_ready dsp_wait_*}  450
     fl_*                    450
     lrb_out_*               315
-    scan_out*               450
 }
 if {$mode eq "shift"} {
     set input_budget [dict map {ports delay} $input_budget { expr {5000} }]
@@ -50,6 +49,25 @@ dict for {ports delay} $input_budget {
 dict for {ports delay} $output_budget {
     set_output_delay {*}$core -max $delay [get_ports $ports]
     set_output_delay {*}$core -min 0 [get_ports $ports]
+}
+
+# scan ports
+# chains 0 to 11 shift on clk and chain 12 on pclk, so each chain's ports are timed against its own clock
+set scan_budget [dict get {func 450 shift 5000} $mode]
+foreach {outside chains} [list $core {0 1 2 3 4 5 6 7 8 9 10 11} $apb {12}] {
+    set scan_inputs [get_ports [lmap chain $chains { string cat scan_in {[} $chain {]} }]]
+    set scan_outputs [get_ports [lmap chain $chains { string cat scan_out {[} $chain {]} }]]
+    set_input_delay {*}$outside -max $scan_budget $scan_inputs
+    set_input_delay {*}$outside -min 0 $scan_inputs
+    set_output_delay {*}$outside -max $scan_budget $scan_outputs
+    set_output_delay {*}$outside -min 0 $scan_outputs
+}
+
+# scan_en is held at 0 in the functional mode, so no scan flop captures SI and no receiver uses scan_out.
+# Setup is not checked on the scan ports there, and their hold checks stay. Shift mode times them at 5 ns.
+if {$mode eq "func"} {
+    set_false_path -setup -from [get_ports scan_in*]
+    set_false_path -setup -to [get_ports scan_out*]
 }
 
 # apb
