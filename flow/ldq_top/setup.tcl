@@ -41,5 +41,10 @@ set m7_strap_pitch 10.8
 # top is buffered only once the cells stand.
 set place_repair_overflow 0.0
 
+# The repair's smallest buffer, BUFx2 with about 0.5 fF of input, was taken for the slew at each
+# load and then stacked by the timing repair into chains of 1 fF stages on the long top-level wires
+# (27 of them over 370 um on the S1 to S2 load path). Without it the long nets get BUFx3 and larger.
+lappend dont_use_cells BUFx2_*
+
 set scan_chains {clk 2 10 pclk 1 12}
 set scan_partitions {ldq_bank 0 2 ldq_pred 8 2}
