@@ -133,6 +133,19 @@ fence strip_south [list [list $west_x [expr {$core_margin + $lrb_band}] $strip_e
 # dispatch registers along the predictor's dispatch pins
 fence dispatch [list [list [expr {$predictor_x - $dispatch_band}] $north_y $predictor_x $core_top]] [port_registers {dsp_*}]
 
-# apb registers and counters in the channel beside the predictor's settings pins, above their ports
-fence apb [list [list $banks_right $core_margin $predictor_x $apb_top]] \
-  [concat [cells_named u_apb_regs.*] [cells_named u_apb_core.*]]
+# apb registers
+# The clk side (settings copies, counters, snapshots) stands beside the predictor's settings and
+# event pins, and the pclk side at the south end of the channel over the APB ports. Fenced together
+# over 85 um, the counters spread along the whole channel.
+set settings_ys {}
+foreach iterm [$predictor getITerms] {
+  if {[string match cfg_* [[$iterm getMTerm] getName]] || [string match ev_* [[$iterm getMTerm] getName]]} {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} { lappend settings_ys [to_microns $y] }
+  }
+}
+set apb_core_bottom [expr {[tcl::mathfunc::min {*}$settings_ys] - $apb_core_margin}]
+set apb_core_top [expr {[tcl::mathfunc::max {*}$settings_ys] + $apb_core_margin}]
+fence apb_core [list [list $banks_right $apb_core_bottom $predictor_x $apb_core_top]] [cells_named u_apb_core.*]
+fence apb_regs [list [list $banks_right $core_margin $predictor_x [expr {$core_margin + $apb_regs_height}]]] \
+  [cells_named u_apb_regs.*]

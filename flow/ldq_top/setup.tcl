@@ -24,7 +24,8 @@ set search_band 3.24
 set strip_buffer_reach 10.0
 set split_buffer BUFx6f_ASAP7_75t_R
 set dispatch_band 7.0
-set apb_top 85.0
+set apb_core_margin 3.0
+set apb_regs_height 18.0
 
 # power grid
 set rail_width 0.018
