@@ -25,6 +25,7 @@
     "top": "ldq_tb",
     "instance": "dut.u_bank0",
     "files": [
+      "rtl/macros/fakeram7_256x32.sv",
       "rtl/ldq_sync.sv",
       "rtl/ldq_ssit_ram.sv",
       "rtl/ldq_pred_lfst.sv",

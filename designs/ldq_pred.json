@@ -26,6 +26,7 @@
     "top": "ldq_tb",
     "instance": "dut.u_pred",
     "files": [
+      "rtl/macros/fakeregfile_64x64.sv",
       "rtl/ldq_sync.sv",
       "rtl/ldq_pchash_ram.sv",
       "rtl/ldq_bank_age.sv",
