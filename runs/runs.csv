@@ -8,3 +8,9 @@ run,level,stage,commit,outline_um,utilization_pct,wns_ps,tns_ps,hold_ps,overflow
 3,ldq_pred,place,this commit,96.23x189.00,64,+27.5,0,-2.1,not run,not run,8348,63928,dispatch pins on the west edge; early PARTIAL
 3,ldq_top,global_route,this commit,477.90x191.16,,-943.5,-344985,-4.2,67% of die over 115%,not run,4123,29552,fences over whole strips and channels left the rest 2157 um2
 4,ldq_top,global_route,this commit,477.90x191.16,,-583.2,-11950,-4.0,18% of die over 115%,not run,5700,42303,functional WNS -230.0; narrow fences beside the banks; early PARTIAL
+5,ldq_top,place,edcffbd,477.90x191.16,,-10.3,-10,-4.3,not run,not run,5030,40161,trial on the run 4 floorplan with the new constraints alone
+6,ldq_top,place,edcffbd,477.90x191.16,,+58.7,0,-4.2,not run,not run,3923,26085,trial: run 5 with BUFx2 kept out and a 100 um wire limit in the repair
+7,ldq_top,place,edcffbd,477.90x191.16,,-152.5,-5760,-4.2,not run,not run,5835,43925,trial: run 5 with the 100 um wire limit alone
+8,ldq_top,place,edcffbd,477.90x191.16,,+58.7,0,-4.2,not run,not run,3971,26041,trial: run 5 with BUFx2 kept out alone
+9,ldq_top,global_route,db48fd3,477.90x191.16,,+58.7,0,-4.2,9% of die over 115%,not run,3971,26041,BUFx2 kept out of the repair; global-route WNS -72.3
+10,ldq_top,global_route,a474c55,477.90x191.16,,+44.6,0,-4.3,5% of die over 115%,not run,4275,32119,APB fence split by clock; shift WNS +299.1; global-route WNS -72.4; early PARTIAL
