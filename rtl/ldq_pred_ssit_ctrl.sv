@@ -223,17 +223,38 @@ module ldq_pred_ssit_ctrl
   logic              write_store_row;
   logic              split;
 
+  logic [HALF_W-1:0] load_entry_next;
+  logic [HALF_W-1:0] store_entry_next;
+
+  assign load_entry_next = {1'b1, load_target, load_tag};
+  assign store_entry_next = {1'b1, store_target, store_tag};
+
+  // each half is written by a fixed range, because an indexed part-select flattens into a
+  // negative-base select that one simulator reads as zero in the upper half
   always_comb begin
     load_row_next = load_row_data;
     if (load_given) begin
-      load_row_next[load_half*HALF_W +: HALF_W] = {1'b1, load_target, load_tag};
+      if (load_half) begin
+        load_row_next[DATA_W-1:HALF_W] = load_entry_next;
+      end else begin
+        load_row_next[HALF_W-1:0] = load_entry_next;
+      end
     end
     if (same_row && store_given) begin
-      load_row_next[store_half*HALF_W +: HALF_W] = {1'b1, store_target, store_tag};
+      if (store_half) begin
+        load_row_next[DATA_W-1:HALF_W] = store_entry_next;
+      end else begin
+        load_row_next[HALF_W-1:0] = store_entry_next;
+      end
     end
+
     store_row_next = store_row_data;
     if (store_given) begin
-      store_row_next[store_half*HALF_W +: HALF_W] = {1'b1, store_target, store_tag};
+      if (store_half) begin
+        store_row_next[DATA_W-1:HALF_W] = store_entry_next;
+      end else begin
+        store_row_next[HALF_W-1:0] = store_entry_next;
+      end
     end
   end
 
