@@ -32,6 +32,7 @@ levels="ldq_bank ldq_pred ldq_top"
 ( for level in $levels; do
     step "bench-$level" make --no-print-directory "bench-$level"
   done
+  step mutants-ldq_top signoff run signoff/ldq_top.toml -j 4 --out build/ci/mutants --only mutants
   echo "$passed $failed" > build/ci/bench.count ) > build/ci/bench.out 2>&1 &
 bench_job=$!
 
