@@ -2,7 +2,7 @@ source flow/lib/common.tcl
 open_stage place
 file delete $report_dir/congestion.rpt $report_dir/congestion.png
 
-set_global_routing_layer_adjustment $min_signal_layer-$max_layer 0.25
+set_global_routing_layer_adjustment $min_signal_layer-$max_layer $route_adjustment
 global_route -guide_file $build_dir/global_route.guide \
   -congestion_report_file $report_dir/congestion.rpt -allow_congestion
 

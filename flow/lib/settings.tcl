@@ -44,6 +44,7 @@ set core_margin 1.08
 # routing
 set min_signal_layer M2
 set min_clock_layer M4
+set route_adjustment 0.25
 
 # placement
 set place_density_margin 0.04
