@@ -4,12 +4,15 @@ if {[info exists ::env(LDQ_MODE)]} {
 }
 
 # clock
-create_clock -name clk -period [dict get {func 900.9 shift 10000.0} $mode] [get_ports clk]
+create_clock -name clk -period [dict get {func 900.9 shift 10000.0 layout 900.9} $mode] [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 5 [get_clocks clk]
 
-# scan_en is 0 in the functional mode and 1 in scan shift, and also drives the clock gates' test enable
-set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
+# the layout flow leaves scan_en free, so that hold is also repaired on the shift paths
+if {$mode ne "layout"} {
+    # scan_en is 0 in the functional mode and 1 in scan shift, and also drives the clock gates' test enable
+    set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
+}
 
 # drivers, loads and limits
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -5,6 +5,7 @@ set partitions {ldq_bank ldq_pred}
 foreach partition $partitions {
   lappend block_lefs build/$partition/$partition.lef
   lappend block_slow_libs build/$partition/${partition}_slow.lib
+  lappend block_fast_libs build/$partition/${partition}_fast.lib
 }
 
 # outline, from the partitions' sizes

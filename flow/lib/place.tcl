@@ -3,6 +3,8 @@ open_stage scan_stitch
 
 set keepouts [keepouts_on]
 global_placement -timing_driven -density [place_density] -keep_resize_below_overflow $place_repair_overflow
+# every port gets its own buffer, which the repairs keep
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

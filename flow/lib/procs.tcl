@@ -2,13 +2,25 @@ proc read_views {} {
   read_lef $::tech_lef
   foreach lef $::cell_lefs { read_lef $lef }
   foreach lef [concat $::macro_lefs $::block_lefs] { read_lef $lef }
-  foreach lib [concat $::slow_libs $::macro_libs $::block_slow_libs] { read_liberty $lib }
+  if {$::timing_corners eq "slow"} {
+    foreach lib [concat $::slow_libs $::macro_libs $::block_slow_libs] { read_liberty $lib }
+    return
+  }
+  define_corners {*}$::timing_corners
+  foreach corner $::timing_corners {
+    set libs [dict get [list slow $::slow_libs fast $::fast_libs] $corner]
+    set block_libs [dict get [list slow $::block_slow_libs fast $::block_fast_libs] $corner]
+    foreach lib [concat $libs $::macro_libs $block_libs] { read_liberty -corner $corner $lib }
+  }
 }
 
 proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 proc set_layers {} {
@@ -16,6 +28,9 @@ proc set_layers {} {
 }
 
 proc open_stage {stage} {
+  if {$stage in {cts groute route}} {
+    set ::clock_tree_built 1
+  }
   read_views
   read_db $::build_dir/$stage.odb
   read_constraints
@@ -350,4 +365,81 @@ proc split_loads {name groups locations} {
   }
   puts "$name: $count nets split"
   return $buffers
+}
+
+proc is_clock_pin {iterm} {
+  set pin [[$iterm getMTerm] getName]
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$master isBlock] && $pin in {clk wclk rclk}}]
+}
+
+# The tree builder would give the memories a tree of their own, clocked well ahead of the
+# registers, so their clock pins are taken off before the tree is built and joined to it after.
+proc detach_macro_clocks {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [is_partition $inst]} { continue }
+    foreach iterm [$inst getITerms] {
+      if {[is_clock_pin $iterm] && [$iterm getNet] ne "NULL"} {
+        lappend detached [list $iterm [$iterm getNet]]
+        $iterm disconnect
+      }
+    }
+  }
+  puts "[llength $detached] macro clock pins taken off the tree"
+  return $detached
+}
+
+proc is_partition {inst} {
+  return [expr {[[$inst getMaster] getName] in $::block_masters}]
+}
+
+proc is_buffer_cell {inst} {
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+}
+
+# each memory clock pin goes to the nearest last-level buffer below its old net
+proc attach_macro_clocks {detached} {
+  foreach entry $detached {
+    lassign $entry iterm root
+    set leaves {}
+    set nets [list $root]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      set feeds_register 0
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] && [[$load getMTerm] getSigType] ne "CLOCK"} { continue }
+        set inst [$load getInst]
+        if {[is_buffer_cell $inst]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+          }
+        } elseif {[[$load getMTerm] getName] eq "CLK"} {
+          set feeds_register 1
+        }
+      }
+      if {$feeds_register && $net ne $root} { lappend leaves $net }
+    }
+    if {[llength $leaves] == 0} {
+      set leaves [list $root]
+    }
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 1e30
+    foreach net $leaves {
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} { continue }
+        set box [[$driver getInst] getBBox]
+        set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+        if {$distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+    $iterm connect $best
+    puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$best getName] [to_microns $best_distance]]
+  }
 }

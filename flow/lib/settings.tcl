@@ -54,3 +54,20 @@ set scan_buffer BUFx2_ASAP7_75t_R
 
 # reports
 set report_paths 20
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_slew 60
+set clock_max_skew 30
+
+# repair after the tree
+set setup_margin 10
+# the partitions read hold a few ps worse in flat timing than alone
+set hold_margin 8
+
+# routing and fill
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set extraction_rules $platform_dir/rcx_patterns.rules

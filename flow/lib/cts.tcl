@@ -1,0 +1,25 @@
+set timing_corners {slow fast}
+source flow/lib/common.tcl
+open_stage place
+
+set macro_clocks [detach_macro_clocks]
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_inverters \
+  -max_slew $clock_max_slew -max_skew $clock_max_skew
+attach_macro_clocks $macro_clocks
+
+# port delays now count from the registers' mean clock arrival
+set ::clock_tree_built 1
+read_constraints
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew > $report_dir/cts_skew.rpt
+report_stage cts
+save_stage cts
