@@ -1,6 +1,7 @@
 PNR := laypnr
 PNR_THREADS ?= 4
-PNR_STAGES := floorplan scan_swap global_place scan_stitch place
+PYTHON_EXE ?= /opt/eda/bin/python3
+PNR_STAGES := floorplan scan_swap global_place scan_stitch place cts groute route finish
 PNR_PARTITIONS := ldq_bank ldq_pred
 PNR_LIB := $(addprefix flow/lib/,settings.tcl procs.tcl scan.tcl common.tcl)
 
@@ -8,25 +9,44 @@ pnr_previous_scan_swap := floorplan
 pnr_previous_global_place := scan_swap
 pnr_previous_scan_stitch := global_place
 pnr_previous_place := scan_stitch
+pnr_previous_cts := place
+pnr_previous_groute := cts
+pnr_previous_route := groute
+pnr_previous_finish := route
 
 pnr_blocks_ldq_top := $(foreach p,$(PNR_PARTITIONS),build/$(p)/$(p).lef build/$(p)/$(p)_slow.lib build/$(p)/$(p)_fast.lib)
 
-# a stage reruns when the content of its inputs changes, not their dates
-pnr_inputs = $(PNR_LIB) flow/lib/$(2).tcl $(wildcard flow/$(1)/*.tcl) constraints/$(1).sdc \
+# the partitions leave the scan enable free in the layout flow, so that shift paths get hold repair
+pnr_mode_ldq_bank := layout
+pnr_mode_ldq_pred := layout
+pnr_mode_ldq_top := func
+
+# A stage reruns when the content of its inputs changes, not their dates. The partitions' views
+# count by content only: make views-PARTITION builds them ahead of the top.
+pnr_inputs = $(PNR_LIB) flow/lib/$(2).tcl tools/hooks/post_detail_route.tcl $(wildcard flow/$(1)/*.tcl) constraints/$(1).sdc \
 	$(if $(filter floorplan,$(2)),build/$(1)/synth.v $(pnr_blocks_$(1)),build/$(1)/$(pnr_previous_$(2)).odb)
 pnr_sum = $(shell cat $(1) 2>/dev/null | sha256sum | cut -c1-32)
 pnr_run = mkdir -p build/$(1)/logs && \
-	LEVEL=$(1) NETLIST=build/$(1)/synth.v SDC_FILE=constraints/$(1).sdc $(3) \
+	LEVEL=$(1) NETLIST=build/$(1)/synth.v SDC_FILE=constraints/$(1).sdc LDQ_MODE=$(pnr_mode_$(1)) \
+	POST_DETAIL_ROUTE_TCL=tools/hooks/post_detail_route.tcl $(3) \
 	$(PNR) -threads $(PNR_THREADS) -exit -log build/$(1)/logs/$(2)$(4).log flow/lib/$(2).tcl > /dev/null || \
 	{ grep -E 'ERROR|Error' build/$(1)/logs/$(2)$(4).log | tail -n 5; exit 1; }
 
+PNR_PLATFORM := $(FLOW_HOME)/platforms/asap7
+PNR_TECH_LEF := $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef
+PNR_CELL_LEFS := $(foreach vt,R L SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+PNR_MACRO_LEFS := $(PNR_PLATFORM)/lef/fakeram7_256x32.lef $(PNR_PLATFORM)/lef/fakeregfile_64x64.lef
+PNR_CELL_GDS := $(foreach vt,R L SL,$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+pnr_gds_blocks_ldq_top := $(PNR_PARTITIONS)
+
 define pnr_level
-.PHONY: pnr-$(1) $(addsuffix -$(1),$(PNR_STAGES))
-pnr-$(1): build/$(1)/place.odb
+.PHONY: pnr-$(1) place-$(1) $(addsuffix -$(1),$(PNR_STAGES))
+pnr-$(1): build/$(1)/finish.odb build/$(1)/final.gds
+place-$(1): build/$(1)/place.odb
 
 $(foreach stage,$(PNR_STAGES),$(stage)-$(1): build/$(1)/$(stage).odb
 )
-$(foreach stage,$(PNR_STAGES),build/$(1)/$(stage).inputs: $(filter build/%,$(call pnr_inputs,$(1),$(stage))) FORCE
+$(foreach stage,$(PNR_STAGES),build/$(1)/$(stage).inputs: $(filter-out $(pnr_blocks_$(1)),$(filter build/%,$(call pnr_inputs,$(1),$(stage)))) FORCE
 	@echo '$$(call pnr_sum,$(call pnr_inputs,$(1),$(stage)))' | cmp -s - $$@ || \
 		echo '$$(call pnr_sum,$(call pnr_inputs,$(1),$(stage)))' > $$@
 
@@ -35,6 +55,13 @@ build/$(1)/$(stage).odb: build/$(1)/$(stage).inputs
 	@cat build/$(1)/reports/$(stage).summary 2>/dev/null || true
 )
 build/$(1)/placed.def: build/$(1)/place.odb
+build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.sdc: build/$(1)/finish.odb
+
+build/$(1)/final.gds: build/$(1)/finish.odb flow/lib/gds_merge.py $(foreach p,$(pnr_gds_blocks_$(1)),build/$(p)/final.gds)
+	$$(PYTHON_EXE) flow/lib/gds_merge.py $$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt build/$(1)/final.def $$@ \
+		--lef $$(PNR_TECH_LEF) $$(PNR_CELL_LEFS) $$(PNR_MACRO_LEFS) $(foreach p,$(pnr_gds_blocks_$(1)),build/$(p)/$(p).lef) \
+		--cells $$(PNR_CELL_GDS) $(if $(pnr_gds_blocks_$(1)),--blocks $(foreach p,$(pnr_gds_blocks_$(1)),build/$(p)/final.gds)) \
+		--allow-empty '^fake'
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call pnr_level,$(level))))
