@@ -76,7 +76,9 @@ pdngen
 # pins
 # Over the predictor the top has M6 and M7 only, so the dispatch ports are on M7 and come
 # straight down to their registers. On M5 they had to turn along the die edge.
-pin_row top [expr {$predictor_x + 1}] [expr {$die_width - 2}] M7 {dsp_*}
+source flow/ldq_top/dispatch.tcl
+set dispatch_order [dispatch_order $predictor]
+dispatch_pin_row [expr {$predictor_x + 1}] [expr {$die_width - 2}] $dispatch_order
 
 # Each bit of the load-result bus leaves over the same x at which it enters, so that P1, the
 # climb over the bank on M7 and P2 all stand in one line.
@@ -84,7 +86,10 @@ pin_row bottom [expr {$west_x + 1}] [expr {$banks_right - 1}] M5 {lrb_in_*}
 pin_row top [expr {$west_x + 1}] [expr {$banks_right - 1}] M5 {lrb_out_*}
 pin_region left [expr {$south_y + 1}] [expr {$north_y + $bank_height - 1}] {ldx*_* sta*_*}
 pin_region top [expr {$west_x + 1}] [expr {$banks_right - 1}] {ret_* fl_*}
-pin_region bottom [expr {$banks_right + 1}] [expr {$die_width - 2}] {snp_* apb_* pclk presetn clk rst_n scan_*}
+# The snoop enters below the bank channel, which leads straight to its S2 copies in the center
+# channel. Beside the APB ports it took the same 11 um of edge and went west under u_bank3.
+pin_region bottom [expr {$west_x + $bank_width + 1}] [expr {$east_x - 1}] {snp_*}
+pin_region bottom [expr {$banks_right + 1}] [expr {$die_width - 2}] {apb_* pclk presetn clk rst_n scan_*}
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
 # Every fence is a narrow band, because cells outside a fence cannot stand in it, and the
@@ -130,8 +135,16 @@ set strip_end [expr {$west_x + $strip_buffer_reach}]
 fence strip_north [list [list $west_x [expr {$strip_bottom + $dist_band}] $strip_end [expr {$core_top - $lrb_band}]]] $north_buffers
 fence strip_south [list [list $west_x [expr {$core_margin + $lrb_band}] $strip_end [expr {$south_y - $dist_band}]]] $south_buffers
 
+# dispatch port buffers
+# Each dispatch port gets its buffer here, at the height where its wire leaves the predictor, so
+# that the wire drops on M7 and turns on M6 straight into the channel. Placed by the repair, the
+# buffers stood at the north end of the channel, and all dispatch wires ran down the channel.
+dispatch_buffers $dispatch_order $banks_right [expr {$predictor_x - $block_halo}] \
+  [expr {$north_y + $dispatch_turn_margin}] [expr {$core_top - $dispatch_turn_margin}]
+
 # dispatch registers along the predictor's dispatch pins
-fence dispatch [list [list [expr {$predictor_x - $dispatch_band}] $north_y $predictor_x $core_top]] [port_registers {dsp_*}]
+fence dispatch [list [list [expr {$predictor_x - $dispatch_band}] $north_y $predictor_x $core_top]] \
+  [concat [cells_named d1_*] [cells_named dsp_wait_*] [cells_named dsp_ready*]]
 
 # apb registers
 # The clk side (settings copies, counters, snapshots) stands beside the predictor's settings and

@@ -25,8 +25,11 @@ set search_band 3.24
 set strip_buffer_reach 10.0
 set split_buffer BUFx6f_ASAP7_75t_R
 set dispatch_band 7.0
+set dispatch_turn_margin 2.0
+set dispatch_buffer BUFx6f_ASAP7_75t_R
+set wait_buffer BUFx8_ASAP7_75t_R
 set apb_core_margin 3.0
-set apb_regs_height 18.0
+set apb_regs_height 30.0
 
 # power grid
 set rail_width 0.018
