@@ -160,3 +160,27 @@ proc dispatch_buffers {order low high bottom top} {
   set_net_routing -layers M6-M7 [get_nets $port_nets]
   puts "dispatch buffers: $count between y [format %.1f $bottom] and [format %.1f $top]"
 }
+
+# logic that feeds the given registers, back to the nearest registers, ports or partitions
+proc fan_in_logic {registers depth} {
+  set found [dict create]
+  set front $registers
+  for {set level 0} {$level < $depth && [llength $front] > 0} {incr level} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+        if {[[$iterm getMTerm] getName] in {CLK SI SE}} { continue }
+        foreach driver [[$iterm getNet] getITerms] {
+          if {![$driver isOutputSignal]} { continue }
+          set source [$driver getInst]
+          if {[[$source getMaster] isBlock] || [is_register $source] || [dict exists $found [$source getName]]} { continue }
+          dict set found [$source getName] $source
+          lappend next $source
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict values $found]
+}

@@ -84,7 +84,15 @@ dispatch_pin_row [expr {$predictor_x + 1}] [expr {$die_width - 2}] $dispatch_ord
 # climb over the bank on M7 and P2 all stand in one line.
 pin_row bottom [expr {$west_x + 1}] [expr {$banks_right - 1}] M5 {lrb_in_*}
 pin_row top [expr {$west_x + 1}] [expr {$banks_right - 1}] M5 {lrb_out_*}
-pin_region left [expr {$south_y + 1}] [expr {$north_y + $bank_height - 1}] {ldx*_* sta*_*}
+# The store ports take the middle of the west edge and the load ports the ends. Free to choose,
+# all 300 store pins took the 18 um beside the center channel, where the load pins and the port
+# buffers of both met them.
+set west_low [expr {$south_y + 1}]
+set west_high [expr {$north_y + $bank_height - 1}]
+set west_third [expr {($west_high - $west_low) / 3}]
+pin_region left $west_low [expr {$west_low + $west_third}] {ldx0_* ldx2_*}
+pin_region left [expr {$west_low + $west_third}] [expr {$west_high - $west_third}] {sta*_*}
+pin_region left [expr {$west_high - $west_third}] $west_high {ldx1_*}
 pin_region top [expr {$west_x + 1}] [expr {$banks_right - 1}] {ret_* fl_*}
 # The snoop enters below the bank channel, which leads straight to its S2 copies in the center
 # channel. Beside the APB ports it took the same 11 um of edge and went west under u_bank3.
@@ -160,5 +168,8 @@ foreach iterm [$predictor getITerms] {
 set apb_core_bottom [expr {[tcl::mathfunc::min {*}$settings_ys] - $apb_core_margin}]
 set apb_core_top [expr {[tcl::mathfunc::max {*}$settings_ys] + $apb_core_margin}]
 fence apb_core [list [list $banks_right $apb_core_bottom $predictor_x $apb_core_top]] [cells_named u_apb_core.*]
+# Its read multiplexer and the copies' load logic go with it. Left free, they spread 80 um west
+# into the south strip under u_bank3, and their wires filled the strip's tracks.
+set apb_regs_cells [cells_named u_apb_regs.*]
 fence apb_regs [list [list $banks_right $core_margin $predictor_x [expr {$core_margin + $apb_regs_height}]]] \
-  [cells_named u_apb_regs.*]
+  [concat $apb_regs_cells [fan_in_logic $apb_regs_cells $apb_logic_depth]]
