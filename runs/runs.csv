@@ -14,3 +14,8 @@ run,level,stage,commit,outline_um,utilization_pct,wns_ps,tns_ps,hold_ps,overflow
 8,ldq_top,place,edcffbd,477.90x191.16,,+58.7,0,-4.2,not run,not run,3971,26041,trial: run 5 with BUFx2 kept out alone
 9,ldq_top,global_route,db48fd3,477.90x191.16,,+58.7,0,-4.2,9% of die over 115%,not run,3971,26041,BUFx2 kept out of the repair; global-route WNS -72.3
 10,ldq_top,global_route,a474c55,477.90x191.16,,+44.6,0,-4.3,5% of die over 115%,not run,4275,32119,APB fence split by clock; shift WNS +299.1; global-route WNS -72.4; early PARTIAL
+11,ldq_top,global_route,21d2a22,477.90x191.16,,+9.1,0,-0.0,17% of die over 115%,not run,5620,42133,run 10 floorplan with the placement's port buffers; global-route WNS -98.6
+12,ldq_top,global_route,d2735b8 less the layer range,477.90x191.16,,+0.4,0,+21.0,8% of die over 115%,not run,4541,31619,dispatch buffers at the turn into the channel; 633 dispatch port wires over the slew limit; global-route WNS -79.5
+13,ldq_top,global_route,d2735b8,477.90x191.16,,+28.8,0,+20.9,5% of die over 115%,not run,4581,31810,dispatch port wires on M6 and M7; global-route WNS -137.8
+14,ldq_top,global_route,3a32605 less the west pins,477.90x191.16,,+48.0,0,+1.2,5% of die over 115%,not run,4121,30903,APB pclk logic fenced; south strip clear; global-route WNS -142.6
+15,ldq_top,global_route,3a32605,477.90x191.16,,+51.9,0,+21.0,4% of die over 115%,not run,4226,30292,store ports in the middle third of the west edge; shift WNS +581.4; global-route WNS -97.6 (shift +446.1)
