@@ -142,3 +142,5 @@ Hold at the fast corner, the clock tree and detailed routing were not run.
 The hold figures after placement (-0.0 to +21.0 ps) are at the slow corner with ideal clocks.
 Synthesis was not run again, and the partitions were not placed again.
 The congestion reports hold up to about 18,000 gcells, so overflow summed over them was used only to compare places within a run.
+
+The early sign-off of run 15's placed.def ends PARTIAL, with lock, placement, sdc, constrained and exceptions passed.
