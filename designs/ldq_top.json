@@ -67,7 +67,9 @@
       "+test=reset_apb +seed=1",
       "+test=reset_both +seed=3",
       "+test=reset_sweep +seed=1",
-      "+test=apb +seed=1"
+      "+test=apb +seed=1",
+      "+test=entries +seed=1",
+      "+test=sets +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

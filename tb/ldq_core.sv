@@ -41,6 +41,7 @@ class ldq_core;
   bit [42:0] fixed_base;
   bit     react;
   bit     hold_retire;
+  int     rob_limit;
 
   // directed requests
   int         want_kind[8];
@@ -78,6 +79,7 @@ class ldq_core;
     ldx_delay = 6;
     sta_delay = 6;
     retire_delay = 8;
+    rob_limit = 480;
     react = 1;
     fwd_percent = 20;
     reset_state();
@@ -323,7 +325,7 @@ class ldq_core;
     for (int k = 0; k < 8; k++)
       if (kinds[k] == 1)
         nl++;
-    if (rob_q.size() + 8 > 480 || in_flight_loads() + nl > 4 * ENTRIES - 4)
+    if (rob_q.size() + 8 > rob_limit || in_flight_loads() + nl > 4 * ENTRIES - 4)
       return;
 
     lq = next_lq;

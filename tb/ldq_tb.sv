@@ -1187,6 +1187,430 @@ module ldq_tb;
     read_all();
   endtask
 
+  int age_starts[4] = '{28, 53, 14, 42};
+
+  // bank entries one at a time
+  ldq_instr sweep_ld[$];
+  ldq_instr sweep_st[$];
+  bit [42:0] sweep_addr[$];
+
+  // a squash of one younger non-memory instruction ends the hold-off and discards no load
+  task automatic end_holdoff();
+    kinds_t k;
+    empty_kinds(k);
+    k[0] = 0;
+    group(k, 43'h7f00);
+    squash(slot_of(0));
+    wait_cycles(3);
+  endtask
+
+  function automatic bit [7:0] lane_mask(int n, int r);
+    return 8'h1 << ((n / 4 + r) % 8);
+  endfunction
+
+  function automatic int lane_port(int n, int r);
+    return (n / 32 + r) % 2;
+  endfunction
+
+  task automatic wait_ldx_done();
+    while (core.want_ldx.size() != 0)
+      @(cyc_ev);
+    wait_cycles(3);
+  endtask
+
+  task automatic wait_sta_done();
+    while (core.want_sta.size() != 0)
+      @(cyc_ev);
+  endtask
+
+  // retire everything in flight
+  task automatic retire_all();
+    core.hold_retire = 0;
+    while (core.rob_q.size() != 0)
+      @(cyc_ev);
+    wait_cycles(4);
+  endtask
+
+  // filler loads until the next load pointer is p (bank in bits 1:0, entry above)
+  task automatic advance_to(int p);
+    kinds_t k;
+    core.hold_retire = 0;
+    while (core.next_lq[7:0] != 8'(p)) begin
+      int n;
+      n = (p - int'(core.next_lq[7:0]) + 4 * ldq_pkg::LQ_ENTRIES) % (4 * ldq_pkg::LQ_ENTRIES);
+      if (n > 4)
+        n = 4;
+      empty_kinds(k);
+      for (int i = 0; i < n; i++)
+        k[i] = 1;
+      group(k, 43'h7e00);
+    end
+    retire_all();
+  endtask
+
+  // stores and loads in turn, every entry of every bank filled, loads executed on one granule
+  task automatic fill_pairs(bit [42:0] base, bit [42:0] g);
+    sweep_ld.delete();
+    sweep_st.delete();
+    core.hold_retire = 1;
+    while (core.in_flight_loads() + 3 <= 4 * ldq_pkg::LQ_ENTRIES - 4) begin
+      group('{2, 1, 2, 1, 2, 1, -1, -1}, base);
+      for (int i = 0; i < 3; i++) begin
+        sweep_st.push_back(slot_of(2 * i));
+        sweep_ld.push_back(slot_of(2 * i + 1));
+        slot_of(2 * i).has_addr = 1;
+        ldx(slot_of(2 * i + 1), g, 8'hff);
+      end
+    end
+    wait_ldx_done();
+  endtask
+
+  // each load checked by the store just before it, youngest first, so that every flush is older
+  // than the pending one and each bank's oldest of a full hit set is seen once per entry
+  task automatic age_sweep(bit [42:0] g, string what);
+    longint f0;
+    end_holdoff();
+    f0 = core.flushes_seen;
+    for (int x = sweep_ld.size() - 1; x >= 0; x--) begin
+      sta(sweep_st[x], g, 8'hff, lane_port(x, 0));
+      @(cyc_ev);
+    end
+    wait_cycles(10);
+    expect_flushes(f0, sweep_ld.size(), what);
+  endtask
+
+  // single-byte masks and a forwarding store on every entry, from each load port in turn
+  task automatic byte_sweep(int r);
+    longint f0;
+    end_holdoff();
+    sweep_addr.delete();
+    for (int i = 0; i < r; i++)
+      ldx(sweep_ld[sweep_ld.size() - 1 - i], granule(), 8'hff);
+    foreach (sweep_ld[x]) begin
+      sweep_addr.push_back(granule());
+      ldx(sweep_ld[x], sweep_addr[x], lane_mask(x, r), 1, sweep_st[x].rob);
+    end
+    wait_ldx_done();
+
+    // disjoint bytes from the forwarding store itself, full bytes from an older store
+    f0 = core.flushes_seen;
+    foreach (sweep_ld[x]) begin
+      int p;
+      p = lane_port(x, r);
+      sta(sweep_st[x], sweep_addr[x], ~lane_mask(x, r), p);
+      if (x > 0)
+        sta(sweep_st[x - 1], sweep_addr[x], 8'hff, 1 - p);
+      @(cyc_ev);
+    end
+    wait_sta_done();
+    wait_cycles(10);
+    expect_flushes(f0, 0, $sformatf("disjoint bytes and newer forwarding, round %0d", r));
+
+    // the forwarding store itself on the load's byte, youngest first
+    for (int x = sweep_ld.size() - 1; x >= 0; x--) begin
+      sta(sweep_st[x], sweep_addr[x], lane_mask(x, r), lane_port(x, r + 1));
+      @(cyc_ev);
+    end
+    wait_cycles(10);
+    expect_flushes(f0, sweep_ld.size(), $sformatf("one shared byte, round %0d", r));
+  endtask
+
+  // snoops on retired loads find nothing
+  task automatic retire_sweep();
+    longint f0;
+    end_holdoff();
+    retire_all();
+    f0 = core.flushes_seen;
+    foreach (sweep_addr[x]) begin
+      snoop(sweep_addr[x][42:3]);
+      @(cyc_ev);
+    end
+    wait_cycles(10);
+    expect_flushes(f0, 0, "snoops on retired loads");
+  endtask
+
+  // loads only, four a group, each on its own line
+  task automatic fill_loads(bit [42:0] base);
+    sweep_ld.delete();
+    sweep_addr.delete();
+    core.hold_retire = 1;
+    while (core.in_flight_loads() + 4 <= 4 * ldq_pkg::LQ_ENTRIES - 4) begin
+      group('{1, 1, 1, 1, -1, -1, -1, -1}, base);
+      for (int i = 0; i < 4; i++) begin
+        sweep_ld.push_back(slot_of(i));
+        sweep_addr.push_back(granule());
+        ldx(slot_of(i), sweep_addr[$], 8'hff);
+      end
+    end
+    wait_ldx_done();
+  endtask
+
+  // one squash across the wrap, then squashes from the youngest load down to the oldest
+  task automatic squash_sweep(bit [42:0] base);
+    longint f0;
+    fill_loads(base);
+    f0 = core.flushes_seen;
+    squash(sweep_ld[1]);
+    wait_cycles(2);
+    for (int x = 1; x < sweep_ld.size(); x++) begin
+      snoop(sweep_addr[x][42:3]);
+      @(cyc_ev);
+    end
+    wait_cycles(10);
+    expect_flushes(f0, 0, "snoops on discarded loads");
+
+    // bank 2 entry 1 oldest, so that the first squash of the sweep names entry 0 of the next wrap there
+    advance_to(6);
+    fill_loads(base);
+    f0 = core.flushes_seen;
+    for (int x = sweep_ld.size() - 1; x >= 1; x--) begin
+      squash(sweep_ld[x]);
+      @(cyc_ev);
+      snoop(sweep_addr[x][42:3]);
+      @(cyc_ev);
+      snoop(sweep_addr[x - 1][42:3]);
+      wait_cycles(6);
+    end
+    wait_cycles(10);
+    expect_flushes(f0, sweep_ld.size() - 1, "squashes from each load");
+    retire_all();
+  endtask
+
+  // the ROB full, so that stores check loads 508 to 511 instructions younger, across the wrap bit
+  task automatic span_sweep(int steps);
+    kinds_t k;
+    ldq_instr head[$];
+    longint f0;
+    core.rob_limit = 512;
+    core.pool = 504;
+    core.hold_retire = 0;
+    core.retire_delay = 0;
+
+    // groups of seven, stores in slots 0, 1 and 6 and a load in slot 5
+    k = '{2, 2, 0, 0, 0, 1, 2, -1};
+    while (core.rob_q.size() < 504) begin
+      group(k, 43'h5a00);
+      foreach (grp_instr[i])
+        if (grp_instr[i].is_store())
+          grp_instr[i].has_addr = 1;
+    end
+
+    f0 = core.flushes_seen;
+    for (int n = 0; n < steps; n++) begin
+      ldq_instr l5;
+      ldq_instr s6;
+      ldq_instr l7;
+      ldq_instr h0;
+      ldq_instr h1;
+      ldq_instr h6;
+      h0 = core.rob_q[0];
+      h1 = core.rob_q[1];
+      h6 = core.rob_q[6];
+      group('{2, 2, 0, 0, 0, 1, 2, 1}, 43'h5a00);
+      l5 = slot_of(5);
+      s6 = slot_of(6);
+      l7 = slot_of(7);
+      if (10'(l7.rob - h0.rob) != 10'd511)
+        fail($sformatf("span set-up: load rob %03h is not 511 after the head store %03h", l7.rob, h0.rob));
+      slot_of(0).has_addr = 1;
+      slot_of(1).has_addr = 1;
+      s6.has_addr = 1;
+      wait_cycles(5);
+      ldx(l5, granule(), 8'hff);
+      ldx(l7, granule(), 8'hff);
+      sta(h0, l7.addr, 8'hff, 0);
+      sta(s6, l7.addr, 8'hff, 1);
+      @(cyc_ev);
+      sta(h1, l5.addr, 8'hff, 0);
+      sta(h6, granule(), 8'hff, 1);
+      wait_cycles(7);
+      squash(l7);
+      wait_cycles(2);
+    end
+    wait_cycles(10);
+    expect_flushes(f0, 2 * steps, "stores 508 to 511 instructions older");
+    core.rob_limit = 480;
+    core.pool = 0;
+    core.retire_delay = 8;
+    release_stores();
+    core.auto_sta = 1;
+    retire_all();
+    core.auto_sta = 0;
+  endtask
+
+  task automatic test_entries();
+    bit [42:0] g;
+    wait_walk_end();
+    directed_on();
+    core.react = 0;
+    core.auto_sta = 0;
+    apb_write(8'h00, 32'h1);
+    wait_cycles(150);
+
+    // entries allocated from 0, every load port, store port and byte lane
+    g = granule();
+    fill_pairs(43'h3300, g);
+    age_sweep(g, "age from entry 0");
+    for (int r = 0; r < 3; r++)
+      byte_sweep(r);
+    retire_sweep();
+
+    // squashes with the queue across its wrap
+    squash_sweep(43'h3400);
+
+    // the age matrix again with the oldest entry elsewhere
+    foreach (age_starts[i]) begin
+      advance_to(4 * age_starts[i]);
+      g = granule();
+      fill_pairs(43'h3500 + i, g);
+      age_sweep(g, $sformatf("age from entry %0d", age_starts[i]));
+      end_holdoff();
+      retire_all();
+    end
+
+    end_holdoff();
+    retire_all();
+    span_sweep(4 * ldq_pkg::LQ_ENTRIES);
+
+    core.react = 1;
+    apb_write(8'h00, 32'h3);
+    wait_cycles(150);
+    drain();
+    read_all();
+  endtask
+
+  // store sets: every set trained, written and read through the last-store table
+  localparam int PAIRS = 256;
+
+  // the store of pair n sits in slot 7 and its load in slot 6, each on a row of its own
+  function automatic bit [42:0] pair_base(int n);
+    return 43'(n);
+  endfunction
+
+  // a group with fill stores in slots 0 to rank-1, ahead of the memory operation in slot s
+  task automatic ranked(int s, int kind, int rank, bit [42:0] base, output ldq_instr x);
+    kinds_t k;
+    empty_kinds(k);
+    for (int i = 0; i < rank; i++)
+      k[i] = 2;
+    k[s] = kind;
+    group(k, base);
+    x = slot_of(s);
+  endtask
+
+  task automatic train_sets();
+    ldq_instr st[4];
+    ldq_instr lo[4];
+    longint drops;
+    drops = model.cnt_hi[model.C_DROP];
+    for (int b = 0; b < PAIRS / 4; b++) begin
+      kinds_t k;
+      for (int i = 0; i < 4; i++) begin
+        empty_kinds(k);
+        k[7] = 2;
+        group(k, pair_base(4 * b + i));
+        st[i] = slot_of(7);
+        st[i].has_addr = 1;
+        empty_kinds(k);
+        k[6] = 1;
+        group(k, pair_base(4 * b + i));
+        lo[i] = slot_of(6);
+        ldx(lo[i], granule(), 8'hff);
+      end
+      wait_cycles(7);
+      for (int i = 3; i >= 0; i--) begin
+        sta(st[i], lo[i].addr, 8'hff);
+        @(cyc_ev);
+      end
+      wait_cycles(45);
+    end
+    wait_cycles(30);
+    if (model.alloc_ssid != 0 || model.cnt_hi[model.C_DROP] != drops)
+      fail($sformatf("set training: allocation counter at %0d and %0d drops, the case needs all %0d sets and no drop",
+                     model.alloc_ssid, model.cnt_hi[model.C_DROP] - drops, PAIRS));
+  endtask
+
+  // one batch: write, read, flush with a set, retire, read, squash, read
+  task automatic lfst_batch(int pairs[$], int round);
+    ldq_instr st[$];
+    ldq_instr lo[$];
+    ldq_instr x;
+    core.hold_retire = 1;
+    foreach (pairs[i]) begin
+      ranked(7, 2, (pairs[i] + round) % 6, pair_base(pairs[i]), x);
+      st.push_back(x);
+      x.has_addr = 1;
+    end
+    foreach (pairs[i]) begin
+      ranked(6, 1, (pairs[i] + round + 3) % 6, pair_base(pairs[i]), x);
+      lo.push_back(x);
+      ldx(x, granule(), 8'hff);
+    end
+    wait_cycles(8);
+
+    // each load flushed by its own store, youngest first, one training at a time
+    for (int i = lo.size() - 1; i >= 0; i--) begin
+      sta(st[i], lo[i].addr, 8'hff);
+      wait_cycles(9);
+    end
+    wait_cycles(10);
+    core.hold_retire = 0;
+    release_stores();
+    while (core.rob_q.size() != 0)
+      @(cyc_ev);
+    wait_cycles(2);
+
+    // reads after the stores retired, twice
+    for (int n = 0; n < 2; n++)
+      foreach (pairs[i])
+        ranked(6, 1, (n * 3 + pairs[i]) % 5, pair_base(pairs[i]), x);
+
+    // writes discarded four or more cycles after acceptance, then reads
+    core.hold_retire = 1;
+    st.delete();
+    foreach (pairs[i]) begin
+      ranked(7, 2, (pairs[i] + round + 2) % 6, pair_base(pairs[i]), x);
+      st.push_back(x);
+    end
+    wait_cycles(5);
+    squash(st[0]);
+    wait_cycles(2);
+    foreach (pairs[i])
+      ranked(6, 1, 0, pair_base(pairs[i]), x);
+    wait_cycles(8);
+    core.hold_retire = 0;
+    release_stores();
+    while (core.rob_q.size() != 0)
+      @(cyc_ev);
+  endtask
+
+  task automatic test_sets();
+    wait_walk_end();
+    directed_on();
+    core.retire_delay = 2;
+    core.sta_delay = 6;
+    train_sets();
+
+    // batches of sets 32 apart, so that a set and the sets that differ from it in one bit meet
+    for (int b = 0; b < 32; b++) begin
+      int pairs[$];
+      for (int i = 0; i < 8; i++)
+        pairs.push_back(b + 32 * i);
+      lfst_batch(pairs, b);
+    end
+
+    // both entries with a set, either one smaller, and one row with the store in its lower half
+    train_pair_two(pair_base(3), 7, pair_base(0), 6);
+    train_pair_two(pair_base(4), 7, pair_base(7), 6);
+    train_pair_two(43'h2000, 5, 43'h2001, 5);
+
+    // a training whose load bank is busy for most of its read window
+    busy_bank_case(13, 43'ha13);
+    busy_bank_case(10, 43'ha10);
+    drain();
+    read_all();
+  endtask
+
   task automatic run_test();
     case (test)
       "workload": test_workload();
@@ -1199,6 +1623,8 @@ module ldq_tb;
       "reset_both": test_reset_both();
       "reset_sweep": test_reset_sweep();
       "apb": test_apb();
+      "entries": test_entries();
+      "sets": test_sets();
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask
