@@ -152,7 +152,7 @@ def reset_bench(layout, after_cycles):
         checks.append(f"""  always @(negedge {clock}) if ({start} && running) begin
     samples["{name}"]++;
     if ($isunknown({name})) begin
-      if (unknown["{name}"] == 0) $display("{name} is %b at %0t ns", {name}, $realtime);
+      if (unknown["{name}"] == 0) $display("{name} is %b in clk cycle %0d", {name}, cycle);
       unknown["{name}"]++;
     end
   end""")

@@ -1,0 +1,1 @@
+create_clock -name clk -period 900.9 [get_ports clk]
