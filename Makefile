@@ -36,6 +36,34 @@ $(addprefix bench-,$(LEVELS)): bench-%:
 model:
 	$(MAKE) -C model
 
+# hand-off views of every level: GDS, abstract, timing models, netlist, parasitics and constraints
+HANDOFF := build/handoff
+.PHONY: handoff $(addprefix handoff-,$(LEVELS))
+handoff: $(addprefix handoff-,$(LEVELS))
+$(addprefix handoff-,$(LEVELS)): handoff-%: pnr-% views-%
+	rm -rf $(HANDOFF)/$*
+	mkdir -p $(HANDOFF)/$*
+	cp build/$*/final.gds $(HANDOFF)/$*/$*.gds
+	cp build/$*/$*.lef $(HANDOFF)/$*/$*.lef
+	cp build/$*/$*_slow.lib build/$*/$*_typical.lib build/$*/$*_fast.lib $(HANDOFF)/$*/
+	cp build/$*/final.v $(HANDOFF)/$*/$*.v
+	cp build/$*/final.spef $(HANDOFF)/$*/$*.spef
+	cp constraints/$*.sdc $(HANDOFF)/$*/$*.sdc
+	cd $(HANDOFF)/$* && sha256sum * > SHA256SUMS
+
+# Every level from its sources to GDS and a whole sign-off run, one level at a time because a
+# run takes most of the memory. A failing level does not stop the others; the exit status tells.
+.PHONY: signoff
+.NOTPARALLEL: signoff
+signoff:
+	@status=0; \
+	for level in $(LEVELS); do \
+		$(MAKE) --no-print-directory handoff-$$level || status=1; \
+		signoff run signoff/$$level.toml -j $(THREADS) --record || status=1; \
+		$(MAKE) --no-print-directory checks-$$level || status=1; \
+	done; \
+	exit $$status
+
 # the test command of the README and of CI
 .PHONY: ci
 ci:
@@ -44,3 +72,5 @@ ci:
 include tools/tools.mk
 -include tools/pnr.mk
 include tools/equiv.mk
+include tools/flat.mk
+-include scripts/checks.mk

@@ -4,13 +4,16 @@ if {[info exists ::env(LDQ_MODE)]} {
 }
 
 # clocks
-create_clock -name clk -period [dict get {func 900.9 shift 10000.0} $mode] [get_ports clk]
+create_clock -name clk -period [dict get {func 900.9 shift 10000.0 layout 900.9} $mode] [get_ports clk]
 create_clock -name pclk -period 10000.0 [get_ports pclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 5 [all_clocks]
 
-# scan_en is 0 in the functional mode and 1 in scan shift, and also drives the clock gates' test enable
-set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
+# the layout flow leaves scan_en free, so that hold is also repaired on the shift paths
+if {$mode ne "layout"} {
+    # scan_en is 0 in the functional mode and 1 in scan shift, and also drives the clock gates' test enable
+    set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
+}
 
 # drivers, loads and limits
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -53,7 +56,7 @@ dict for {ports delay} $output_budget {
 
 # scan ports
 # chains 0 to 11 shift on clk and chain 12 on pclk, so each chain's ports are timed against its own clock
-set scan_budget [dict get {func 450 shift 5000} $mode]
+set scan_budget [dict get {func 450 shift 5000 layout 450} $mode]
 foreach {outside chains} [list $core {0 1 2 3 4 5 6 7 8 9 10 11} $apb {12}] {
     set scan_inputs [get_ports [lmap chain $chains { string cat scan_in {[} $chain {]} }]]
     set scan_outputs [get_ports [lmap chain $chains { string cat scan_out {[} $chain {]} }]]
@@ -64,8 +67,9 @@ foreach {outside chains} [list $core {0 1 2 3 4 5 6 7 8 9 10 11} $apb {12}] {
 }
 
 # scan_en is held at 0 in the functional mode, so no scan flop captures SI and no receiver uses scan_out.
-# Setup is not checked on the scan ports there, and their hold checks stay. Shift mode times them at 5 ns.
-if {$mode eq "func"} {
+# Setup is not checked on the scan ports there, and their hold checks stay. Shift mode times them at 5 ns,
+# and the layout flow as in the functional mode.
+if {$mode in {func layout}} {
     set_false_path -setup -from [get_ports scan_in*]
     set_false_path -setup -to [get_ports scan_out*]
 }

@@ -30,3 +30,8 @@ set port_keepout_density 60
 
 set scan_chains {clk 2 0}
 set scan_partitions {}
+
+# Routing over the memories' pin edges detoured nets by up to 300 um (70 fF on one load) to keep
+# gcells under the stock 25% reserve, though every edge still had free tracks, so the predictor
+# keeps a smaller reserve.
+set route_adjustment 0.10

@@ -1,8 +1,9 @@
+set ::clock_tree_built 1
 source flow/lib/common.tcl
 set corner $::env(CORNER)
 set slow_libs [dict get [list slow $slow_libs fast $fast_libs typical $typical_libs] $corner]
 read_views
-read_db $build_dir/place.odb
+read_db $build_dir/finish.odb
 
 # The views are written from the constraints without set_driving_cell, which would
 # otherwise add the port driver's delay to every arc of the model.
@@ -16,10 +17,11 @@ foreach line [split [read $source] \n] {
 close $source
 close $sdc
 read_sdc $build_dir/abstract_$corner.sdc
+set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_layers
 
-estimate_parasitics -placement
+read_spef $build_dir/final.spef
 write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef

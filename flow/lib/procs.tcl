@@ -115,7 +115,8 @@ proc report_stage {stage} {
   set cells 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} { continue }
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} { continue }
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} { continue }
     incr cells
     set cell_area [expr {$cell_area + [to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
   }
@@ -398,48 +399,84 @@ proc is_buffer_cell {inst} {
   return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 
-# each memory clock pin goes to the nearest last-level buffer below its old net
+# Each memory gets a buffer of its own at its clock pin, beside the nearest last-level buffer
+# below its old net and fed from the same net, so that it is clocked at the registers' time.
+# Hung on a leaf net as a plain load, a memory 45 um away came 150 ps late.
 proc attach_macro_clocks {detached} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::macro_clock_buffer]
+  set pins {}
   foreach entry $detached {
     lassign $entry iterm root
-    set leaves {}
-    set nets [list $root]
-    while {[llength $nets] > 0} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      set feeds_register 0
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal] && [[$load getMTerm] getSigType] ne "CLOCK"} { continue }
-        set inst [$load getInst]
-        if {[is_buffer_cell $inst]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-          }
-        } elseif {[[$load getMTerm] getName] eq "CLK"} {
-          set feeds_register 1
-        }
-      }
-      if {$feeds_register && $net ne $root} { lappend leaves $net }
-    }
-    if {[llength $leaves] == 0} {
-      set leaves [list $root]
-    }
-    lassign [$iterm getAvgXY] found x y
+    dict lappend pins [[$iterm getInst] getName] $entry
+  }
+  set count 0
+  dict for {name entries} $pins {
+    lassign [lindex $entries 0] first root
+    set leaves [leaf_drivers $root]
+    lassign [$first getAvgXY] found x y
     set best ""
     set best_distance 1e30
-    foreach net $leaves {
-      foreach driver [$net getITerms] {
-        if {![$driver isOutputSignal]} { continue }
-        set box [[$driver getInst] getBBox]
-        set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
-        if {$distance < $best_distance} {
-          set best $net
-          set best_distance $distance
-        }
+    foreach driver $leaves {
+      set box [[$driver getInst] getBBox]
+      set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+      if {$distance < $best_distance} {
+        set best $driver
+        set best_distance $distance
       }
     }
-    $iterm connect $best
-    puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-      [[$iterm getMTerm] getName] [$best getName] [to_microns $best_distance]]
+    set source $root
+    if {$best ne ""} {
+      set source [[[$best getInst] findITerm A] getNet]
+    }
+    set buffer [odb::dbInst_create $block $master macro_clock_buffer_$count]
+    set net [odb::dbNet_create $block macro_clock_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    foreach entry $entries {
+      [lindex $entry 0] connect $net
+    }
+    set width [[$buffer getMaster] getWidth]
+    $buffer setLocation [expr {$x - 2 * $width}] $y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s clocked by %s from %s" $name [$buffer getName] [$source getName]]
+    incr count
+  }
+}
+
+# last-level buffers of the tree below a net, through buffers only
+proc leaf_drivers {root} {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set feeds_register 0
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[is_buffer_cell $inst] && [$load isInputSignal]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      } elseif {[[$load getMTerm] getName] eq "CLK"} {
+        set feeds_register 1
+      }
+    }
+    if {$feeds_register && $net ne $root} {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} { lappend leaves $driver }
+      }
+    }
+  }
+  return $leaves
+}
+
+# extracted wires for timing, read once a corner
+proc load_extraction {spef} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $spef
+  foreach corner $::timing_corners {
+    read_spef -corner $corner $spef
   }
 }

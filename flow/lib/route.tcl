@@ -7,10 +7,7 @@ if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
   source $::env(POST_DETAIL_ROUTE_TCL)
 }
 
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
 
-extract_parasitics -ext_model_file $extraction_rules
+load_extraction $build_dir/route.spef
 report_stage route
-save_stage route -def
+save_stage route

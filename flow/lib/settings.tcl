@@ -61,6 +61,7 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_slew 60
 set clock_max_skew 30
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
 
 # repair after the tree
 set setup_margin 10
@@ -68,6 +69,10 @@ set setup_margin 10
 set hold_margin 8
 
 # routing and fill
-set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fill_cells {}
+foreach tag $vt_tags {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}
 set extraction_rules $platform_dir/rcx_patterns.rules
