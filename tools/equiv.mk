@@ -13,9 +13,10 @@ equiv_clocks_ldq_top := clk pclk
 equiv_boxes_ldq_top := ldq_bank ldq_pred
 equiv_views_ldq_top := build/ldq_bank/ldq_bank.lef build/ldq_pred/ldq_pred.lef
 
-# the last netlist of the flow, or the synthesized one with EQUIV_STAGE=synth
+# the last netlist of the flow (routed, else placed), or the synthesized one with EQUIV_STAGE=synth
 # layout is never rerun from here, so a placed netlist is checked as it stands
 equiv_netlist = $(if $(filter synth,$(EQUIV_STAGE)),build/$(1)/synth.v,$(or \
+	$(wildcard build/$(1)/final.v),\
 	$(wildcard build/$(1)/placed.v),\
 	$(if $(wildcard build/$(1)/placed.def),build/equiv/$(1)/placed.v),\
 	build/$(1)/synth.v))

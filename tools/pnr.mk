@@ -16,10 +16,10 @@ pnr_previous_finish := route
 
 pnr_blocks_ldq_top := $(foreach p,$(PNR_PARTITIONS),build/$(p)/$(p).lef build/$(p)/$(p)_slow.lib build/$(p)/$(p)_fast.lib)
 
-# the partitions leave the scan enable free in the layout flow, so that shift paths get hold repair
+# the layout flow leaves the scan enable free, so that shift paths get hold repair
 pnr_mode_ldq_bank := layout
 pnr_mode_ldq_pred := layout
-pnr_mode_ldq_top := func
+pnr_mode_ldq_top := layout
 
 # A stage reruns when the content of its inputs changes, not their dates. The partitions' views
 # count by content only: make views-PARTITION builds them ahead of the top.
@@ -66,20 +66,20 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call pnr_level,$(level))))
 
-# partition views for the top, one corner a session
+# abstract and timing views, one corner a session: the partitions' for the top, and the top's for the chip
 define pnr_views
 .PHONY: views-$(1)
 views-$(1): build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_fast.lib build/$(1)/$(1)_typical.lib
-build/$(1)/$(1).lef: build/$(1)/place.odb flow/lib/abstract.tcl
+build/$(1)/$(1).lef: build/$(1)/finish.odb flow/lib/abstract.tcl
 	$$(call pnr_run,$(1),abstract,CORNER=slow,_slow)
 build/$(1)/$(1)_slow.lib: build/$(1)/$(1).lef
-build/$(1)/$(1)_fast.lib: build/$(1)/place.odb flow/lib/abstract.tcl
+build/$(1)/$(1)_fast.lib: build/$(1)/finish.odb flow/lib/abstract.tcl
 	$$(call pnr_run,$(1),abstract,CORNER=fast,_fast)
-build/$(1)/$(1)_typical.lib: build/$(1)/place.odb flow/lib/abstract.tcl
+build/$(1)/$(1)_typical.lib: build/$(1)/finish.odb flow/lib/abstract.tcl
 	$$(call pnr_run,$(1),abstract,CORNER=typical,_typical)
 endef
 
-$(foreach partition,$(PNR_PARTITIONS),$(eval $(call pnr_views,$(partition))))
+$(foreach level,$(LEVELS),$(eval $(call pnr_views,$(level))))
 
 # global route of the top over the placed partitions
 .PHONY: route-ldq_top
