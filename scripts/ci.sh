@@ -36,20 +36,30 @@ levels="ldq_bank ldq_pred ldq_top"
   echo "$passed $failed" > build/ci/bench.count ) > build/ci/bench.out 2>&1 &
 bench_job=$!
 
-# synthesis and layout at full size
+# synthesis and layout at full size, the partitions side by side, then the top on their views
 for level in $levels; do
   step "synth-$level" make --no-print-directory "synth-$level"
 done
-for level in ldq_bank ldq_pred; do
-  step "place-$level" make --no-print-directory "pnr-$level"
-  step "views-$level" make --no-print-directory "views-$level"
-done
-step place-ldq_top make --no-print-directory pnr-ldq_top
-step route-ldq_top make --no-print-directory route-ldq_top
-step placed-slack python3 scripts/check_placed.py build/ldq_bank/reports/place.summary build/ldq_pred/reports/place.summary build/ldq_top/reports/place.summary
-step placed-slack-negative expect_failure python3 scripts/check_placed.py --pending /dev/null tests/cases/place_negative.summary
+( step route-ldq_bank make --no-print-directory pnr-ldq_bank PNR_THREADS=4
+  step views-ldq_bank make --no-print-directory views-ldq_bank PNR_THREADS=4
+  echo "$passed $failed" > build/ci/bank.count ) > build/ci/bank.out 2>&1 &
+bank_job=$!
+step route-ldq_pred make --no-print-directory pnr-ldq_pred PNR_THREADS=4
+step views-ldq_pred make --no-print-directory views-ldq_pred PNR_THREADS=4
+wait "$bank_job"
+cat build/ci/bank.out
+read -r bank_passed bank_failed < build/ci/bank.count
+passed=$((passed + bank_passed))
+failed=$((failed + bank_failed))
+step route-ldq_top make --no-print-directory pnr-ldq_top PNR_THREADS=8
 
-# constraints on the placed databases, then equivalence of the last netlists
+# routed results and the floorplan, each check also seen to fail on a bad input
+step routed python3 scripts/check_routed.py build/ldq_bank build/ldq_pred build/ldq_top
+step routed-negative expect_failure python3 scripts/check_routed.py --pending /dev/null tests/cases/routed_bad/ldq_bank
+step floorplan make --no-print-directory checks-floorplan
+step checks-negative make --no-print-directory checks-negative
+
+# constraints on the placed databases, then equivalence of the routed netlists
 for level in $levels; do
   step "early-$level" make --no-print-directory "early-$level"
 done
