@@ -1188,6 +1188,7 @@ module ldq_tb;
   endtask
 
   int age_starts[4] = '{28, 53, 14, 42};
+  int span_start;
 
   // bank entries one at a time
   ldq_instr sweep_ld[$];
@@ -1377,10 +1378,30 @@ module ldq_tb;
   endtask
 
   // the ROB full, so that stores check loads 508 to 511 instructions younger, across the wrap bit
-  task automatic span_sweep(int steps);
+  // The head store's ROB ID steps by 7 and the load pointer by 1, so each entry meets one fixed value of
+  // ROB ID bits 2:0 in a sweep. The phase pads the ROB IDs so that a second sweep meets the other values
+  // of bits 2 and 1.
+  function automatic int span_phase(int pad);
+    return (int'(core.next_rob) + pad - 7 * ((int'(core.next_lq[7:0]) + 73) % (4 * ldq_pkg::LQ_ENTRIES))) & 7;
+  endfunction
+
+  task automatic span_sweep(int steps, int phase);
     kinds_t k;
-    ldq_instr head[$];
     longint f0;
+    if (phase >= 0) begin
+      int pad;
+      pad = 0;
+      while (span_phase(pad) != phase)
+        pad++;
+      if (pad != 0) begin
+        empty_kinds(k);
+        for (int i = 0; i < pad; i++)
+          k[i] = 0;
+        group(k, 43'h7f00);
+        retire_all();
+      end
+    end
+    span_start = span_phase(0);
     core.rob_limit = 512;
     core.pool = 504;
     core.hold_retire = 0;
@@ -1410,8 +1431,9 @@ module ldq_tb;
       l5 = slot_of(5);
       s6 = slot_of(6);
       l7 = slot_of(7);
-      if (10'(l7.rob - h0.rob) != 10'd511)
-        fail($sformatf("span set-up: load rob %03h is not 511 after the head store %03h", l7.rob, h0.rob));
+      if (10'(l7.rob - h0.rob) != 10'd511 || ((int'(h0.rob) - 7 * int'(l7.lqptr[7:0])) & 7) != span_start)
+        fail($sformatf("span set-up: load rob %03h lqid %03h after the head store %03h, phase %0d wanted",
+                       l7.rob, l7.lqptr, h0.rob, span_start));
       slot_of(0).has_addr = 1;
       slot_of(1).has_addr = 1;
       s6.has_addr = 1;
@@ -1470,7 +1492,8 @@ module ldq_tb;
 
     end_holdoff();
     retire_all();
-    span_sweep(4 * ldq_pkg::LQ_ENTRIES);
+    span_sweep(4 * ldq_pkg::LQ_ENTRIES, -1);
+    span_sweep(4 * ldq_pkg::LQ_ENTRIES, span_start ^ 6);
 
     core.react = 1;
     apb_write(8'h00, 32'h3);
