@@ -11,7 +11,10 @@ set m5_strap_width 0.12
 set m5_strap_pitch 5.4
 
 # macro rows
-set pin_channel 5.0
+# Two memories face their 73 signal pins each across a pin channel. At 5 um its mouth and the
+# corners of the rows left more nets than M5 tracks to the router, so it is 6 um with a wider halo.
+set pin_channel 6.0
+set macro_row_halo 2.16
 set pair_gap 0.56
 
 # pins on the west edge, as shares of the height from the south end

@@ -3,8 +3,15 @@ open_stage scan_stitch
 
 set keepouts [keepouts_on]
 global_placement -timing_driven -density [place_density] -keep_resize_below_overflow $place_repair_overflow
-# every port gets its own buffer, which the repairs keep
+# every port gets its own buffer, and its net is kept from the repairs, which would otherwise
+# hang logic on the port again beside the buffer
 buffer_ports
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 1} {
+    $net setDoNotTouch 1
+  }
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

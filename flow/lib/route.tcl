@@ -7,7 +7,7 @@ if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
   source $::env(POST_DETAIL_ROUTE_TCL)
 }
 
+save_stage route
 
 load_extraction $build_dir/route.spef
 report_stage route
-save_stage route
