@@ -42,6 +42,7 @@ class ldq_core;
   bit     react;
   bit     hold_retire;
   int     rob_limit;
+  int     lq_limit;
 
   // directed requests
   int         want_kind[8];
@@ -80,6 +81,7 @@ class ldq_core;
     sta_delay = 6;
     retire_delay = 8;
     rob_limit = 480;
+    lq_limit = 4 * ENTRIES - 4;
     react = 1;
     fwd_percent = 20;
     reset_state();
@@ -325,7 +327,7 @@ class ldq_core;
     for (int k = 0; k < 8; k++)
       if (kinds[k] == 1)
         nl++;
-    if (rob_q.size() + 8 > rob_limit || in_flight_loads() + nl > 4 * ENTRIES - 4)
+    if (rob_q.size() + 8 > rob_limit || (nl != 0 && in_flight_loads() + nl > lq_limit))
       return;
 
     lq = next_lq;

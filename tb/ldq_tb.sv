@@ -1250,11 +1250,12 @@ module ldq_tb;
   endtask
 
   // stores and loads in turn, every entry of every bank filled, loads executed on one granule
-  task automatic fill_pairs(bit [42:0] base, bit [42:0] g);
+  task automatic fill_pairs(bit [42:0] base, bit [42:0] g, int limit);
     sweep_ld.delete();
     sweep_st.delete();
     core.hold_retire = 1;
-    while (core.in_flight_loads() + 3 <= 4 * ldq_pkg::LQ_ENTRIES - 4) begin
+    core.lq_limit = limit;
+    while (core.in_flight_loads() + 3 <= core.lq_limit) begin
       group('{2, 1, 2, 1, 2, 1, -1, -1}, base);
       for (int i = 0; i < 3; i++) begin
         sweep_st.push_back(slot_of(2 * i));
@@ -1263,6 +1264,7 @@ module ldq_tb;
         ldx(slot_of(2 * i + 1), g, 8'hff);
       end
     end
+    core.lq_limit = 4 * ldq_pkg::LQ_ENTRIES - 4;
     wait_ldx_done();
   endtask
 
@@ -1270,7 +1272,6 @@ module ldq_tb;
   // than the pending one and each bank's oldest of a full hit set is seen once per entry
   task automatic age_sweep(bit [42:0] g, string what);
     longint f0;
-    end_holdoff();
     f0 = core.flushes_seen;
     for (int x = sweep_ld.size() - 1; x >= 0; x--) begin
       sta(sweep_st[x], g, 8'hff, lane_port(x, 0));
@@ -1349,6 +1350,8 @@ module ldq_tb;
   // one squash across the wrap, then squashes from the youngest load down to the oldest
   task automatic squash_sweep(bit [42:0] base);
     longint f0;
+    // the squash from bank 0 entry 55 names the old wrap in every bank
+    advance_to(4 * ldq_pkg::LQ_ENTRIES - 5);
     fill_loads(base);
     f0 = core.flushes_seen;
     squash(sweep_ld[1]);
@@ -1460,6 +1463,27 @@ module ldq_tb;
     core.auto_sta = 0;
   endtask
 
+  // full banks: a squash that discards no load keeps every entry
+  task automatic test_full_squash();
+    bit [42:0] g;
+    wait_walk_end();
+    directed_on();
+    core.react = 0;
+    core.auto_sta = 0;
+    apb_write(8'h00, 32'h1);
+    wait_cycles(150);
+    g = granule();
+    fill_pairs(43'h3600, g, 4 * ldq_pkg::LQ_ENTRIES);
+    end_holdoff();
+    age_sweep(g, "full banks after a squash of a younger non-memory instruction");
+    retire_all();
+    core.react = 1;
+    apb_write(8'h00, 32'h3);
+    wait_cycles(150);
+    drain();
+    read_all();
+  endtask
+
   task automatic test_entries();
     bit [42:0] g;
     wait_walk_end();
@@ -1471,7 +1495,7 @@ module ldq_tb;
 
     // entries allocated from 0, every load port, store port and byte lane
     g = granule();
-    fill_pairs(43'h3300, g);
+    fill_pairs(43'h3300, g, 4 * ldq_pkg::LQ_ENTRIES - 4);
     age_sweep(g, "age from entry 0");
     for (int r = 0; r < 3; r++)
       byte_sweep(r);
@@ -1480,13 +1504,14 @@ module ldq_tb;
     // squashes with the queue across its wrap
     squash_sweep(43'h3400);
 
-    // the age matrix again with the oldest entry elsewhere
+    // the age matrix again with the oldest entry elsewhere and bank 0 full, so that its oldest and
+    // youngest entries are neighbours; no squash is presented while a bank is full
     foreach (age_starts[i]) begin
       advance_to(4 * age_starts[i]);
-      g = granule();
-      fill_pairs(43'h3500 + i, g);
-      age_sweep(g, $sformatf("age from entry %0d", age_starts[i]));
       end_holdoff();
+      g = granule();
+      fill_pairs(43'h3500 + i, g, 4 * ldq_pkg::LQ_ENTRIES);
+      age_sweep(g, $sformatf("age from entry %0d", age_starts[i]));
       retire_all();
     end
 
@@ -1648,6 +1673,7 @@ module ldq_tb;
       "apb": test_apb();
       "entries": test_entries();
       "sets": test_sets();
+      "full_squash": test_full_squash();
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask
