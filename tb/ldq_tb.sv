@@ -1602,16 +1602,25 @@ module ldq_tb;
       wait_cycles(9);
     end
     wait_cycles(10);
+    // the other five write ports and read ports for each set
+    for (int r = 1; r < 6; r++) begin
+      foreach (pairs[i]) begin
+        ranked(7, 2, (pairs[i] + round + r) % 6, pair_base(pairs[i]), x);
+        x.has_addr = 1;
+      end
+      foreach (pairs[i])
+        ranked(6, 1, (pairs[i] + round + r + 3) % 6, pair_base(pairs[i]), x);
+    end
     core.hold_retire = 0;
     release_stores();
     while (core.rob_q.size() != 0)
       @(cyc_ev);
     wait_cycles(2);
 
-    // reads after the stores retired, twice
+    // reads after the stores retired, twice, the first from read port 0
     for (int n = 0; n < 2; n++)
       foreach (pairs[i])
-        ranked(6, 1, (n * 3 + pairs[i]) % 5, pair_base(pairs[i]), x);
+        ranked(6, 1, n * (1 + pairs[i] % 5), pair_base(pairs[i]), x);
 
     // writes discarded four or more cycles after acceptance, then reads
     core.hold_retire = 1;
@@ -1623,6 +1632,10 @@ module ldq_tb;
     wait_cycles(5);
     squash(st[0]);
     wait_cycles(2);
+
+    // the reads come after the discarded ROB IDs, so that a stale entry would name an older store
+    for (int i = 0; i < 8; i++)
+      group('{0, 0, 0, 0, 0, 0, 0, 0}, 43'h7f00);
     foreach (pairs[i])
       ranked(6, 1, 0, pair_base(pairs[i]), x);
     wait_cycles(8);
