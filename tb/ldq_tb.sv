@@ -1504,8 +1504,8 @@ module ldq_tb;
     // squashes with the queue across its wrap
     squash_sweep(43'h3400);
 
-    // the age matrix again with the oldest entry elsewhere and bank 0 full, so that its oldest and
-    // youngest entries are neighbours; no squash is presented while a bank is full
+    // The age matrix again with the oldest entry elsewhere and bank 0 full, so that its oldest and
+    // youngest entries are neighbours. No squash is presented while a bank is full.
     foreach (age_starts[i]) begin
       advance_to(4 * age_starts[i]);
       end_holdoff();
