@@ -102,7 +102,7 @@ Level      Commit      30 over all      20 in control    Time
                        (26 needed)      (14 needed)
 =========  ==========  ===============  ===============  ==========
 ldq_top    5433466     18               12               28 min
-ldq_top    7d6a7e0     30               19               12 min
+ldq_top    b09a781     30               19               13 min
 ldq_bank   5433466     12               15               7 min
 ldq_bank   b09a781     29               19               6 min
 ldq_pred   5433466     19               18               7 min
