@@ -38,11 +38,13 @@ package ldq_pkg;
   endfunction
 
   // bank pointer {wrap, entry} a is older than b, by wrap bit
+  // A full bank holds a pointer exactly one lap behind another with the same entry, so a
+  // differing wrap bit with an equal entry counts as older.
   function automatic logic lq_older(input logic [ENTRY_W:0] a, input logic [ENTRY_W:0] b);
     if (a[ENTRY_W] == b[ENTRY_W])
       return a[ENTRY_W-1:0] < b[ENTRY_W-1:0];
     else
-      return a[ENTRY_W-1:0] > b[ENTRY_W-1:0];
+      return a[ENTRY_W-1:0] >= b[ENTRY_W-1:0];
   endfunction
 
 endpackage
