@@ -1705,6 +1705,8 @@ module ldq_tb;
     apb_model = new(model);
     core = new(model);
     rst_drive = 0;
+    // the core waits for the first reset too, whatever state the variables start in
+    rst_low_count = 4;
     rst_n = 0;
     presetn = 0;
     scan_en = 0;
