@@ -88,3 +88,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by the layout scripts, after synthesis"
+
+# The full-bank squash case, beyond the twelve runs that the bench may have.
+[[extra_bench]]
+top = "ldq_tb"
+files = ["rtl/macros/fakeregfile_64x64.sv", "rtl/ldq_sync.sv", "rtl/ldq_pchash_ram.sv", "rtl/ldq_bank_age.sv", "rtl/ldq_bank_entry.sv", "rtl/ldq_bank.sv", "rtl/ldq_top_dist.sv", "rtl/ldq_top_picker.sv", "rtl/ldq_apb_regs.sv", "rtl/ldq_apb_core.sv", "rtl/ldq_top.sv", "tb/ldq_ref_types.sv", "tb/ldq_instr.sv", "tb/ldq_ref.sv", "tb/ldq_ref_apb.sv", "tb/ldq_core.sv", "tb/ldq_tb.sv"]
+plusargs = ["+test=full_squash +seed=1"]

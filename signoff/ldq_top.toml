@@ -82,3 +82,9 @@ reason = "settings held on pclk while a transfer is open, loaded on clk only whe
 scheme = "qualified"
 from = ["u_apb_core.snap_*"]
 reason = "snapshots held on clk until the next transfer, loaded on pclk only when the synchronized acknowledge equals the request"
+
+# The full-bank squash case, beyond the twelve runs that the bench may have.
+[[extra_bench]]
+top = "ldq_tb"
+files = ["tb/ldq_ref_types.sv", "tb/ldq_instr.sv", "tb/ldq_ref.sv", "tb/ldq_ref_apb.sv", "tb/ldq_core.sv", "tb/ldq_tb.sv"]
+plusargs = ["+test=full_squash +seed=1"]
