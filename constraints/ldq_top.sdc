@@ -13,6 +13,10 @@ set_clock_uncertainty -hold 5 [all_clocks]
 if {$mode ne "layout"} {
     # scan_en is 0 in the functional mode and 1 in scan shift, and also drives the clock gates' test enable
     set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
+} else {
+    # scan_en is constant in the functional mode and has 10 ns in shift, so its setup at the
+    # functional period is no requirement, and the repair would chase it through the partitions
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # drivers, loads and limits

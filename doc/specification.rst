@@ -464,3 +464,23 @@ It repairs data-net transitions to 70 ps, 20 ps inside the base limit of 90 ps.
 The ECO then only has what the base repair could not reach.
 Its 4% budget is about 2,240 instances in each bank, 2,000 in the predictor and 800 at the top, at the planned cell counts.
 The 7% hold-buffer limit is about 450 um2 in a bank and 400 um2 in the predictor.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5ef4ccb.
+From then on an RTL change needs a reason from a report, a review or a failing test, and the reason goes into its commit message.
+The synthesized sizes and the outlines that the utilization targets gave are the following.
+
+==========  ==================  ===============  =====================  ====================
+Level       Synthesized cells   Registers        Outline (um)           Placed in the top
+==========  ==================  ===============  =====================  ====================
+ldq_bank    35,024              6,499            172.26 x 74.52         four times
+ldq_pred    43,366              4,925            96.23 x 189.00         once
+ldq_top     11,087 of its own   4,476            477.90 x 191.16 (5:2)
+==========  ==================  ===============  =====================  ====================
+
+The channels between partitions are 11.88 um wide, the strips 14.04 um, and the west column at least 10.8 um.
+The outlines were sized from the first timed placement for 56% (bank) and 62% (predictor) of the core less the macros, in standard cells and taps.
+The bank then measured 56.6% placed and 60.4% routed, because the clock tree and the hold and timing repairs add about 7% of cell area.
+That miss is listed in signoff/pending.
