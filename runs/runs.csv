@@ -24,3 +24,4 @@ run,level,stage,commit,outline_um,utilization_pct,wns_ps,tns_ps,hold_ps,overflow
 4,ldq_pred,global_route,854a998,96.23x189.00,,-384.5,-26463,-60.9,25% of die over 115%,not run,9109,74148,memory clocks 150 ps late on leaf nets; 2050 hold buffers at global route
 5,ldq_pred,route,854a998,96.23x189.00,,-153.0,-2092,+8.1,12 gcell edges over,2 shorts,9034,69965,memories on their own clock buffers; 10% route reserve; extraction refused the shorts
 6,ldq_pred,route,61e757c,96.23x189.00,,-45.9,-4103,+9.2,12 gcell edges over,0,9073,68920,6 um pin channels and 2.16 um halo; whole sign-off FAIL: setup -46.7; 193 slew pins; bench and gate-level runs
+16,ldq_top,cts,this commit,477.90x191.16,,-161.9,-6294,+8.6,9% of die over 115% at global route (828% peak),not run,4909,38750,first clock tree against the routed partitions' views; global route stops at the west crossing; S1 to S2 load paths carry 30 BUFx3 in a row
