@@ -10,7 +10,9 @@ set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_pitch 5.4
 set m6_strap_width 0.288
-set m6_strap_pitch 10.8
+# u_pchash draws its 0.6 mW through M5 between M6 straps, and at a 10.8 um pitch the
+# drop there was 1.60% of the bank's 1.5% share
+set m6_strap_pitch 5.4
 
 # pins
 set corner_span 20.0
