@@ -50,3 +50,27 @@ The miss is listed in signoff/pending.
 The first whole sign-off run of the bank failed on the mutant bar, on the netlist's names (a buffer and a net both called macro_clock_0, which stopped the netlist reader), on two ports whose buffers the repair had bypassed, on static IR drop (1.60% of VDD against the bank's 1.5% share, at u_pchash) and on pending rows that no longer failed.
 Port nets are now kept from the repairs, and the bank's M6 straps are 5.4 um apart instead of 10.8 um.
 Timing passed there: setup slack +57.4 ps and hold slack +10.3 ps over both modes and corners.
+
+The second whole run of the bank (layout run 4, with the port nets kept, the M6 straps at 5.4 um and the RTL's pointer-age fix) gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed       VDD over its 14 pin shapes on M6
+   PASS  mutants      2 of 2 items passed       all: 96.7% by the design's own bench alone
+   figures: setup_slack_ns=0.045674 hold_slack_ns=0.01066 power_mw=22.695 cell_area_um2=7234.2
+   SIGNOFF PASS ldq_bank: 27 passed
+
+=====================  ==========================  ==========================
+Bank sign-off          First run (layout run 3)    Second run (layout run 4)
+=====================  ==========================  ==========================
+Verdict                FAIL                        PASS
+Setup slack            +57.4 ps                    +45.7 ps
+Hold slack             +10.3 ps                    +10.7 ps
+IR drop, VDD           1.60%                       within 1.5%
+Port buffers           2 ports without             all ports
+Mutants caught         12 of 30                    29 of 30
+=====================  ==========================  ==========================
+
+The predictor's run was made before the testbench's last directed runs and its reset fix, so its bench, gate-level and mutant results are those of the older testbench.
+Its timing and slew misses stand, and it was not run again in this session.
+The project's checks on the routed partitions pass the scan shift, reset, SLVT, hold-buffer and typical clock-slew rules, and miss the utilization of both partitions (bank 60.2%, predictor 62.1%) and, at SS, the predictor's 30 ps clock rule (39.6 ps).
