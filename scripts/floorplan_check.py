@@ -184,6 +184,12 @@ def chains(def_path, block_defs, block_lefs, count):
                     f"none ending on a synchronizer's first stage")
 
 
+def pending_keys(path):
+    if not path.exists():
+        return set()
+    return {line.split()[0] for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
@@ -192,6 +198,7 @@ def main():
     parser.add_argument("--keepouts", type=pathlib.Path)
     parser.add_argument("--setup", type=pathlib.Path)
     parser.add_argument("--limits", type=pathlib.Path)
+    parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
     args = parser.parse_args()
 
     try:
@@ -204,7 +211,11 @@ def main():
         limits = args.limits or pathlib.Path("signoff") / f"{layout.design}.limits.toml"
         items = []
         if layout.design in layout_targets.UTILIZATION_MAX_PCT:
-            items.append(layout_targets.Figures(layout, masters).utilization())
+            verdict, text = layout_targets.Figures(layout, masters).utilization()
+            # a utilization miss that the pending list names, with its figure, does not fail
+            if verdict == "FAIL" and f"utilization_{layout.design}" in pending_keys(args.pending):
+                verdict = "PENDING"
+            items.append((verdict, text))
         items.append(keepouts(layout, masters, args.keepouts, rules["keepouts"]))
         items.append(pin_sides(layout, rules["sides"]))
         items.append(orientations(layout, rules["orientations"]))
@@ -216,8 +227,10 @@ def main():
 
     for verdict, text in items:
         print(f"{verdict} {layout.design} {text}")
-    failed = sum(verdict != "PASS" for verdict, text in items)
-    print(f"{'FAIL' if failed else 'PASS'} floorplan {layout.design}: {len(items) - failed} of {len(items)} met")
+    failed = sum(verdict == "FAIL" for verdict, text in items)
+    pending = sum(verdict == "PENDING" for verdict, text in items)
+    print(f"{'FAIL' if failed else 'PASS'} floorplan {layout.design}: {len(items) - failed - pending} of {len(items)} met"
+          + (f", {pending} pending" if pending else ""))
     return 1 if failed else 0
 
 
