@@ -27,3 +27,6 @@ ldq_pred,setup_slack_ns,-0.046732
 ldq_pred,synth_cells,43358
 ldq_pred,timed_endpoints,21364
 ldq_pred,wire_length_um,616329
+ldq_top,bench_fetch_group_rate,1
+ldq_top,bench_mem_ops_per_cycle,6
+ldq_top,synth_cells,11082
