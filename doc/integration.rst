@@ -16,16 +16,17 @@ View         Levels                            Contents
 ===========  ================================  ==============================================================
 GDS          ldq_top, ldq_pred, ldq_bank       the top merged with its partitions, the ASAP7 cells and the macros
 LEF          ldq_top, ldq_pred, ldq_bank       abstract with pins, blockages and supply straps
-Liberty      ldq_top, ldq_pred, ldq_bank       timing model for each corner, SS 0.63 V 100 C and FF, one file a corner
+Liberty      ldq_top, ldq_pred, ldq_bank       timing model for SS 0.63 V 100 C, TT and FF, one file a corner
 Netlist      ldq_top, ldq_pred, ldq_bank       routed Verilog netlist with the scan chains stitched
-SPEF         ldq_top, ldq_pred, ldq_bank       extracted parasitics, max RC at SS and min RC at FF
+SPEF         ldq_top, ldq_pred, ldq_bank       extracted parasitics from the kit's one set of rules, for every corner
 SDC          ldq_top, ldq_pred, ldq_bank       constraints for the func and shift modes
 ECO scripts  ldq_top, ldq_pred, ldq_bank       ECO revision only, applied to each level's routed base database
 ===========  ================================  ==============================================================
 
 The chip needs only the ldq_top views to place and time the block.
 The partition views are handed over so that the chip team can repeat the flat timing across the hierarchy and audit the ECO.
-The Makefile builds every view from a clean checkout, and none is committed.
+The Makefile builds every view from a clean checkout (``make handoff`` puts each level's views in build/handoff/LEVEL with their SHA-256 sums), and none is committed.
+Each timing view is written in a session with that corner alone, from the constraints without set_driving_cell, so that no arc carries the port driver's delay.
 The SRAM macros have typical Liberty only, so every timing figure on a path through u_ssit0 to u_ssit7 or u_pchash is an estimate.
 
 Pins
