@@ -3,6 +3,9 @@ import argparse
 import pathlib
 import sys
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from pending import pending_keys  # noqa: E402
+
 FIELDS = ("wns_ps", "tns_ps", "hold_ps", "cells", "cell_area_um2")
 
 
@@ -17,13 +20,6 @@ def read_summary(path):
     return words[0], {name: float(values[name]) for name in FIELDS}
 
 
-def pending_keys(path):
-    keys = set()
-    if path.exists():
-        for line in path.read_text().splitlines():
-            if line.strip() and not line.startswith("#"):
-                keys.add(line.split()[0])
-    return keys
 
 
 def main():

@@ -4,6 +4,9 @@ import pathlib
 import re
 import sys
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from pending import pending_keys  # noqa: E402
+
 SUMMARY_FIELDS = ("wns_ps", "tns_ps", "hold_ps", "cells", "cell_area_um2")
 CHECK_FIELDS = ("unrouted_nets", "unconnected_supply_pins", "check_setup_clean")
 UNMATCHED = re.compile(r"\[WARNING STA-(0366|0363|0471|0349|0350|0391)\]")
@@ -23,13 +26,6 @@ def read_pairs(path, stage, fields):
     return {name: float(values[name]) for name in fields}
 
 
-def pending_keys(path):
-    keys = set()
-    if path.exists():
-        for line in path.read_text().splitlines():
-            if line.strip() and not line.startswith("#"):
-                keys.add(line.split()[0])
-    return keys
 
 
 def check_level(folder, level, listed):

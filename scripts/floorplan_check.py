@@ -8,6 +8,7 @@ import tomllib
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import layout_data  # noqa: E402
+from pending import pending_keys  # noqa: E402
 import layout_targets  # noqa: E402
 import scan_chains  # noqa: E402
 
@@ -184,10 +185,6 @@ def chains(def_path, block_defs, block_lefs, count):
                     f"none ending on a synchronizer's first stage")
 
 
-def pending_keys(path):
-    if not path.exists():
-        return set()
-    return {line.split()[0] for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")}
 
 
 def main():
