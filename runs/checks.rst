@@ -132,3 +132,26 @@ The clock checks of the placed levels fail because they have no clock tree yet, 
 
 Not run: the clock check and the final-stage simulations of the predictor and the top, and flat clock skew across the hierarchy at the top.
 The floorplan check was run on the placed databases only.
+
+Routed partitions
+~~~~~~~~~~~~~~~~~
+
+``make checks-ldq_bank`` and ``make checks-ldq_pred`` were run on bank layout run 4 and predictor layout run 6.
+
+==================  ==========================  ==========================
+Check               ldq_bank (run 4)            ldq_pred (run 6)
+==================  ==========================  ==========================
+Scan shift          PASS, 2 chains, 513 bits    PASS, 2 chains
+Reset               PASS                        PASS, 11 outputs
+SLVT share          24.4%                       22.2%
+Hold-buffer area    3.42%                       1.45%
+Utilization         60.2% (FAIL, 56%)           62.1% (FAIL, 62%)
+Clocks, slow        PASS, 15.0 ps from mean     FAIL, 39.6 ps from mean
+Clocks, fast        PASS, 10.1 ps               PASS, 12.5 ps
+Clocks, typical     PASS, 11.2 ps, slew 45.0    PASS, 22.4 ps, slew 40.1
+Insertion, slow     260.7 ps mean               289.9 ps mean
+==================  ==========================  ==========================
+
+The misses are listed in signoff/pending.
+The floorplan check now reports a utilization miss that signoff/pending lists as pending, so that CI holds the other rules.
+The top's checks were not run, because the top is not routed.
