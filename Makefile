@@ -31,7 +31,7 @@ $(addprefix early-,$(LEVELS)): early-%: build/%/synth.v
 	signoff run signoff/$*.toml -j $(THREADS) --out build/$*/early --early $(or $(wildcard build/$*/placed.def),build/$*/synth.v)
 
 $(addprefix bench-,$(LEVELS)): bench-%:
-	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench
+	signoff run signoff/$*.toml -j $(THREADS) --out build/$*/bench --only lock,design,bench,coverage
 
 model:
 	$(MAKE) -C model
