@@ -71,6 +71,6 @@ Port buffers           2 ports without             all ports
 Mutants caught         12 of 30                    29 of 30
 =====================  ==========================  ==========================
 
-The predictor's run was made before the testbench's last directed runs and its reset fix, so its bench, gate-level and mutant results are those of the older testbench.
-Its timing and slew misses stand, and it was not run again in this session.
+The predictor's first run was made before the testbench's last directed runs and its reset fix, and failed its bench, gate-level and mutant checks on the older testbench.
+Its second whole run, on the same layout with the current testbench, is SIGNOFF OPEN: 25 checks pass, among them bench, gatesim, mutants, coverage, drc, lvs and ir, and only slack (-46.7 ps) and electrical (193 slew pins) stay open, as listed in signoff/pending.
 The project's checks on the routed partitions pass the scan shift, reset, SLVT, hold-buffer and typical clock-slew rules, and miss the utilization of both partitions (bank 60.2%, predictor 62.1%) and, at SS, the predictor's 30 ps clock rule (39.6 ps).
