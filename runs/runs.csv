@@ -20,8 +20,8 @@ run,level,stage,commit,outline_um,utilization_pct,wns_ps,tns_ps,hold_ps,overflow
 14,ldq_top,global_route,3a32605 less the west pins,477.90x191.16,,+48.0,0,+1.2,5% of die over 115%,not run,4121,30903,APB pclk logic fenced; south strip clear; global-route WNS -142.6
 15,ldq_top,global_route,3a32605,477.90x191.16,,+51.9,0,+21.0,4% of die over 115%,not run,4226,30292,store ports in the middle third of the west edge; shift WNS +581.4; global-route WNS -97.6 (shift +446.1)
 3,ldq_bank,route,854a998,172.26x74.52,60,+44.4,0,+10.9,none,0,7258,55578,first clock tree and route; whole sign-off FAIL on netlist names; two port buffers; IR 1.60%; mutants 12 of 30
-4,ldq_bank,route,this commit,172.26x74.52,60,+44.2,0,+11.3,none,0,7234,54435,port nets kept from the repairs; M6 straps 5.4 um apart; pointer-age fix in the RTL
+4,ldq_bank,route,ce02f40,172.26x74.52,60,+44.2,0,+11.3,none,0,7234,54435,port nets kept from the repairs; M6 straps 5.4 um apart; pointer-age fix in the RTL; whole sign-off PASS
 4,ldq_pred,global_route,854a998,96.23x189.00,,-384.5,-26463,-60.9,25% of die over 115%,not run,9109,74148,memory clocks 150 ps late on leaf nets; 2050 hold buffers at global route
 5,ldq_pred,route,854a998,96.23x189.00,,-153.0,-2092,+8.1,12 gcell edges over,2 shorts,9034,69965,memories on their own clock buffers; 10% route reserve; extraction refused the shorts
-6,ldq_pred,route,61e757c,96.23x189.00,,-45.9,-4103,+9.2,12 gcell edges over,0,9073,68920,6 um pin channels and 2.16 um halo; whole sign-off FAIL: setup -46.7; 193 slew pins; bench and gate-level runs
+6,ldq_pred,route,61e757c,96.23x189.00,,-45.9,-4103,+9.2,12 gcell edges over,0,9073,68920,6 um pin channels and 2.16 um halo; first whole sign-off FAIL on the older testbench; second OPEN on setup -46.7 and 193 slew pins
 16,ldq_top,cts,this commit,477.90x191.16,,-161.9,-6294,+8.6,9% of die over 115% at global route (828% peak),not run,4909,38750,first clock tree against the routed partitions' views; global route stops at the west crossing; S1 to S2 load paths carry 30 BUFx3 in a row
