@@ -2,8 +2,10 @@ set max_layer M6
 set supply_layer M6
 
 # outline
-set core_sites 3150
-set core_rows 268
+# 60.2% routed at 3150 x 268; the area here gives about 55%, and the extra height widens
+# the top's west column, which the 5:2 outline ties to the die height
+set core_sites 3200
+set core_rows 288
 
 # power grid
 set rail_width 0.018

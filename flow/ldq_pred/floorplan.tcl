@@ -8,7 +8,7 @@ initialize_floorplan -site $site \
 source $platform_dir/openRoad/make_tracks.tcl
 set_layers
 
-# ssit rows at the north and south ends, flush with the east edge
+# ssit rows at the north and south ends, flush with the east edge, a gap from the die edge
 # Each pair faces its pins across a pin channel. The south row is the north row mirrored
 # about the middle, so that every macro's read data leaves toward the LFST.
 set ssit [instances_of fakeram7_256x32]
@@ -21,8 +21,8 @@ set row_width [expr {4 * $macro_width + 2 * $pin_channel + $pair_gap}]
 set row_x [expr {$core_right - $row_width}]
 set offsets [list 0 [expr {$macro_width + $pin_channel}] \
   [expr {2 * $macro_width + $pin_channel + $pair_gap}] [expr {3 * $macro_width + 2 * $pin_channel + $pair_gap}]]
-set north_y [expr {$core_top - $macro_height - 0.05}]
-set south_y [expr {$core_margin + 0.05}]
+set north_y [expr {$core_top - $macro_height - $macro_edge_gap - 0.05}]
+set south_y [expr {$core_margin + $macro_edge_gap + 0.05}]
 foreach inst [lrange $ssit 0 3] offset $offsets orientation {MY R0 MY R0} {
   place_macro_at $inst [expr {$row_x + $offset}] $north_y $orientation
 }

@@ -2,8 +2,9 @@ set max_layer M5
 set supply_layer M5
 
 # outline
-set core_sites 1742
-set core_rows 692
+# full core height of the top, about 60% used
+set core_sites 1696
+set core_rows 732
 
 # power grid
 set rail_width 0.018
@@ -16,6 +17,10 @@ set m5_strap_pitch 5.4
 set pin_channel 6.0
 set macro_row_halo 2.16
 set pair_gap 0.56
+# Flush with the die edge, a pin channel opened only toward the LFST, and a net to a pin at
+# its far end ran down the channel and back (212 um for 34 um apart, 290 ps of slew). The gap
+# gives M2 and M4 a way to the channel's outer end.
+set macro_edge_gap 5.4
 
 # pins on the west edge, as shares of the height from the south end
 set west_pin_spans {
@@ -38,3 +43,7 @@ set scan_partitions {}
 # gcells under the stock 25% reserve, though every edge still had free tracks, so the predictor
 # keeps a smaller reserve.
 set route_adjustment 0.10
+
+# The LFST read and bypass paths lost about 45 ps from the tree to the routed design (+7.8 ps
+# after the tree, -36 ps routed, run 6), so the repair after the tree aims that much higher.
+set setup_margin 40
