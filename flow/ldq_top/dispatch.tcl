@@ -157,7 +157,7 @@ proc dispatch_buffers {order low high bottom top} {
   }
   # The port wires cross the predictor with no room for a repeater, so they are kept on M6 and M7,
   # whose resistance is less than half that of M4 and M5. On the mean wire they miss the slew limit.
-  set_net_routing -layers M6-M7 [get_nets $port_nets]
+  lappend ::net_layer_ranges M6-M7 $port_nets
   puts "dispatch buffers: $count between y [format %.1f $bottom] and [format %.1f $top]"
 }
 

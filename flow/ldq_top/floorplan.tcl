@@ -149,6 +149,7 @@ fence strip_south [list [list $west_x [expr {$core_margin + $lrb_band}] $strip_e
 # buffers stood at the north end of the channel, and all dispatch wires ran down the channel.
 dispatch_buffers $dispatch_order $banks_right [expr {$predictor_x - $block_halo}] \
   [expr {$north_y + $dispatch_turn_margin}] [expr {$core_top - $dispatch_turn_margin}]
+source $::env(NET_LAYERS_TCL)
 
 # dispatch registers along the predictor's dispatch pins
 fence dispatch [list [list [expr {$predictor_x - $dispatch_band}] $north_y $predictor_x $core_top]] \
