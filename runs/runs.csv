@@ -25,3 +25,8 @@ run,level,stage,commit,outline_um,utilization_pct,wns_ps,tns_ps,hold_ps,overflow
 5,ldq_pred,route,854a998,96.23x189.00,,-153.0,-2092,+8.1,12 gcell edges over,2 shorts,9034,69965,memories on their own clock buffers; 10% route reserve; extraction refused the shorts
 6,ldq_pred,route,61e757c,96.23x189.00,,-45.9,-4103,+9.2,12 gcell edges over,0,9073,68920,6 um pin channels and 2.16 um halo; first whole sign-off FAIL on the older testbench; second OPEN on setup -46.7 and 193 slew pins
 16,ldq_top,cts,this commit,477.90x191.16,,-161.9,-6294,+8.6,9% of die over 115% at global route (828% peak),not run,4909,38750,first clock tree against the routed partitions' views; global route stops at the west crossing; S1 to S2 load paths carry 30 BUFx3 in a row
+5,ldq_bank,route,c0c241f,174.96x79.92,55,+45.9,0,+10.9,none,0,7236,55213,outline 3200 x 288 for 56%; the top's west column grows with the bank height
+7,ldq_pred,route,c0c241f,93.74x199.80,59,+0.4,0,+9.0,none,0,8892,70185,SSIT rows 5.4 um from the die edges; no detours into the pin channels; sign-off slack +7.5 ps and electrical pass
+8,ldq_pred,route,c0c241f with a 24 ps tree bound,93.74x199.80,61,+1.2,0,+9.2,none,0,9155,69346,trial for the clock rule at SS: 51.1 ps from the mean against 31.9 in run 7; not taken
+17,ldq_top,cts,c0c241f,504.90x201.96,,-159.1,-11252,+4.7,not run,not run,5024,39455,partitions of bank run 5 and predictor run 7; west column 35.3 um; twelve-level tree from the clock pin under the predictor
+18,ldq_top,global_route,285e532 with the clock pin and wire estimate,504.90x201.96,,-41.7,-261,+8.2,9% of die over 115% (1248% peak),not run,4753,35504,clock pin under the bank channel and M5 wire estimate; port buffers and repeaters shut out of the fenced west column
