@@ -1,4 +1,11 @@
 # repair on extracted wires, then route and extract again
+# The level's hold cells are free for this repair alone, as in the flow's own hold repairs.
+if {[info exists ::hold_cells]} {
+  unset_dont_use $::hold_cells
+}
 repair_routed_timing -hold_margin $::hold_margin -extract_args [list -ext_model_file $::extraction_rules]
+if {[info exists ::hold_cells]} {
+  set_dont_use $::hold_cells
+}
 puts "wiring faults after repair: [check_wiring]"
 detailed_route -check_only -output_drc $::report_dir/route_drc.rpt
