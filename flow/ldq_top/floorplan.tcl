@@ -78,7 +78,9 @@ pdngen
 # straight down to their registers. On M5 they had to turn along the die edge.
 source flow/ldq_top/dispatch.tcl
 set dispatch_order [dispatch_order $predictor]
-dispatch_pin_row [expr {$predictor_x + 1}] [expr {$die_width - 2}] $dispatch_order
+# Over the predictor alone there are 618 free M7 tracks for the 633 ports, so the row begins
+# over the channel's east edge.
+dispatch_pin_row [expr {$predictor_x - $dispatch_pin_overhang}] [expr {$die_width - 2}] $dispatch_order
 
 # Each bit of the load-result bus leaves over the same x at which it enters, so that P1, the
 # climb over the bank on M7 and P2 all stand in one line.
@@ -97,7 +99,12 @@ pin_region top [expr {$west_x + 1}] [expr {$banks_right - 1}] {ret_* fl_*}
 # The snoop enters below the bank channel, which leads straight to its S2 copies in the center
 # channel. Beside the APB ports it took the same 11 um of edge and went west under u_bank3.
 pin_region bottom [expr {$west_x + $bank_width + 1}] [expr {$east_x - 1}] {snp_*}
-pin_region bottom [expr {$banks_right + 1}] [expr {$die_width - 2}] {apb_* pclk presetn clk rst_n scan_*}
+pin_region bottom [expr {$banks_right + 1}] [expr {$die_width - 2}] {apb_* pclk presetn rst_n scan_*}
+# The clock enters under the bank channel, which leads straight up to the crossing where all
+# four banks take their clock, and lies about halfway between the west column and the predictor.
+# Under the predictor it was 136 ps from u_pred's clock pin, and the tree that balanced the top's
+# registers against the partitions' insertion delay grew to twelve levels.
+place_pin -pin_name clk -layer M5 -location [list [expr {$west_x + $bank_width + $bank_channel / 2}] 0] -force_to_die_boundary
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
 # Every fence is a narrow band, because cells outside a fence cannot stand in it, and the
@@ -106,7 +113,12 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 -min_dist
 # load and store port registers in the west column
 # Left free, the placer pulls them to the crossing, the centre of their four banks, and the
 # load buses then run through the center channel instead of the strips.
-fence west_column [list [list $core_margin $core_margin $west_x $core_top]] [port_registers {ldx*_* sta*_*}]
+# The band along the edge leaves the east part of the column free for the repeaters and logic
+# behind the port registers. Fenced over its whole width, the column took only its registers,
+# so the port buffers and repeaters stood in the center channel's mouth and every port wire
+# crossed the column twice (1248% over at the channel's west end).
+fence west_column [list [list $core_margin $core_margin [expr {$core_margin + $west_fence_width}] $core_top]] \
+  [port_registers {ldx*_* sta*_*}]
 
 # load-result bus registers along the die edge, P1 in the south strip and P2 in the north strip
 set strip_bottom [expr {$north_y + $bank_height}]
@@ -149,7 +161,7 @@ fence strip_south [list [list $west_x [expr {$core_margin + $lrb_band}] $strip_e
 # buffers stood at the north end of the channel, and all dispatch wires ran down the channel.
 dispatch_buffers $dispatch_order $banks_right [expr {$predictor_x - $block_halo}] \
   [expr {$north_y + $dispatch_turn_margin}] [expr {$core_top - $dispatch_turn_margin}]
-source $::env(NET_LAYERS_TCL)
+source $::env(POST_FLOORPLAN_TCL)
 
 # dispatch registers along the predictor's dispatch pins
 fence dispatch [list [list [expr {$predictor_x - $dispatch_band}] $north_y $predictor_x $core_top]] \

@@ -15,6 +15,7 @@ set center_channel 11.88
 set bank_channel 11.88
 set predictor_channel 11.88
 set min_west_column 10.8
+set west_fence_width 10.8
 set block_halo 1.08
 
 # fences
@@ -25,6 +26,7 @@ set search_band 3.24
 set strip_buffer_reach 10.0
 set split_buffer BUFx6f_ASAP7_75t_R
 set dispatch_band 7.0
+set dispatch_pin_overhang 3.0
 set dispatch_turn_margin 2.0
 set dispatch_buffer BUFx6f_ASAP7_75t_R
 set wait_buffer BUFx8_ASAP7_75t_R
@@ -42,6 +44,10 @@ set m7_strap_width 0.544
 set m7_strap_pitch 10.8
 
 # placement
+# The top's long wires run on M4 to M7 in the strips and channels and on M7 over the partitions,
+# so their estimate takes M5, not the platform's mean of all layers, which has M2's resistance
+# and had the repairs string buffers every 10 to 20 um along the load buses.
+set signal_wire_layer M5
 # Buffers that the timed placement adds while the cells still spread are left behind as chains
 # of small buffers on the long top-level wires (six to nine in a row, 150 to 250 ps), so the
 # top is buffered only once the cells stand.
@@ -52,5 +58,23 @@ set place_repair_overflow 0.0
 # (27 of them over 370 um on the S1 to S2 load path). Without it the long nets get BUFx3 and larger.
 lappend dont_use_cells BUFx2_*
 
+# no buffers against crosstalk, which no limit asks for
+set noise_cures 0
+
+# Hold repair with BUFx3 as its smallest buffer took 7.4% of the cell area after the tree (3,395
+# buffers) against the limit of 7%, so it may use the hold buffers, which give more delay for
+# their area. Setup repair never takes them.
+set hold_cells {}
+foreach size {1 2 3 4} {
+  lappend hold_cells HB${size}xp67_ASAP7_75t_*
+}
+
 set scan_chains {clk 2 10 pclk 1 12}
 set scan_partitions {ldq_bank 0 2 ldq_pred 8 2}
+
+# routing
+# The first global route of the top closes with the stock reserve, and the repair's buffers
+# then crowd the predictor channel and the ends of the strips (305% at its south end, 2% of the
+# die over), so the top keeps a smaller reserve and leaves those gcells to detailed routing.
+set route_adjustment 0.15
+set route_allow_congestion 1

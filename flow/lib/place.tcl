@@ -12,6 +12,28 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     $net setDoNotTouch 1
   }
 }
+# A port buffer stands in the fence of the registers that it serves, since cells outside a
+# fence cannot stand in it.
+set fenced_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} { continue }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![is_buffer_cell $buffer] || [$buffer getGroup] ne "NULL"} { continue }
+  set groups {}
+  foreach iterm [$buffer getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL" || [$iterm getNet] eq $net} { continue }
+    foreach other [[$iterm getNet] getITerms] {
+      set group [[$other getInst] getGroup]
+      if {[$other getInst] ne $buffer && $group ne "NULL" && $group ni $groups} { lappend groups $group }
+    }
+  }
+  if {[llength $groups] == 1} {
+    [lindex $groups 0] addInst $buffer
+    incr fenced_buffers
+  }
+}
+puts "port buffers in fences: $fenced_buffers"
 estimate_parasitics -placement
 repair_design
 detailed_placement

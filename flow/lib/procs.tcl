@@ -17,6 +17,9 @@ proc read_views {} {
 proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   source $::platform_dir/setRC.tcl
+  if {[info exists ::signal_wire_layer]} {
+    set_wire_rc -signal -layer $::signal_wire_layer
+  }
   set_dont_use $::dont_use_cells
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -478,5 +481,16 @@ proc load_extraction {spef} {
   write_spef $spef
   foreach corner $::timing_corners {
     read_spef -corner $corner $spef
+  }
+}
+
+# hold repair, with the level's own hold cells allowed for it alone
+proc repair_hold {} {
+  if {[info exists ::hold_cells]} {
+    unset_dont_use $::hold_cells
+  }
+  repair_timing -hold -hold_margin $::hold_margin
+  if {[info exists ::hold_cells]} {
+    set_dont_use $::hold_cells
   }
 }

@@ -45,6 +45,7 @@ set core_margin 1.08
 set min_signal_layer M2
 set min_clock_layer M4
 set route_adjustment 0.25
+set route_allow_congestion 0
 
 # placement
 set place_density_margin 0.04
