@@ -184,5 +184,8 @@ fence apb_core [list [list $banks_right $apb_core_bottom $predictor_x $apb_core_
 # Its read multiplexer and the copies' load logic go with it. Left free, they spread 80 um west
 # into the south strip under u_bank3, and their wires filled the strip's tracks.
 set apb_regs_cells [cells_named u_apb_regs.*]
-fence apb_regs [list [list $banks_right $core_margin $predictor_x [expr {$core_margin + $apb_regs_height}]]] \
+# It stands above the south strip, up to the clk side's fence. At the channel's south end it sat
+# in the way of the predictor's allocations into the south strip, and the global route there
+# was 309% over.
+fence apb_regs [list [list $banks_right $south_y $predictor_x $apb_core_bottom]] \
   [concat $apb_regs_cells [fan_in_logic $apb_regs_cells $apb_logic_depth]]

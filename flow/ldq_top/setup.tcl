@@ -31,7 +31,6 @@ set dispatch_turn_margin 2.0
 set dispatch_buffer BUFx6f_ASAP7_75t_R
 set wait_buffer BUFx8_ASAP7_75t_R
 set apb_core_margin 3.0
-set apb_regs_height 30.0
 set apb_logic_depth 4
 
 # power grid
