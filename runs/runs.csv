@@ -30,3 +30,6 @@ run,level,stage,commit,outline_um,utilization_pct,wns_ps,tns_ps,hold_ps,overflow
 8,ldq_pred,route,c0c241f with a 24 ps tree bound,93.74x199.80,61,+1.2,0,+9.2,none,0,9155,69346,trial for the clock rule at SS: 51.1 ps from the mean against 31.9 in run 7; not taken
 17,ldq_top,cts,c0c241f,504.90x201.96,,-159.1,-11252,+4.7,not run,not run,5024,39455,partitions of bank run 5 and predictor run 7; west column 35.3 um; twelve-level tree from the clock pin under the predictor
 18,ldq_top,global_route,285e532 with the clock pin and wire estimate,504.90x201.96,,-41.7,-261,+8.2,9% of die over 115% (1248% peak),not run,4753,35504,clock pin under the bank channel and M5 wire estimate; port buffers and repeaters shut out of the fenced west column
+19,ldq_top,global_route,f56b93d,504.90x201.96,,-508.4,-8717,+6.0,2% of die over 115% (309% peak),not run,4436,35337,no crosstalk buffers; first route closes; the repair's buffers crowd the predictor channel's south end; detailed trial 13447 violations
+20,ldq_top,global_route,this commit,504.90x201.96,,-38.2,-166,+7.8,none,not run,4028,25804,APB pclk fence above the south strip; the route closes after the repair; retire and squash to u_pred -38.2
+21,ldq_top,route,this commit,504.90x201.96,,+1.9,0,+9.7,none,0,4079,26591,first routed top: 0 router violations; 209 pins over the 90 ps transition in the flow's report (85 on the dispatch port wires over u_pred)
