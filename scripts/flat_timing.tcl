@@ -1,6 +1,9 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set mode $::env(LDQ_MODE)
 set report_dir build/flat/$mode
+if {[info exists ::env(FLAT_REPORTS)]} {
+  set report_dir $::env(FLAT_REPORTS)
+}
 file mkdir $report_dir
 
 # views
@@ -28,10 +31,15 @@ foreach corner {slow fast} {
 read_verilog build/ldq_bank/final.v
 read_verilog build/ldq_pred/final.v
 read_verilog build/ldq_top/final.v
-link_design ldq_top
+# each partition copy keeps its hierarchy, which read_spef -path needs for nets that leave by a port
+link_design -hier ldq_top
 
 set ::clock_tree_built 1
-read_sdc constraints/ldq_top.sdc
+set sdc_file constraints/ldq_top.sdc
+if {[info exists ::env(FLAT_SDC)]} {
+  set sdc_file $::env(FLAT_SDC)
+}
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # parasitics, each partition copy by its own path
@@ -48,11 +56,16 @@ proc worst_slack {corner kind pins} {
   if {[llength $pins] > 0} {
     set through [list -through $pins]
   }
+  # one path comes back for each path group, so the worst is the least of them
   set paths [find_timing_paths -corner $corner -path_delay $kind {*}$through -group_path_count 1]
   if {[llength $paths] == 0} {
     error "no $kind path at $corner $through"
   }
-  return [expr {[[lindex $paths 0] slack] * 1e12}]
+  set worst 1e30
+  foreach path $paths {
+    set worst [expr {min($worst, [$path slack] * 1e12)}]
+  }
+  return $worst
 }
 
 # worst paths overall and across each partition boundary
@@ -75,3 +88,18 @@ foreach corner {slow fast} {
 }
 close $summary
 puts [exec cat $report_dir/summary.txt]
+
+# a negative slack anywhere is a miss
+set misses 0
+foreach line [split [string trim [exec cat $report_dir/summary.txt]] \n] {
+  foreach {name value} [lrange $line 2 end] {
+    if {[string match *_ps $name] && $value < 0} { incr misses }
+  }
+}
+set verdict [expr {$misses == 0 ? "PASS" : "FAIL"}]
+set file [open $report_dir/verdict.txt w]
+puts $file "$verdict flat timing $mode: $misses negative figures"
+close $file
+if {$misses > 0} {
+  error "flat timing $mode: $misses negative figures"
+}
