@@ -64,7 +64,14 @@ proc check {} {
       continue
     }
 
-    set pins [all_registers -clock $name -clock_pins]
+    # a partition's clock pin is balanced against its own insertion delay, and its registers are
+    # held to the rule at its own level
+    set pins {}
+    foreach pin [all_registers -clock $name -clock_pins] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] ni {ldq_bank ldq_pred}} {
+        lappend pins $pin
+      }
+    }
     if {[llength $pins] == 0} {
       puts [format "FAIL %s %s %s: no register clock pins" $level $corner $name]
       incr failed
