@@ -73,4 +73,5 @@ include tools/tools.mk
 -include tools/pnr.mk
 include tools/equiv.mk
 include tools/flat.mk
+include tools/eco.mk
 -include scripts/checks.mk

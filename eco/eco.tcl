@@ -1,0 +1,95 @@
+set ::clock_tree_built 1
+set timing_corners {slow fast}
+source flow/lib/common.tcl
+source eco/settings.tcl
+
+# the top reads the partitions' revised views
+if {[llength $block_masters] > 0} {
+  set block_lefs {}
+  set block_slow_libs {}
+  set block_fast_libs {}
+  foreach partition $block_masters {
+    lappend block_lefs $eco_dir/$partition/$partition.lef
+    lappend block_slow_libs $eco_dir/$partition/${partition}_slow.lib
+    lappend block_fast_libs $eco_dir/$partition/${partition}_fast.lib
+  }
+}
+read_views
+read_db build/$level/finish.odb
+read_constraints
+set_layers
+
+# start
+set block [ord::get_db_block]
+set start [dict create]
+foreach inst [$block getInsts] {
+  if {[eco_counted $inst]} {
+    dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+}
+remove_fillers
+load_extraction $build_dir/start.spef
+report_stage start
+
+# repair on the routed design
+source $::env(ECO_REPAIR_TCL)
+
+# fill and results
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+write_verilog -include_pwr_gnd $build_dir/final_pg.v
+write_sdc $build_dir/final.sdc
+load_extraction $build_dir/final.spef
+report_stage final
+save_stage finish
+
+# instances added, removed, resized or moved against the routed base
+set added 0
+set resized 0
+set moved 0
+set seen [dict create]
+foreach inst [$block getInsts] {
+  if {![eco_counted $inst]} { continue }
+  set name [$inst getName]
+  dict set seen $name 1
+  if {![dict exists $start $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $start $name] master location
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {$location ne [$inst getLocation]} {
+    incr moved
+  }
+}
+set removed 0
+foreach name [dict keys $start] {
+  if {![dict exists $seen $name]} { incr removed }
+}
+set touched [expr {$added + $resized + $moved + $removed}]
+set share [expr {100.0 * $touched / [dict size $start]}]
+set verdict [expr {$share <= $eco_touch_limit_pct ? "PASS" : "FAIL"}]
+set file [open $report_dir/eco_changes.rpt w]
+puts $file [format "%s %s instances touched %.2f%% (%d of %d; added %d, removed %d, resized %d, moved %d), limit %.1f%%" \
+  $verdict $level $share $touched [dict size $start] $added $removed $resized $moved $eco_touch_limit_pct]
+close $file
+puts [exec cat $report_dir/eco_changes.rpt]
+
+# checks that the continuous integration holds the routed design to
+set checks [open $report_dir/final.checks w]
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} { continue }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
+  if {[$net getWire] eq "NULL" && ![$net isSpecial]} { incr unrouted }
+}
+puts $checks "unrouted_nets $unrouted"
+puts $checks "check_setup_clean [check_setup -verbose]"
+close $checks
+if {$verdict eq "FAIL"} {
+  error "the revision touches [format %.2f $share]% of the instances"
+}
