@@ -134,7 +134,8 @@ proc dispatch_buffers {order low high bottom top} {
     set input [expr {[$bterm getIoType] eq "INPUT"}]
     set master [$db findMaster [expr {$input ? $::dispatch_buffer : $::wait_buffer}]]
     set buffer [odb::dbInst_create $block $master dispatch_port_$index]
-    set inner [odb::dbNet_create $block dispatch_port_$index]
+    # nets never take an instance's name: sign-off's extraction left 1,018 such nets without parasitics
+    set inner [odb::dbNet_create $block dispatch_wire_$index]
     foreach iterm [$port_net getITerms] {
       $iterm disconnect
       $iterm connect $inner

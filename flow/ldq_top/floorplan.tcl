@@ -63,15 +63,17 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+# The partitions' supply pins join the core grid's straps that pass over them. Straps of a
+# grid of their own over a partition ran beside the core's and never met them, so each
+# partition's supply was an island (check_power_grid).
 define_pdn_grid -name banks -macro -cells ldq_bank -halo [lrepeat 4 $block_halo]
-add_pdn_stripe -grid banks -layer M7 -width $m7_strap_width -spacing 0.096 -pitch $m7_strap_pitch -offset 2.0
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name predictor -macro -cells ldq_pred -halo [lrepeat 4 $block_halo]
-add_pdn_stripe -grid predictor -layer M6 -width $m6_strap_width -spacing 0.096 -pitch $m6_strap_pitch -offset 1.5
-add_pdn_stripe -grid predictor -layer M7 -width $m7_strap_width -spacing 0.096 -pitch $m7_strap_pitch -offset 2.0
 add_pdn_connect -grid predictor -layers {M5 M6}
-add_pdn_connect -grid predictor -layers {M6 M7} -cut_pitch 0.078
 pdngen
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
 
 # pins
 # Over the predictor the top has M6 and M7 only, so the dispatch ports are on M7 and come

@@ -351,7 +351,7 @@ proc split_loads {name groups locations} {
     foreach pins $reached location $locations {
       if {[llength $pins] > 0} {
         set buffer [odb::dbInst_create $block $master ${name}_${index}_$count]
-        set branch [odb::dbNet_create $block ${name}_${index}_$count]
+        set branch [odb::dbNet_create $block ${name}_wire_${index}_$count]
         foreach iterm $pins {
           $iterm disconnect
           $iterm connect $branch
