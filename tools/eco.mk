@@ -49,3 +49,19 @@ $(ECO_DIR)/$(1)/$(1)_typical.lib: $(ECO_DIR)/$(1)/finish.odb flow/lib/abstract.t
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call eco_level,$(level))))
+
+# hand-off views of the revision, with the scripts that made it
+.PHONY: handoff-eco $(addprefix handoff-eco-,$(LEVELS))
+handoff-eco: $(addprefix handoff-eco-,$(LEVELS))
+$(addprefix handoff-eco-,$(LEVELS)): handoff-eco-%: eco-%
+	rm -rf $(HANDOFF)/eco/$*
+	mkdir -p $(HANDOFF)/eco/$*
+	cp $(ECO_DIR)/$*/final.gds $(HANDOFF)/eco/$*/$*.gds
+	cp $(ECO_DIR)/$*/$*.lef $(HANDOFF)/eco/$*/$*.lef
+	cp $(ECO_DIR)/$*/$*_slow.lib $(ECO_DIR)/$*/$*_typical.lib $(ECO_DIR)/$*/$*_fast.lib $(HANDOFF)/eco/$*/
+	cp $(ECO_DIR)/$*/final.v $(HANDOFF)/eco/$*/$*.v
+	cp $(ECO_DIR)/$*/final.spef $(HANDOFF)/eco/$*/$*.spef
+	cp $(ECO_DIR)/$*/constraints.sdc $(HANDOFF)/eco/$*/$*.sdc
+	mkdir -p $(HANDOFF)/eco/$*/scripts
+	cp eco/eco.tcl eco/settings.tcl eco/revision.sdc tools/hooks/eco_repair.tcl $(HANDOFF)/eco/$*/scripts/
+	cd $(HANDOFF)/eco/$* && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
