@@ -52,7 +52,8 @@ $(addprefix handoff-,$(LEVELS)): handoff-%: pnr-% views-%
 	cd $(HANDOFF)/$* && sha256sum * > SHA256SUMS
 
 # Every level from its sources to GDS and a whole sign-off run, one level at a time because a
-# run takes most of the memory. A failing level does not stop the others; the exit status tells.
+# run takes most of the memory, then each level's revision by ECO and its own run. A failing
+# level does not stop the others; the exit status tells.
 .PHONY: signoff
 .NOTPARALLEL: signoff
 signoff:
@@ -61,6 +62,10 @@ signoff:
 		$(MAKE) --no-print-directory handoff-$$level || status=1; \
 		signoff run signoff/$$level.toml -j $(THREADS) --record || status=1; \
 		$(MAKE) --no-print-directory checks-$$level || status=1; \
+	done; \
+	for level in $(LEVELS); do \
+		$(MAKE) --no-print-directory handoff-eco-$$level || status=1; \
+		signoff run signoff/$${level}_eco.toml -j $(THREADS) --record || status=1; \
 	done; \
 	exit $$status
 

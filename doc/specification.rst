@@ -411,7 +411,7 @@ Cells may be added, resized or moved, touching at most 4% of the instances of ea
 The ECO has its own sign-off configuration with the same limits, a [frozen] table and its own targets.
 Any RTL or test change that it needs is a patch in eco/, which make applies to a copy, so the frozen design still rebuilds its database.
 
-To leave the ECO little to do, the base flow keeps free area near the macros and the port registers, and closes hold and transition with a margin that the base limits do not require (see Sizing).
+To leave the ECO little to do, the base flow keeps free area near the macros and the port registers, and closes hold with a margin that the base limits do not require (see Sizing).
 
 Sizing
 ------
@@ -459,9 +459,9 @@ The first placement decides between these two outlines.
 Margins for the late change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The base flow repairs hold against 10 ps of uncertainty, 5 ps more than the base limit, as far as the 7% hold-buffer limit allows.
-It repairs data-net transitions to 70 ps, 20 ps inside the base limit of 90 ps.
-The ECO then only has what the base repair could not reach.
+The base flow repairs hold with 8 ps of margin over the base uncertainty of 5 ps, so that the revision's 10 ps leaves few ends to mend.
+Data-net transitions are repaired to the base limit of 90 ps only, and the ECO takes the rest down to 70 ps.
+At the top the hold repair is bounded by the 7% hold-buffer limit, and the ECO may use the HB cells as the base repair does.
 Its 4% budget is about 2,240 instances in each bank, 2,000 in the predictor and 800 at the top, at the planned cell counts.
 The 7% hold-buffer limit is about 450 um2 in a bank and 400 um2 in the predictor.
 
@@ -475,12 +475,13 @@ The synthesized sizes and the outlines that the utilization targets gave are the
 ==========  ==================  ===============  =====================  ====================
 Level       Synthesized cells   Registers        Outline (um)           Placed in the top
 ==========  ==================  ===============  =====================  ====================
-ldq_bank    35,024              6,499            172.26 x 74.52         four times
-ldq_pred    43,366              4,925            96.23 x 189.00         once
-ldq_top     11,087 of its own   4,476            477.90 x 191.16 (5:2)
+ldq_bank    35,024              6,499            174.96 x 79.92         four times
+ldq_pred    43,366              4,925            93.74 x 199.80         once
+ldq_top     11,087 of its own   4,476            504.90 x 201.96 (5:2)
 ==========  ==================  ===============  =====================  ====================
 
-The channels between partitions are 11.88 um wide, the strips 14.04 um, and the west column at least 10.8 um.
-The outlines were sized from the first timed placement for 56% (bank) and 62% (predictor) of the core less the macros, in standard cells and taps.
-The bank then measured 56.6% placed and 60.4% routed, because the clock tree and the hold and timing repairs add about 7% of cell area.
-That miss is listed in signoff/pending.
+The channels between partitions are 11.88 um wide, the strips 14.04 um, and the west column 35.3 um.
+The first outlines (bank 172.26 x 74.52, predictor 96.23 x 189.00) were sized from the first timed placement, and routed at 60.2% and 62.1%, because the clock tree and the hold and timing repairs add about 7% of cell area.
+The bank is now 3200 sites by 288 rows and routes at 55.1% of its core less the macro, in standard cells and taps, against 56%.
+The predictor takes the top's core height (732 rows) at 1696 sites and routes at 58.8% against 62%.
+The 5:2 outline ties the die width to its height, so the taller banks widen the west column.
