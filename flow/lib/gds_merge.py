@@ -54,5 +54,9 @@ missing = sorted(cell.name for cell in result.each_cell()
                  if cell.is_empty() and cell.name != top_name and not allowed.search(cell.name))
 if missing:
     sys.exit("gds_merge: no layout for " + " ".join(missing))
-result.write(args.output)
+# no time stamps, so that the same layout always gives the same file, which sign-off's level
+# check recognizes by its content
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(args.output, options)
 print(f"gds_merge: {top_name} written to {args.output} with {result.cells()} cells")
