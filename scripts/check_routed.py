@@ -46,7 +46,7 @@ def check_level(folder, level, listed):
         (f"router_drc_{level}", drc == 0, f"{drc} router DRC violations"),
         (None, checks["unrouted_nets"] == 0, f"{int(checks['unrouted_nets'])} unrouted nets"),
         (None, checks["unconnected_supply_pins"] == 0, f"{int(checks['unconnected_supply_pins'])} unconnected supply pins"),
-        (None, checks["check_setup_clean"] == 1, "unconstrained endpoints or unclocked registers" if checks["check_setup_clean"] != 1 else "every endpoint constrained"),
+        (f"constrained_{level}", checks["check_setup_clean"] == 1, "unconstrained endpoints or unclocked registers" if checks["check_setup_clean"] != 1 else "every endpoint constrained"),
         (None, unmatched == 0, f"{unmatched} constraints that match nothing"),
     ]
     failures = 0

@@ -51,11 +51,11 @@ cat build/ci/bank.out
 read -r bank_passed bank_failed < build/ci/bank.count
 passed=$((passed + bank_passed))
 failed=$((failed + bank_failed))
-# the top goes as far as it routes: through the clock tree until its global route closes
-step cts-ldq_top make --no-print-directory cts-ldq_top PNR_THREADS=8
+# the top on the partitions' views, through detailed routing and the GDS merge
+step route-ldq_top make --no-print-directory pnr-ldq_top PNR_THREADS=8
 
 # routed results and the floorplan, each check also seen to fail on a bad input
-step routed python3 scripts/check_routed.py build/ldq_bank build/ldq_pred
+step routed python3 scripts/check_routed.py build/ldq_bank build/ldq_pred build/ldq_top
 step routed-negative expect_failure python3 scripts/check_routed.py --pending /dev/null tests/cases/routed_bad/ldq_bank
 step floorplan make --no-print-directory checks-floorplan
 step checks-negative make --no-print-directory checks-negative
