@@ -33,3 +33,5 @@ run,level,stage,commit,outline_um,utilization_pct,wns_ps,tns_ps,hold_ps,overflow
 19,ldq_top,global_route,f56b93d,504.90x201.96,,-508.4,-8717,+6.0,2% of die over 115% (309% peak),not run,4436,35337,no crosstalk buffers; first route closes; the repair's buffers crowd the predictor channel's south end; detailed trial 13447 violations
 20,ldq_top,global_route,this commit,504.90x201.96,,-38.2,-166,+7.8,none,not run,4028,25804,APB pclk fence above the south strip; the route closes after the repair; retire and squash to u_pred -38.2
 21,ldq_top,route,this commit,504.90x201.96,,+1.9,0,+9.7,none,0,4079,26591,first routed top: 0 router violations; 209 pins over the 90 ps transition in the flow's report (85 on the dispatch port wires over u_pred)
+22,ldq_top,route,this commit,504.90x201.96,,+22.1,0,+8.2,none,0,4336,32097,partition supplies on the core straps; nets renamed apart from instances; 168 pins over the transition limit in the flow's report
+23,ldq_top,route,this commit,504.90x201.96,,+3.4,0,+8.2,none,0,4237,31562,clock tree aims at 48 ps of slew; clock-pin slew at typical 50.9 ps (68.2 in run 22); hold buffers 6.28%

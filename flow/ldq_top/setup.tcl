@@ -77,3 +77,8 @@ set scan_partitions {ldq_bank 0 2 ldq_pred 8 2}
 # die over), so the top keeps a smaller reserve and leaves those gcells to detailed routing.
 set route_adjustment 0.15
 set route_allow_congestion 1
+
+# clock tree
+# The leaves in the crowded APB fence reached 68 ps of slew at typical after routing (run 22)
+# against the 60 ps limit, so the top's tree aims lower than the partitions'.
+set clock_max_slew 48
