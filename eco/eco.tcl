@@ -21,13 +21,23 @@ set_layers
 
 # start
 set block [ord::get_db_block]
-set start [dict create]
+
+set base_instances [dict create]
 foreach inst [$block getInsts] {
   if {[eco_counted $inst]} {
-    dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set base_instances [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 }
 remove_fillers
+
+# The fences placed the base design. The revision's new cells may stand beside them, since a
+# full fence left the top's hold buffers 177 sites short.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 load_extraction $build_dir/start.spef
 report_stage start
 
@@ -55,11 +65,11 @@ foreach inst [$block getInsts] {
   if {![eco_counted $inst]} { continue }
   set name [$inst getName]
   dict set seen $name 1
-  if {![dict exists $start $name]} {
+  if {![dict exists $base_instances $name]} {
     incr added
     continue
   }
-  lassign [dict get $start $name] master location
+  lassign [dict get $base_instances $name] master location
   if {$master ne [[$inst getMaster] getName]} {
     incr resized
   } elseif {$location ne [$inst getLocation]} {
@@ -67,15 +77,15 @@ foreach inst [$block getInsts] {
   }
 }
 set removed 0
-foreach name [dict keys $start] {
+foreach name [dict keys $base_instances] {
   if {![dict exists $seen $name]} { incr removed }
 }
 set touched [expr {$added + $resized + $moved + $removed}]
-set share [expr {100.0 * $touched / [dict size $start]}]
+set share [expr {100.0 * $touched / [dict size $base_instances]}]
 set verdict [expr {$share <= $eco_touch_limit_pct ? "PASS" : "FAIL"}]
 set file [open $report_dir/eco_changes.rpt w]
 puts $file [format "%s %s instances touched %.2f%% (%d of %d; added %d, removed %d, resized %d, moved %d), limit %.1f%%" \
-  $verdict $level $share $touched [dict size $start] $added $removed $resized $moved $eco_touch_limit_pct]
+  $verdict $level $share $touched [dict size $base_instances] $added $removed $resized $moved $eco_touch_limit_pct]
 close $file
 puts [exec cat $report_dir/eco_changes.rpt]
 
