@@ -48,6 +48,15 @@ reason = "scan flops are swapped in and the chains stitched by the layout script
 
 # crossings
 
+# scan_in reaches the partitions' scan flops only through their scan multiplexers, which
+# scan_en holds on functional data in this mode; shift mode times scan_in against its clock
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_bank*.scan_in", "u_pred.scan_in"]
+reason = "scan data, read by no register while scan_en is 0"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -88,3 +97,8 @@ reason = "snapshots held on clk until the next transfer, loaded on pclk only whe
 top = "ldq_tb"
 files = ["tb/ldq_ref_types.sv", "tb/ldq_instr.sv", "tb/ldq_ref.sv", "tb/ldq_ref_apb.sv", "tb/ldq_core.sv", "tb/ldq_tb.sv"]
 plusargs = ["+test=full_squash +seed=1"]
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot[2]"]
+reason = "APB4 PPROT[2] (instruction or data access) has no meaning for the register file, as the interface specification states"

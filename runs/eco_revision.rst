@@ -1,0 +1,45 @@
+Extended-lifetime revision
+==========================
+
+The revision raises the hold uncertainty from 5 ps to 10 ps and lowers the data-net transition limit from 90 ps to 70 ps.
+``make eco-LEVEL`` applies it to each level's routed base database (bank run 5, predictor run 7, top run 23), under the level's own constraints followed by ``eco/revision.sdc``.
+The script lifts the fences, removes the fill, extracts, repairs slew and hold on the extracted wires, routes the changed nets again, fills and extracts once more.
+The partitions go first, and the top is repaired against their revised timing views.
+
+=========  ===========  ==========  ===========  =========================  ==============  =============
+Level      Setup (flow) Hold (flow) Transition   Instances touched          Hold buffers    Router
+=========  ===========  ==========  ===========  =========================  ==============  =============
+ldq_bank   +45.9 ps     +10.2 ps    0 over 70    1.40% (656 added,          3.44%           0 violations
+                                                 117 resized)
+ldq_pred   +0.9 ps      +8.1 ps     0 over 70    0.40% (207 added,          1.49%           0 violations
+                                                 67 resized, 9 moved)
+ldq_top    +0.5 ps      +3.9 ps     1,208 over   3.12% (696 added,          6.56%           0 violations
+                                    70 ps        154 resized, 134 moved)
+=========  ===========  ==========  ===========  =========================  ==============  =============
+
+The hold figures are the flow's own extraction with the revised 10 ps of uncertainty.
+Before the repair the bank read +5.9 ps, and 31 of its pins and 251 of the predictor's were over 70 ps.
+
+First try of the top
+--------------------
+
+The top's first round could not legalize its new hold buffers, 177 sites short in a full fence, and the repair undid it:
+
+.. code-block:: text
+
+   [ERROR DPL-0038] Utilization greater than 100%, impossible to legalize: 177 sites short.
+   [INFO RCX-0912] Round 1 undone: DPL-0038.
+
+The fences placed the base design and are lifted for the revision, and the top keeps 3 ps of hold margin over the revised uncertainty, in place of the partitions' 8 ps, because its base already has 6.28% of hold buffers against the 7% limit.
+
+Transition at the top
+---------------------
+
+The top leaves 1,208 pins over 70 ps in the flow's report.
+They are the nets that already missed 90 ps in the base (the dispatch port wires over u_pred and long nets in the predictor channel) and the top's long strip and channel nets, whose repeaters the routed repair places where the crowded channels leave room.
+This is open in the pending list.
+
+Not done
+--------
+
+The sign-off runs of the revision are recorded in the sign-off excerpts where they were made.
