@@ -155,3 +155,28 @@ Insertion, slow     260.7 ps mean               289.9 ps mean
 The misses are listed in signoff/pending.
 The floorplan check now reports a utilization miss that signoff/pending lists as pending, so that CI holds the other rules.
 The top's checks were not run, because the top is not routed.
+
+Final layouts
+~~~~~~~~~~~~~
+
+``make checks`` pieces were run on bank layout run 5, predictor layout run 7 and top layout run 23.
+
+==================  =======================  =======================  ===========================
+Figure              ldq_bank run 5           ldq_pred run 7           ldq_top run 23
+==================  =======================  =======================  ===========================
+Scan shift          not repeated             not repeated             PASS, 13 chains, 10181 bits
+Reset               not repeated             not repeated             PASS
+SLVT share          29.0%                    29.9%                    6.8%
+Hold-buffer area    2.77%                    1.43%                    6.28%
+Utilization         55.1%                    58.8%
+Widest channel                                                        11.88 um
+Clock, SS           18.1 ps from the mean    **31.9 ps** from mean    18.7 ps from the mean
+Clock-pin slew      40.5 ps                  41.6 ps                  50.9 ps
+Floorplan           PASS                     PASS                     PASS
+==================  =======================  =======================  ===========================
+
+At the top the clock check first counted the five partition clock pins among the registers, 267 ps from the mean, since a partition's pin stands early by its own insertion delay.
+It now leaves them out, and the bad clock input still fails.
+On top run 22 the clock-pin slew was 68.2 ps at typical, in the APB fence, which led to run 23.
+The predictor's clock rule misses at SS and is listed in signoff/pending.
+Not run on these layouts: the scan shift and reset simulations of the partitions (they passed on bank run 4 and predictor run 6).
