@@ -43,15 +43,16 @@ ldq_pred,timed_endpoints,21364
 ldq_pred,wire_length_um,643057
 ldq_top,bench_fetch_group_rate,1
 ldq_top,bench_mem_ops_per_cycle,6
-ldq_top,cell_area_um2,4078.83
+ldq_top,cell_area_um2,4236.6
 ldq_top,core_area_um2,81501.6
 ldq_top,die_area_um2,101970
 ldq_top,excepted_endpoints,958
 ldq_top,exceptions,15
-ldq_top,hold_slack_ns,0.008991
+ldq_top,hold_slack_ns,0.005976
 ldq_top,max_delays_ns,0.9009
 ldq_top,period_ns,0.9009
-ldq_top,setup_slack_ns,0.012674
+ldq_top,power_mw,169.495
+ldq_top,setup_slack_ns,0.003659
 ldq_top,synth_cells,11082
 ldq_top,timed_endpoints,23822
-ldq_top,wire_length_um,678958
+ldq_top,wire_length_um,711204

@@ -1,23 +1,24 @@
 Sign-off excerpts
 =================
 
-The last lines of the whole runs of this session, as the sign-off command printed them. The figures are in runs/signoff.csv.
+The last lines of the whole runs of the base revision's final layouts (bank layout run 5, predictor layout run 7, top layout run 23) and of the revision by ECO, as the sign-off command printed them.
+The figures are in runs/signoff.csv.
 
 ldq_bank
 --------
 
 .. code-block:: text
 
-   PASS  lvs          7 of 7 items passed, 239 s
-   PASS  electrical   13 of 13 items passed, 492 s
-   PASS  slack        36 of 36 items passed, 494 s
-   PASS  sdc          22 of 22 items passed, 1510 s
-   PASS  drc          3 of 3 items passed, 1550 s
-   PASS  ir           2 of 2 items passed, 1591 s
-   PASS  mutants      2 of 2 items passed, 1657 s
-   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=34599 die_area_um2=12837 core_area_um2
-   =12308 cell_area_um2=7234.2 wire_length_um=3.8599e+05 power_mw=22.695 period_ns=0.9009 setup_slack_ns=0.045674
-    hold_slack_ns=0.01066 timed_endpoints=26386 exceptions=1 excepted_endpoints=0
+   PASS  lvs          7 of 7 items passed, 184 s
+   PASS  electrical   13 of 13 items passed, 203 s
+   PASS  slack        36 of 36 items passed, 204 s
+   PASS  coverage     3 of 3 items passed, 534 s
+   PASS  drc          3 of 3 items passed, 630 s
+   PASS  mutants      2 of 2 items passed, 691 s
+   PASS  ir           2 of 2 items passed, 727 s
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=34599 die_area_um2=13983 core_area_um2
+   =13437 cell_area_um2=7236.3 wire_length_um=4.2021e+05 power_mw=22.552 period_ns=0.9009 setup_slack_ns=0.054442
+    hold_slack_ns=0.004365 timed_endpoints=26386 exceptions=1 excepted_endpoints=0
    SIGNOFF PASS ldq_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 ldq_pred
@@ -25,34 +26,58 @@ ldq_pred
 
 .. code-block:: text
 
-   PASS  lvs          7 of 7 items passed, 324 s
-   OPEN  electrical   7 of 13 items passed, 324 s
-   OPEN  slack        35 of 36 items passed, 326 s
-   PASS  drc          3 of 3 items passed, 1112 s
-   PASS  mutants      2 of 2 items passed, 1249 s
-   PASS  ir           2 of 2 items passed, 1335 s
-   PASS  sdc          22 of 22 items passed, 1665 s
-           fail slew/func/SS: 193 pins over; worst u_ssit2.u_macro/we_in 0.2811 ns (at most 0.09), u_ssit2.u_macro/addr_in[7] 0.2527 ns (at most 0.09) [open: 193 p
-           fail slew/func/TT: 120 pins over; worst u_ssit2.u_macro/we_in 0.2667 ns (at most 0.09), u_ssit2.u_macro/addr_in[7] 0.2383 ns (at most 0.09) [open: 193 p
-   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=43358 die_area_um2=18187 core_area_um2
-   =17576 cell_area_um2=9073.3 wire_length_um=6.1633e+05 power_mw=49.732 period_ns=0.9009 setup_slack_ns=-0.04673
-   2 hold_slack_ns=0.008946 timed_endpoints=21364 exceptions=1 excepted_endpoints=0
-   SIGNOFF OPEN ldq_pred (not signed off): 25 passed; open: slack, electrical; not applicable: frozen, antenna, r
-   ebuilt, levels, goals, faults, record
+   PASS  lvs          7 of 7 items passed, 228 s
+   PASS  electrical   13 of 13 items passed, 248 s
+   PASS  slack        36 of 36 items passed, 249 s
+   PASS  coverage     3 of 3 items passed, 467 s
+   PASS  drc          3 of 3 items passed, 850 s
+   PASS  ir           2 of 2 items passed, 887 s
+   PASS  mutants      2 of 2 items passed, 935 s
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=43358 die_area_um2=18730 core_area_um2
+   =18101 cell_area_um2=8892.2 wire_length_um=6.4306e+05 power_mw=49.015 period_ns=0.9009 setup_slack_ns=0.007519
+    hold_slack_ns=0.008572 timed_endpoints=21364 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS ldq_pred: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 ldq_top
 -------
 
+The run took the ir row into signoff/pending only after its check had failed, so the verdict is FAIL.
+
 .. code-block:: text
 
-   OPEN  drc          0 of 1 items passed, 0 s
-   OPEN  lvs          0 of 1 items passed, 0 s
-   OPEN  ir           0 of 1 items passed, 0 s
-   OPEN  slack        0 of 1 items passed, 0 s
-   OPEN  electrical   0 of 1 items passed, 0 s
-   PASS  mutants      2 of 2 items passed, 571 s
-   OPEN  levels       0 of 1 items passed, 0 s
-   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=11082
-   SIGNOFF FAIL ldq_top (not signed off): 7 passed; failed: sdc, constrained, exceptions; open: gatesim, equiv, r
-   tl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics,
-    slack, clocks, electrical, levels; not applicable: frozen, rebuilt, faults, record
+   OPEN  electrical   7 of 13 items passed, 84 s
+           fail slew/func/SS: 199 pins over; worst input86212/A 0.3743 ns (at most 0.09), scan_in[11] 0.18 ns (at most 0.09) [open]
+           fail slew/func/TT: 38 pins over; worst input86212/A 0.3386 ns (at most 0.09), load_slew89427/A 0.1233 ns (at most 0.09) [open]
+           fail slew/func/FF: 26 pins over; worst input86212/A 0.3217 ns (at most 0.09), load_slew89427/A 0.1201 ns (at most 0.09) [open]
+   PASS  slack        36 of 36 items passed, 84 s
+   PASS  equiv        6 of 6 items passed, 94 s
+   PASS  gatesim      24 of 24 items passed, 326 s
+   PASS  clocks       16 of 16 items passed, 448 s
+   FAIL  ir           0 of 2 items passed, 558 s
+           fail drop/VDD: 3.2521 % (at most 1.5), 22.8 mV at u_pred (459.574, 101.004)
+           fail drop/VSS: 3.6416 % (at most 1.5), 25.5 mV at u_pred (459.456, 101.004)
+   PASS  lvs          7 of 7 items passed, 662 s
+   PASS  mutants      2 of 2 items passed, 1270 s
+   PASS  drc          3 of 3 items passed, 1520 s
+   PASS  levels       2 of 2 items passed, 0 s
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=11082 die_area_um2=1.0197e+05 core_are
+   a_um2=81502 cell_area_um2=4236.6 wire_length_um=7.112e+05 power_mw=169.5 period_ns=0.9009 setup_slack_ns=0.003
+   659 hold_slack_ns=0.005976 timed_endpoints=23822 exceptions=15 excepted_endpoints=958 max_delays_ns=0.9009
+   SIGNOFF FAIL ldq_top (not signed off): 27 passed; failed: ir; open: electrical; not applicable: frozen, antenn
+   a, rebuilt, faults, record
+
+ldq_bank revision
+-----------------
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 154 s
+   PASS  equiv        6 of 6 items passed, 290 s
+   PASS  electrical   13 of 13 items passed, 546 s
+   PASS  slack        36 of 36 items passed, 548 s
+   PASS  ir           2 of 2 items passed, 1092 s
+   PASS  drc          3 of 3 items passed, 1277 s
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=34599 die_area_um2=13983 core_area_um2
+   =13437 cell_area_um2=7286.9 wire_length_um=4.2082e+05 power_mw=22.589 period_ns=0.9009 setup_slack_ns=0.054436
+    hold_slack_ns=0.005313 timed_endpoints=26386 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS ldq_bank_eco: 28 passed; not applicable: antenna, rebuilt, levels, goals, faults, record
