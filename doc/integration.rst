@@ -42,11 +42,12 @@ west     full height                       ldx0\_ to ldx2\_, sta0\_, sta1\_     
 north    over the bank columns             ret\_, fl\_, lrb_out\_                             481
 north    over u_pred, at the east end      dsp\_                                              633
 south    under the bank columns            lrb_in\_                                           420
-south    east of lrb_in\_                  snp\_, apb\_ with pclk and presetn, clk, rst_n,     156
-                                           scan\_
+south    under the bank channel            snp\_, clk                                         42
+south    under u_pred                      apb\_ with pclk and presetn, rst_n, scan\_          114
 =======  ================================  =================================================  ======
 
 Both halves of the load-result bus are placed in the x range of the bank columns.
+clk enters at the middle of the bank channel, below the crossing where the four banks take their clock.
 
 Clocks and modes
 ----------------

@@ -255,7 +255,7 @@ Their positions along each edge are given in the Integration notes, section Pins
    | o | +--------------------+   +--------------------+       |   |                |
    | l | south strip: load buses, allocations to u_bank2/3, P1 |   |   SSIT row     |
    +---+-------------------------------------------------------+---+----------------+
-    south:  lrb_in_ (under the bank columns)    snp_  apb_  clk  rst_n  scan_
+    south:  lrb_in_ (under the bank columns, snp_ and clk under vch)     apb_  rst_n  scan_
 
 The picker sits where the center channel crosses the vertical channel (vch) between the bank columns.
 
