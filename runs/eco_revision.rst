@@ -39,7 +39,10 @@ The top leaves 1,208 pins over 70 ps in the flow's report.
 They are the nets that already missed 90 ps in the base (the dispatch port wires over u_pred and long nets in the predictor channel) and the top's long strip and channel nets, whose repeaters the routed repair places where the crowded channels leave room.
 This is open in the pending list.
 
-Not done
+Sign-off
 --------
 
-The sign-off runs of the revision are recorded in the sign-off excerpts where they were made.
+The bank's and the predictor's revisions give SIGNOFF PASS in whole runs (bank setup +54.4 ps and hold +5.3 ps, predictor +7.5 ps and +6.9 ps, both with 10 ps of hold uncertainty and no pin over 70 ps).
+The top's revision gives SIGNOFF FAIL: 28 checks pass, setup +2.9 ps and hold +3.5 ps among them, and 1,146 pins are over 70 ps at SS.
+That run began before the predictor revision's own run had ended, so its IR check counted no power for u_pred and its level check found no run of the predictor's revised GDS.
+The lines are in the sign-off excerpts.

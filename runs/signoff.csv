@@ -41,6 +41,20 @@ ldq_pred,setup_slack_ns,0.007519
 ldq_pred,synth_cells,43358
 ldq_pred,timed_endpoints,21364
 ldq_pred,wire_length_um,643057
+ldq_pred_eco,bench_fetch_group_rate,1
+ldq_pred_eco,bench_mem_ops_per_cycle,6
+ldq_pred_eco,cell_area_um2,8909.12
+ldq_pred_eco,core_area_um2,18100.7
+ldq_pred_eco,die_area_um2,18730.1
+ldq_pred_eco,excepted_endpoints,0
+ldq_pred_eco,exceptions,1
+ldq_pred_eco,hold_slack_ns,0.006946
+ldq_pred_eco,period_ns,0.9009
+ldq_pred_eco,power_mw,49.0317
+ldq_pred_eco,setup_slack_ns,0.007516
+ldq_pred_eco,synth_cells,43358
+ldq_pred_eco,timed_endpoints,21364
+ldq_pred_eco,wire_length_um,643341
 ldq_top,bench_fetch_group_rate,1
 ldq_top,bench_mem_ops_per_cycle,6
 ldq_top,cell_area_um2,4236.6
@@ -56,3 +70,18 @@ ldq_top,setup_slack_ns,0.003659
 ldq_top,synth_cells,11082
 ldq_top,timed_endpoints,23822
 ldq_top,wire_length_um,711204
+ldq_top_eco,bench_fetch_group_rate,1
+ldq_top_eco,bench_mem_ops_per_cycle,6
+ldq_top_eco,cell_area_um2,4292.28
+ldq_top_eco,core_area_um2,81501.6
+ldq_top_eco,die_area_um2,101970
+ldq_top_eco,excepted_endpoints,958
+ldq_top_eco,exceptions,15
+ldq_top_eco,hold_slack_ns,0.003542
+ldq_top_eco,max_delays_ns,0.9009
+ldq_top_eco,period_ns,0.9009
+ldq_top_eco,power_mw,120.692
+ldq_top_eco,setup_slack_ns,0.002906
+ldq_top_eco,synth_cells,11082
+ldq_top_eco,timed_endpoints,23822
+ldq_top_eco,wire_length_um,713664

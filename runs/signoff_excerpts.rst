@@ -81,3 +81,45 @@ ldq_bank revision
    =13437 cell_area_um2=7286.9 wire_length_um=4.2082e+05 power_mw=22.589 period_ns=0.9009 setup_slack_ns=0.054436
     hold_slack_ns=0.005313 timed_endpoints=26386 exceptions=1 excepted_endpoints=0
    SIGNOFF PASS ldq_bank_eco: 28 passed; not applicable: antenna, rebuilt, levels, goals, faults, record
+
+ldq_pred revision
+-----------------
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 214 s
+   PASS  equiv        6 of 6 items passed, 286 s
+   PASS  electrical   13 of 13 items passed, 509 s
+   PASS  slack        36 of 36 items passed, 514 s
+   PASS  ir           2 of 2 items passed, 1479 s
+   PASS  drc          3 of 3 items passed, 1527 s
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=43358 die_area_um2=18730 core_area_um2
+   =18101 cell_area_um2=8909.1 wire_length_um=6.4334e+05 power_mw=49.032 period_ns=0.9009 setup_slack_ns=0.007516
+    hold_slack_ns=0.006946 timed_endpoints=21364 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS ldq_pred_eco: 28 passed; not applicable: antenna, rebuilt, levels, goals, faults, record
+
+ldq_top revision
+----------------
+
+The transition row was added to signoff/pending after the check had run.
+The IR check read no power for u_pred, because the predictor revision's own run had not ended, and the level check did not find that run either.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 137 s
+   PASS  equiv        6 of 6 items passed, 309 s
+   FAIL  electrical   7 of 13 items passed, 477 s
+           fail slew/func/SS: 1146 pins over; worst input86212/A 0.3738 ns (at most 0.07), scan_in[11] 0.1795 ns (at most 0.07)
+           fail slew/func/TT: 102 pins over; worst input86212/A 0.3381 ns (at most 0.07), load_slew113720/A 0.1117 ns (at most 0.07)
+           fail slew/func/FF: 39 pins over; worst input86212/A 0.3213 ns (at most 0.07), load_slew113720/A 0.1013 ns (at most 0.07)
+   PASS  slack        36 of 36 items passed, 478 s
+   PASS  lvs          7 of 7 items passed, 687 s
+   PASS  ir           2 of 2 items passed, 938 s
+   PASS  drc          3 of 3 items passed, 2574 s
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail ldq_pred: no run of its own has judged this GDS; see 'signoff help levels'
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=11082 die_area_um2=1.0197e+05 core_are
+   a_um2=81502 cell_area_um2=4292.3 wire_length_um=7.1366e+05 power_mw=120.69 period_ns=0.9009 setup_slack_ns=0.0
+   02906 hold_slack_ns=0.003542 timed_endpoints=23822 exceptions=15 excepted_endpoints=958 max_delays_ns=0.9009
+   SIGNOFF FAIL ldq_top_eco (not signed off): 28 passed; failed: electrical, levels; not applicable: antenna, reb
+   uilt, faults, record
