@@ -6,16 +6,15 @@ The revision raises the hold uncertainty from 5 ps to 10 ps and lowers the data-
 The script lifts the fences, removes the fill, extracts, repairs slew and hold on the extracted wires, routes the changed nets again, fills and extracts once more.
 The partitions go first, and the top is repaired against their revised timing views.
 
-=========  ===========  ==========  ===========  =========================  ==============  =============
-Level      Setup (flow) Hold (flow) Transition   Instances touched          Hold buffers    Router
-=========  ===========  ==========  ===========  =========================  ==============  =============
-ldq_bank   +45.9 ps     +10.2 ps    0 over 70    1.40% (656 added,          3.44%           0 violations
-                                                 117 resized)
-ldq_pred   +0.9 ps      +8.1 ps     0 over 70    0.40% (207 added,          1.49%           0 violations
-                                                 67 resized, 9 moved)
-ldq_top    +0.5 ps      +3.9 ps     1,208 over   3.12% (696 added,          6.56%           0 violations
-                                    70 ps        154 resized, 134 moved)
-=========  ===========  ==========  ===========  =========================  ==============  =============
+========  ============  ===========  ===============  ==============================  ============  ============
+Level     Setup (flow)  Hold (flow)  Transition       Instances touched               Hold buffers  Router
+========  ============  ===========  ===============  ==============================  ============  ============
+ldq_bank  +45.9 ps      +10.2 ps     0 over 70 ps     1.40%: 656 added, 117 resized   3.44%         0 violations
+ldq_pred  +0.9 ps       +8.1 ps      0 over 70 ps     0.40%: 207 added, 67 resized,   1.49%         0 violations
+                                                      9 moved
+ldq_top   +0.5 ps       +3.9 ps      1,208 over 70    3.12%: 696 added, 154 resized,  6.56%         0 violations
+                                                      134 moved
+========  ============  ===========  ===============  ==============================  ============  ============
 
 The hold figures are the flow's own extraction with the revised 10 ps of uncertainty.
 Before the repair the bank read +5.9 ps, and 31 of its pins and 251 of the predictor's were over 70 ps.

@@ -5,18 +5,18 @@ Runs 17 to 23 took the top from its first clock tree to a routed design with no 
 They were built on the partitions of bank run 5 and predictor run 7, whose outlines were changed for the utilization targets (bank 3200 x 288 sites, predictor 1696 x 732).
 The 5:2 outline ties the die width to the height, so the taller banks widened the west column from 11.2 um to 35.3 um.
 
-========  ===========================================================  ==========  ==========  =========  ======  =================
-Run       Change                                                       After tree  Global rte  Routed     Cells   Route
-========  ===========================================================  ==========  ==========  =========  ======  =================
-16        earlier outline, clock pin under the predictor                -161.9 ps   not run     not run    38,750  9% of die over
-17        new partition outlines, west column 35.3 um                   -159.1 ps   not run     not run    39,455  not run
-18        clock pin under the bank channel, M5 wire estimate            -41.7 ps    -98 ps      not run    35,504  9% over (1248%)
-19        narrow west fence with its port buffers, no crosstalk buffers +27.6 ps    -508.4 ps   not run    35,337  2% over (309%)
-20        APB pclk fence above the south strip                          +11.7 ps    -38.2 ps    not run    25,804  closes
-21        run 20 routed                                                 +11.7 ps    -38.2 ps    +1.9 ps    26,591  0 violations
-22        supplies on the core straps, nets apart from instance names   +30.6 ps    +9.5 ps     +22.1 ps   32,097  0 violations
-23        clock tree aims at 48 ps of slew                              +11.9 ps    -41.5 ps    +3.4 ps    31,562  0 violations
-========  ===========================================================  ==========  ==========  =========  ======  =================
+===  ==========================================================  ==========  ==========  ========  ======  ===============
+Run  Change                                                      After tree  Global rte  Routed    Cells   Route
+===  ==========================================================  ==========  ==========  ========  ======  ===============
+16   earlier outline, clock pin under the predictor              -161.9 ps   not run     not run   38,750  9% of die over
+17   new partition outlines, west column 35.3 um                 -159.1 ps   not run     not run   39,455  not run
+18   clock pin under the bank channel, M5 wire estimate          -41.7 ps    -98 ps      not run   35,504  9% over (1248%)
+19   narrow west fence with port buffers, no crosstalk buffers   +27.6 ps    -508.4 ps   not run   35,337  2% over (309%)
+20   APB pclk fence above the south strip                        +11.7 ps    -38.2 ps    not run   25,804  closes
+21   run 20 routed                                               +11.7 ps    -38.2 ps    +1.9 ps   26,591  0 violations
+22   core-strap supplies, nets named apart from instances        +30.6 ps    +9.5 ps     +22.1 ps  32,097  0 violations
+23   clock tree aims at 48 ps of slew                            +11.9 ps    -41.5 ps    +3.4 ps   31,562  0 violations
+===  ==========================================================  ==========  ==========  ========  ======  ===============
 
 Clock tree
 ----------
