@@ -31,3 +31,9 @@ period_ns = 10.0               # scan shift at 100 MHz
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.005, 0.027]
+
+# outline at the planned utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 14000.0

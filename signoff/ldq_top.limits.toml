@@ -104,3 +104,9 @@ min = 1.0
 [[goal]]
 figure = "bench_mem_ops_per_cycle"
 min = 6.0
+
+# outline at the planned utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 98000.0
