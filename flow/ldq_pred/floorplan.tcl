@@ -1,3 +1,30 @@
+# dispatch ports slot by slot, each slot's fields in turn
+proc dispatch_pin_order {} {
+  set slots 8
+  set order {}
+  for {set slot 0} {$slot < $slots} {incr slot} {
+    foreach bus {dsp_valid dsp_load dsp_store dsp_pc dsp_rob dsp_lqid dsp_wait_valid dsp_wait_rob} {
+      set bits 0
+      foreach name [port_names "${bus}*"] {
+        if {[regexp "^${bus}\\\[\[0-9\]+\\\]\$" $name]} { incr bits }
+      }
+      if {$bits == 0 || $bits % $slots != 0} {
+        error "port $bus has $bits bits, not a multiple of $slots slots"
+      }
+      set width [expr {$bits / $slots}]
+      for {set bit 0} {$bit < $width} {incr bit} {
+        lappend order "$bus\[[expr {$slot * $width + $bit}]\]"
+      }
+    }
+  }
+  lappend order dsp_ready
+  set all [port_names {dsp_*}]
+  if {[llength $all] != [llength $order]} {
+    error "[llength $all] dispatch ports, [llength $order] in the slot order"
+  }
+  return $order
+}
+
 set die_width [expr {$core_sites * $site_width + 2 * $core_margin}]
 set die_height [expr {$core_rows * $row_height + 2 * $core_margin}]
 set core_right [expr {$die_width - $core_margin}]
@@ -30,13 +57,25 @@ foreach inst [lrange $ssit 4 7] offset $offsets orientation {R180 MX R180 MX} {
   place_macro_at $inst [expr {$row_x + $offset}] $south_y $orientation
 }
 
-# pins
-# The dispatch pins face the top's D1 and wait-tag registers in the channel to the west,
-# because over the predictor the top has only M7 to bring wires down from the north edge.
-foreach {patterns low high} $west_pin_spans {
-  pin_region left [expr {$low * $die_height}] [expr {$high * $die_height}] $patterns
+# No cell stands between a macro row and the die edge. That gap is for the wires into the pin
+# channels' outer ends, and registers placed there had the latest clock of the block (u_lfst
+# entries 104 to 107 under the south row, 32 ps after the mean at SS, run 7), since the tree
+# reached them only around the row. The rows there end west of the macro rows.
+set row_end [expr {$row_x - $macro_row_halo}]
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  set y1 [to_microns [$box yMin]]
+  set y2 [to_microns [$box yMax]]
+  if {!($y1 >= $north_y + $macro_height - 0.001 || $y2 <= $south_y + 0.001)} { continue }
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  set origin [$box xMin]
+  set sites [expr {int(([to_dbu $row_end] - $origin) / $spacing)}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create [ord::get_db_block] $name $site $origin [$box yMin] $orient HORIZONTAL $sites $spacing
 }
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
@@ -66,3 +105,13 @@ add_pdn_connect -grid core -layers {M2 M5}
 define_pdn_grid -name macro -macro -cells [[[lindex $ssit 0] getMaster] getName] -halo [lrepeat 4 $macro_row_halo]
 add_pdn_connect -grid macro -layers {M4 M5}
 pdngen
+
+# pins, once the straps stand
+# The dispatch pins face the top's dispatch registers in the strip above the predictor, so that
+# each port wire drops straight down to its register and on to this pin.
+pin_row_names top $dispatch_pin_margin [expr {$row_x - $macro_row_halo - $dispatch_pin_margin}] \
+  $dispatch_pin_layer [dispatch_pin_order] 1
+foreach {patterns low high} $west_pin_spans {
+  pin_region left [expr {$low * $die_height}] [expr {$high * $die_height}] $patterns
+}
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks

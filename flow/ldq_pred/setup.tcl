@@ -2,9 +2,10 @@ set max_layer M5
 set supply_layer M5
 
 # outline
-# full core height of the top, about 60% used
-set core_sites 1696
-set core_rows 732
+# The top's core height less its dispatch strip over the predictor (30 rows), about 61% used
+# (18,213 um2 of die against the goal of 18,300)
+set core_sites 1760
+set core_rows 686
 
 # power grid
 set rail_width 0.018
@@ -22,14 +23,20 @@ set pair_gap 0.56
 # gives M2 and M4 a way to the channel's outer end.
 set macro_edge_gap 5.4
 
-# pins on the west edge, as shares of the height from the south end
+# pins on the west edge, as shares of the height from the south end: the allocations face the
+# top's strips, the training, retire and squash pins its center channel (0.487 to 0.557 is the
+# channel's height at the top), and the settings the APB registers between them
 set west_pin_spans {
   {al2_* al3_*}                                   0.01 0.075
   {cfg_* ev_* st_*}                               0.20 0.40
-  {tr_* rob_head* sq_* clk rst_n scan_*}          0.465 0.535
-  {dsp_*}                                         0.55 0.915
+  {tr_* rob_head* sq_* clk rst_n scan_*}          0.487 0.557
   {al0_* al1_*}                                   0.925 0.99
 }
+# The dispatch pins lie on the north edge, west of the north macro row, one M5 track apart,
+# under the top's dispatch registers in the strip above the predictor. Slot by slot, each slot's
+# fields in turn, so that each slot's logic gathers under its own stretch of the edge.
+set dispatch_pin_layer M5
+set dispatch_pin_margin 2.0
 
 # room kept for the late change
 set channel_keepout_density 40
@@ -47,3 +54,14 @@ set route_adjustment 0.10
 # The LFST read and bypass paths lost about 45 ps from the tree to the routed design (+7.8 ps
 # after the tree, -36 ps routed, run 6), so the repair after the tree aims that much higher.
 set setup_margin 40
+
+# clock tree
+# The latest registers (u_lfst entries near the south-west corner, 32 ps after the mean at SS)
+# hung on BUFx4 stages of 51 to 57 ps, the earliest on BUFx12f stages of about 32 ps, so the
+# tree takes the larger buffers only.
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Each memory's clock buffer hangs on the tree net, within the reach, that brings its clock pin
+# nearest the registers' mean arrival; the buffer and its wire take about the delay given.
+set macro_clock_by_arrival 1
+set macro_clock_reach 40.0
+set macro_clock_delay 25.0

@@ -280,10 +280,15 @@ proc pin_span {inst patterns} {
 
 # ports of one group on one layer along an edge, every other track, clear of the straps
 proc pin_row {edge begin end layer patterns} {
+  pin_row_names $edge $begin $end $layer [lsort -dictionary [port_names $patterns]] 2
+}
+
+# x of the free tracks of a vertical layer between two x, apart by a number of tracks, clear of
+# the supply straps that stand and of the reserved spans (straps still to come)
+proc free_tracks {begin end layer track_step {reserved {}}} {
   set block [ord::get_db_block]
-  set names [lsort -dictionary [port_names $patterns]]
   set tech_layer [[$block getTech] findLayer $layer]
-  set straps {}
+  set straps $reserved
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} { continue }
     foreach swire [$net getSWires] {
@@ -294,22 +299,31 @@ proc pin_row {edge begin end layer patterns} {
       }
     }
   }
-  set spacing [expr {2 * [to_microns [$tech_layer getPitch]]}]
+  set pitch [to_microns [$tech_layer getPitch]]
+  set clearance [expr {2 * $pitch}]
+  set spacing [expr {$track_step * $pitch}]
   set free {}
   foreach track [[$block findTrackGrid $tech_layer] getGridX] {
     set x [to_microns $track]
     if {$x < $begin || $x > $end} { continue }
     set clear 1
     foreach strap $straps {
-      if {$x > [lindex $strap 0] - $spacing && $x < [lindex $strap 1] + $spacing} { set clear 0 }
+      if {$x > [lindex $strap 0] - $clearance && $x < [lindex $strap 1] + $clearance} { set clear 0 }
     }
     if {$clear && ([llength $free] == 0 || $x - [lindex $free end] >= $spacing - 0.001)} {
       lappend free $x
     }
   }
+  return $free
+}
+
+# ports in the given order, west to east, spread evenly over the free tracks of a vertical layer
+proc pin_row_names {edge begin end layer names track_step {reserved {}}} {
+  set block [ord::get_db_block]
+  set free [free_tracks $begin $end $layer $track_step $reserved]
   set count [llength $names]
   if {$count > [llength $free]} {
-    error "$count ports of $patterns need more than the [llength $free] tracks of $layer on $edge"
+    error "$count ports need more than the [llength $free] tracks of $layer on the $edge edge"
   }
   set y [expr {$edge eq "top" ? [to_microns [[$block getDieArea] yMax]] : 0.0}]
   set step [expr {double([llength $free]) / $count}]
@@ -432,6 +446,9 @@ proc attach_macro_clocks {detached} {
     if {$best ne ""} {
       set source [[[$best getInst] findITerm A] getNet]
     }
+    if {[info exists ::macro_clock_by_arrival] && $::macro_clock_by_arrival} {
+      set source [net_by_arrival $root $x $y $source]
+    }
     set buffer [odb::dbInst_create $block $master macro_clock_buffer_$count]
     set net [odb::dbNet_create $block macro_clock_$count]
     $net setSigType CLOCK
@@ -449,6 +466,55 @@ proc attach_macro_clocks {detached} {
 }
 
 # last-level buffers of the tree below a net, through buffers only
+# The tree net near a macro's clock pin whose driver, with the macro's clock buffer behind it,
+# reaches the pin closest to the registers' mean arrival. Hung on the nearest leaf's input, the
+# predictor's macros were clocked 46 ps before and 33 ps after that mean at SS.
+proc net_by_arrival {root x y nearest} {
+  if {![info exists ::register_mean_arrival]} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e6} { continue }
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+    set ::register_mean_arrival [expr {$sum / $count}]
+  }
+  set best $nearest
+  set best_error 1e30
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+      if {[is_buffer_cell $inst] && [$iterm isInputSignal] && ![string match macro_clock_buffer_* [$inst getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      }
+    }
+    if {$driver eq "" || [string match macro_clock_buffer_* [[$driver getInst] getName]]} { continue }
+    set box [[$driver getInst] getBBox]
+    if {abs([to_microns [$box xCenter]] - [to_microns $x]) + abs([to_microns [$box yCenter]] - [to_microns $y]) > $::macro_clock_reach} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]]
+    if {[llength $pin] == 0} { continue }
+    set error [expr {abs([get_property $pin arrival_max_rise] + $::macro_clock_delay - $::register_mean_arrival)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  return $best
+}
+
 proc leaf_drivers {root} {
   set leaves {}
   set nets [list $root]
