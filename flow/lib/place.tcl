@@ -13,8 +13,23 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 # A port buffer stands in the fence of the registers that it serves, since cells outside a
-# fence cannot stand in it.
+# fence cannot stand in it, but only a fence beside its pin. A scan_in buffer that joined the
+# fence of its chain's first flop 250 um away left that length of port wire unbuffered.
+proc pin_to_region {bterm region} {
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set distance 1e30
+  foreach box [$region getBoundaries] {
+    set dx [expr {max(0, max([$box xMin] - $x, $x - [$box xMax]))}]
+    set dy [expr {max(0, max([$box yMin] - $y, $y - [$box yMax]))}]
+    set distance [expr {min($distance, hypot($dx, $dy))}]
+  }
+  return [to_microns [expr {round($distance)}]]
+}
+set port_fence_reach 20.0
 set fenced_buffers 0
+set distant_buffers 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] != 1} { continue }
@@ -28,12 +43,16 @@ foreach bterm [[ord::get_db_block] getBTerms] {
       if {[$other getInst] ne $buffer && $group ne "NULL" && $group ni $groups} { lappend groups $group }
     }
   }
-  if {[llength $groups] == 1} {
-    [lindex $groups 0] addInst $buffer
-    incr fenced_buffers
+  if {[llength $groups] != 1} { continue }
+  set group [lindex $groups 0]
+  if {[pin_to_region $bterm [$group getRegion]] > $port_fence_reach} {
+    incr distant_buffers
+    continue
   }
+  $group addInst $buffer
+  incr fenced_buffers
 }
-puts "port buffers in fences: $fenced_buffers"
+puts "port buffers in fences: $fenced_buffers, left free as their fence is far from the pin: $distant_buffers"
 estimate_parasitics -placement
 repair_design
 detailed_placement
