@@ -16,8 +16,9 @@ set west_column [expr {$die_width - 2 * $core_margin - 2 * $bank_width - $bank_c
 if {$west_column < $min_west_column} {
   error [format "west column of %.3f um is under %.3f um" $west_column $min_west_column]
 }
-if {abs($predictor_height - ($die_height - 2 * $core_margin)) > 0.001} {
-  error [format "predictor is %.3f um tall, the core %.3f um" $predictor_height [expr {$die_height - 2 * $core_margin}]]
+if {abs($predictor_height - ($die_height - 2 * $core_margin - $dispatch_strip)) > 0.001} {
+  error [format "predictor is %.3f um tall, the core less the dispatch strip %.3f um" $predictor_height \
+    [expr {$die_height - 2 * $core_margin - $dispatch_strip}]]
 }
 set core_right [expr {$die_width - $core_margin}]
 set core_top [expr {$die_height - $core_margin}]
@@ -68,21 +69,22 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 # partition's supply was an island (check_power_grid).
 define_pdn_grid -name banks -macro -cells ldq_bank -halo [lrepeat 4 $block_halo]
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+# Over the predictor the top's M6 straps have half the core's pitch, so that its M5 straps meet
+# the top's grid every 5.4 um. At a 10.8 um pitch sign-off read 3.64% of drop at u_pred (run 23),
+# and the same pitch over the channels would take the tracks of their buses.
 define_pdn_grid -name predictor -macro -cells ldq_pred -halo [lrepeat 4 $block_halo]
+add_pdn_stripe -grid predictor -layer M6 -width $m6_strap_width -spacing 0.096 -pitch [expr {$m6_strap_pitch / 2}] \
+  -offset 1.5
 add_pdn_connect -grid predictor -layers {M5 M6}
+add_pdn_connect -grid predictor -layers {M6 M7} -cut_pitch 0.078
 pdngen
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
 # pins
-# Over the predictor the top has M6 and M7 only, so the dispatch ports are on M7 and come
-# straight down to their registers. On M5 they had to turn along the die edge.
 source flow/ldq_top/dispatch.tcl
-set dispatch_order [dispatch_order $predictor]
-# Over the predictor alone there are 618 free M7 tracks for the 633 ports, so the row begins
-# over the channel's east edge.
-dispatch_pin_row [expr {$predictor_x - $dispatch_pin_overhang}] [expr {$die_width - 2}] $dispatch_order
+dispatch_ports_over $predictor M5
 
 # Each bit of the load-result bus leaves over the same x at which it enters, so that P1, the
 # climb over the bank on M7 and P2 all stand in one line.
@@ -157,17 +159,7 @@ set strip_end [expr {$west_x + $strip_buffer_reach}]
 fence strip_north [list [list $west_x [expr {$strip_bottom + $dist_band}] $strip_end [expr {$core_top - $lrb_band}]]] $north_buffers
 fence strip_south [list [list $west_x [expr {$core_margin + $lrb_band}] $strip_end [expr {$south_y - $dist_band}]]] $south_buffers
 
-# dispatch port buffers
-# Each dispatch port gets its buffer here, at the height where its wire leaves the predictor, so
-# that the wire drops on M7 and turns on M6 straight into the channel. Placed by the repair, the
-# buffers stood at the north end of the channel, and all dispatch wires ran down the channel.
-dispatch_buffers $dispatch_order $banks_right [expr {$predictor_x - $block_halo}] \
-  [expr {$north_y + $dispatch_turn_margin}] [expr {$core_top - $dispatch_turn_margin}]
 source $::env(POST_FLOORPLAN_TCL)
-
-# dispatch registers along the predictor's dispatch pins
-fence dispatch [list [list [expr {$predictor_x - $dispatch_band}] $north_y $predictor_x $core_top]] \
-  [concat [cells_named d1_*] [cells_named dsp_wait_*] [cells_named dsp_ready*]]
 
 # apb registers
 # The clk side (settings copies, counters, snapshots) stands beside the predictor's settings and
@@ -180,14 +172,37 @@ foreach iterm [$predictor getITerms] {
     if {$found} { lappend settings_ys [to_microns $y] }
   }
 }
-set apb_core_bottom [expr {[tcl::mathfunc::min {*}$settings_ys] - $apb_core_margin}]
 set apb_core_top [expr {[tcl::mathfunc::max {*}$settings_ys] + $apb_core_margin}]
-fence apb_core [list [list $banks_right $apb_core_bottom $predictor_x $apb_core_top]] [cells_named u_apb_core.*]
-# Its read multiplexer and the copies' load logic go with it. Left free, they spread 80 um west
-# into the south strip under u_bank3, and their wires filled the strip's tracks.
+# Each side's logic goes with its registers. Left free, the pclk side's read multiplexer and the
+# copies' load logic spread 80 um west into the south strip under u_bank3, and the counters'
+# increment logic of the clk side 40 um north up the channel (-131 ps at global route, run 25).
 set apb_regs_cells [cells_named u_apb_regs.*]
+set apb_regs_cells [concat $apb_regs_cells [fan_in_logic $apb_regs_cells $apb_logic_depth]]
+set apb_core_cells [cells_named u_apb_core.*]
+foreach inst [fan_in_logic $apb_core_cells $apb_logic_depth] {
+  if {$inst ni $apb_regs_cells} { lappend apb_core_cells $inst }
+}
 # It stands above the south strip, up to the clk side's fence. At the channel's south end it sat
 # in the way of the predictor's allocations into the south strip, and the global route there
-# was 309% over.
-fence apb_regs [list [list $banks_right $south_y $predictor_x $apb_core_bottom]] \
-  [concat $apb_regs_cells [fan_in_logic $apb_regs_cells $apb_logic_depth]]
+# was 309% over. The two fences share the channel by their cells' area: split at the settings
+# pins, the pclk side was 95% full and the clk side 38%.
+proc cell_area {insts} {
+  set area 0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
+  }
+  return $area
+}
+set apb_regs_area [cell_area $apb_regs_cells]
+set apb_core_area [cell_area $apb_core_cells]
+set apb_split [expr {$south_y + ($apb_core_top - $south_y) * $apb_regs_area / ($apb_regs_area + $apb_core_area)}]
+puts [format "apb fences: pclk side %.1f um2 up to y %.2f, clk side %.1f um2 above" $apb_regs_area $apb_split $apb_core_area]
+fence apb_core [list [list $banks_right $apb_split $predictor_x $apb_core_top]] $apb_core_cells
+fence apb_regs [list [list $banks_right $south_y $predictor_x $apb_split]] $apb_regs_cells
+
+# dispatch registers
+# They stand in the upper rows of the strip over the predictor, under their ports. The rows next
+# to the predictor stay out of the fence for the hold and clock buffers that serve them.
+fence dispatch [list [list $predictor_x [expr {$core_top - $dispatch_fence_depth}] $core_right $core_top]] \
+  [concat [cells_named d1_*] [cells_named dsp_wait_*] [cells_named dsp_ready*]]

@@ -15,6 +15,10 @@ set center_channel 11.88
 set bank_channel 11.88
 set predictor_channel 11.88
 set min_west_column 10.8
+# The top's dispatch registers stand in a strip between the predictor and the north edge, under
+# their ports and over the predictor's dispatch pins.
+set dispatch_strip 8.1
+set dispatch_fence_depth 5.4
 set west_fence_width 10.8
 set block_halo 1.08
 
@@ -25,11 +29,6 @@ set dist_margin 10.0
 set search_band 3.24
 set strip_buffer_reach 10.0
 set split_buffer BUFx6f_ASAP7_75t_R
-set dispatch_band 7.0
-set dispatch_pin_overhang 3.0
-set dispatch_turn_margin 2.0
-set dispatch_buffer BUFx6f_ASAP7_75t_R
-set wait_buffer BUFx8_ASAP7_75t_R
 set apb_core_margin 3.0
 set apb_logic_depth 4
 
