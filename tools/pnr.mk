@@ -94,3 +94,11 @@ build/ldq_top/global_route.odb: build/ldq_top/place.odb flow/lib/global_route.tc
 .PHONY: macros-ldq_pred
 macros-ldq_pred: build/ldq_pred/place.odb flow/lib/macro_report.tcl
 	$(call pnr_run,ldq_pred,macro_report)
+
+# slew behind an unbuffered wire by layer and length, for the longest run over a partition
+.PHONY: wire-slew
+wire-slew:
+	@mkdir -p build/wire_slew
+	WIRE_SLEW_REPORT=build/wire_slew/wire_slew.rpt $(PNR) -threads 1 -exit -log build/wire_slew/wire_slew.log \
+		scripts/wire_slew.tcl > /dev/null || { grep -E 'ERROR|Error' build/wire_slew/wire_slew.log | tail -n 5; exit 1; }
+	@cat build/wire_slew/wire_slew.rpt
