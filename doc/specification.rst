@@ -233,7 +233,7 @@ Floorplan
 ---------
 
 The die is a 5:2 rectangle, wide in x, because the block sits between the load-store unit and the integer cluster.
-The four banks form a 2 x 2 group at the west end and the predictor fills the east end at full height, under the dispatch pins.
+The four banks form a 2 x 2 group at the west end and the predictor fills the east end, below a dispatch strip that runs along the north edge over it.
 Channels between partitions are at most 12 um wide.
 The top's own cells sit in a west column next to the load and store pins, in a north and a south strip along the long edges of the bank group, and in the channels.
 The strips and the west column lie along the die edge, so their widths are set from the bits they carry rather than by the channel limit.
@@ -245,7 +245,9 @@ Their positions along each edge are given in the Integration notes, section Pins
 
     north:  ret_  fl_  lrb_out_ (over the bank columns)              dsp_ (over u_pred)
    +---+-------------------------------------------------------+---+----------------+
-   |   | north strip: load buses, allocations to u_bank0/1, P2 |   |   SSIT row     |
+   |   |                                                       |   | dispatch strip |
+   |   | north strip: load buses, allocations to u_bank0/1, P2 |   +----------------+
+   |   |                                                       |   |   SSIT row     |
    | w | +--------------------+   +--------------------+       |   |                |
    | e | | u_bank0  MX        | v | u_bank1  R180      |       | v |                |
    | s | +--------------------+ c +--------------------+       | c |                |
@@ -277,7 +279,11 @@ In the ldq_bank master the load writes and the allocation (``ldN_``, ``al_``) en
 u_pchash is placed on the master's east edge next to that corner, so its read is short.
 The remaining bank pins (clock, reset, scan, lq_head, ``sq_``) are placed near the violation corner, next to the picker, which also needs the squash.
 
-The predictor's allocation pins face the strips at its north and south ends, its training pins face the center channel, and the top's dispatch registers sit at the east end of the north strip, beside it.
+The predictor's allocation pins face the strips at its north and south ends on its west edge, and its training pins face the center channel.
+Its dispatch pins lie on its north edge, west of the north SSIT row, one M5 track apart and slot by slot.
+Each dispatch port stands on the die edge straight above its predictor pin, or on the next free M5 track where a strap is in the way, and the top's dispatch and wait-tag registers stand in the strip between them.
+The registers take the upper 5.4 um of the 8.1 um strip, and the rows next to the predictor stay free for their clock and hold buffers.
+Every dispatch wire is therefore a drop of a few um through the strip, and none of them runs over the predictor or through the predictor channel.
 
 Routing by side
 ~~~~~~~~~~~~~~~
@@ -296,6 +302,28 @@ The strips carry the load buses east from the west column and the allocations we
 The center channel carries the store buses east from the west column and the training hand-off east from the crossing to the predictor.
 The snoop comes up from the south strip on M7 over the south banks.
 The load-result bus crosses on M7 over the bank columns and takes no repeater sites or via stacks in the center channel (the Design review, row R10).
+
+Port wires over partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top cannot place a repeater over a partition, so a wire that crosses one is driven from end to end by one cell.
+A port is driven by a BUFx4 by the SDC, and the top's own buffers are at least as strong.
+The table gives the slew at the input of a BUFx6f behind a BUFx4 and an unbuffered wire at SS, with the platform's per-layer resistance and capacitance (``make wire-slew``).
+
+======  ========  ========  ========
+Length  M4        M6        M7
+======  ========  ========  ========
+40 um   44.9 ps   41.1 ps   36.7 ps
+60 um   62.7 ps   55.5 ps   49.7 ps
+80 um   84.0 ps   71.7 ps   62.5 ps
+100 um  108.2 ps  89.4 ps   77.5 ps
+120 um  134.4 ps  108.2 ps  93.8 ps
+======  ========  ========  ========
+
+A run of 60 um on M6 or M7 stays under 56 ps, which leaves 14 ps to the late change's 70 ps for coupling and the extraction's difference from these estimates.
+No port wire may therefore run more than 60 um over a partition, or anywhere else before its port buffer.
+The dispatch ports reach their registers within the dispatch strip, and the port buffers of every other port stand beside their pins.
+A top-level net that has to cross a partition, such as the load-result bus from P1 to P2 over a bank column (about 190 um on M7), needs a stronger driver than the BUFx4 of this table, whose size the timing repair sets, and sign-off's transition limit judges it.
 
 SSIT macros
 ~~~~~~~~~~~
@@ -318,6 +346,16 @@ ldq_top    M7 straps           1.5%             none
 =========  ==================  ===============  ==========================
 
 The top joins the banks' straps from M7, and the predictor's from M6 and M7.
+The top's grid has M5 straps (0.12 um) at a 5.4 um pitch outside the partitions, M6 straps (0.288 um) at 5.4 um and M7 straps (0.544 um) at 10.8 um, and it is fed over its M7 straps.
+
+The predictor draws about 61 mW at the top's workload (top run 23), 87 mA at 0.7 V, and it reaches the top's grid only where the top's M6 straps cross its M5 straps.
+Each crossing is a via of two cuts of 11.8 ohm, 5.9 ohm in all.
+At a 10.8 um M6 pitch there are 17 x 18 = 306 crossings of each net over the predictor, at 5.4 um twice as many.
+With the current spread evenly, a crossing then carries 0.14 mA and drops 0.84 mV across its via, and the M6 straps between the M7 straps add about 0.3 mV, well within the top's 1.5% (10.5 mV at 0.7 V).
+Sign-off takes a partition's current at its supply pins' centers, not spread over its area, so the drop that it reads at u_pred depends on the crossings near the middle of the predictor.
+At the 10.8 um pitch it read 3.25% on VDD and 3.64% on VSS (top run 23).
+A bank draws about 25 mW over its M6 straps, which the top's M7 straps cross at every 10.8 um.
+
 Static IR drop is limited to 3% per rail, which is 18.9 mV at 0.63 V.
 Because the drops of a partition and the top add, the limit is shared as 1.5% (9.45 mV) inside each partition and 1.5% at the top.
 The predictor's eight macros draw 12 mW, about 19 mA, and each bank's macro about 1 mA.
