@@ -54,14 +54,4 @@ $(foreach level,$(LEVELS),$(eval $(call eco_level,$(level))))
 .PHONY: handoff-eco $(addprefix handoff-eco-,$(LEVELS))
 handoff-eco: $(addprefix handoff-eco-,$(LEVELS))
 $(addprefix handoff-eco-,$(LEVELS)): handoff-eco-%: eco-%
-	rm -rf $(HANDOFF)/eco/$*
-	mkdir -p $(HANDOFF)/eco/$*
-	cp $(ECO_DIR)/$*/final.gds $(HANDOFF)/eco/$*/$*.gds
-	cp $(ECO_DIR)/$*/$*.lef $(HANDOFF)/eco/$*/$*.lef
-	cp $(ECO_DIR)/$*/$*_slow.lib $(ECO_DIR)/$*/$*_typical.lib $(ECO_DIR)/$*/$*_fast.lib $(HANDOFF)/eco/$*/
-	cp $(ECO_DIR)/$*/final.v $(HANDOFF)/eco/$*/$*.v
-	cp $(ECO_DIR)/$*/final.spef $(HANDOFF)/eco/$*/$*.spef
-	cp $(ECO_DIR)/$*/constraints.sdc $(HANDOFF)/eco/$*/$*.sdc
-	mkdir -p $(HANDOFF)/eco/$*/scripts
-	cp eco/eco.tcl eco/settings.tcl eco/revision.sdc tools/hooks/eco_repair.tcl $(HANDOFF)/eco/$*/scripts/
-	cd $(HANDOFF)/eco/$* && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	$(call handoff_views,$*,$(ECO_DIR),$(HANDOFF)/eco/$*,$(HANDOFF_LOGS)/eco/$*,$(ECO_DIR)/$*/constraints.sdc,eco/eco.tcl eco/settings.tcl eco/revision.sdc tools/hooks/eco_repair.tcl)
