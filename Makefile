@@ -36,20 +36,7 @@ $(addprefix bench-,$(LEVELS)): bench-%:
 model:
 	$(MAKE) -C model
 
-# hand-off views of every level: GDS, abstract, timing models, netlist, parasitics and constraints
-HANDOFF := build/handoff
-.PHONY: handoff $(addprefix handoff-,$(LEVELS))
-handoff: $(addprefix handoff-,$(LEVELS))
-$(addprefix handoff-,$(LEVELS)): handoff-%: pnr-% views-%
-	rm -rf $(HANDOFF)/$*
-	mkdir -p $(HANDOFF)/$*
-	cp build/$*/final.gds $(HANDOFF)/$*/$*.gds
-	cp build/$*/$*.lef $(HANDOFF)/$*/$*.lef
-	cp build/$*/$*_slow.lib build/$*/$*_typical.lib build/$*/$*_fast.lib $(HANDOFF)/$*/
-	cp build/$*/final.v $(HANDOFF)/$*/$*.v
-	cp build/$*/final.spef $(HANDOFF)/$*/$*.spef
-	cp constraints/$*.sdc $(HANDOFF)/$*/$*.sdc
-	cd $(HANDOFF)/$* && sha256sum * > SHA256SUMS
+include scripts/handoff.mk
 
 # Every level from its sources to GDS and a whole sign-off run, one level at a time because a
 # run takes most of the memory, then each level's revision by ECO and its own run. A failing

@@ -10,24 +10,57 @@ Views
 
 Each view below is handed over for the base revision and for the extended-lifetime (ECO) revision.
 The ECO revision keeps the floorplan, pins, macros and clock tree of the base revision, so its LEF is the same and a chip floorplan does not change between them.
+``make handoff`` puts each level's views in build/handoff/LEVEL and ``make handoff-eco`` puts the revision's in build/handoff/eco/LEVEL, with the SHA-256 sum of every file in SHA256SUMS.
+The Makefile builds every view from a clean checkout, and none is committed.
 
-===========  ================================  ==============================================================
-View         Levels                            Contents
-===========  ================================  ==============================================================
-GDS          ldq_top, ldq_pred, ldq_bank       the top merged with its partitions, the ASAP7 cells and the macros
-LEF          ldq_top, ldq_pred, ldq_bank       abstract with pins, blockages and supply straps
-Liberty      ldq_top, ldq_pred, ldq_bank       timing model for SS 0.63 V 100 C, TT and FF, one file a corner
-Netlist      ldq_top, ldq_pred, ldq_bank       routed Verilog netlist with the scan chains stitched
-SPEF         ldq_top, ldq_pred, ldq_bank       extracted parasitics from the kit's one set of rules, for every corner
-SDC          ldq_top, ldq_pred, ldq_bank       constraints for the func and shift modes
-ECO scripts  ldq_top, ldq_pred, ldq_bank       ECO revision only, applied to each level's routed base database
-===========  ================================  ==============================================================
+========================  ===============================  ================================================================
+File                      Corner or mode                   Contents
+========================  ===============================  ================================================================
+LEVEL.gds                                                  layout, at the top merged with its partitions, the ASAP7 cells and the macros
+LEVEL.lef                                                  abstract with pins, obstructions on M1 to M7 at the top, and supply straps
+LEVEL_slow.lib            SS 0.63 V 100 C                  timing model
+LEVEL_typical.lib         TT 0.70 V 25 C                   timing model
+LEVEL_fast.lib            FF 0.77 V 0 C                    timing model
+LEVEL.v                                                    routed netlist without supplies, with the scan chains stitched
+LEVEL.pg.v                                                 the same netlist with the VDD and VSS connections of every cell
+LEVEL.nominal.spef        the kit's one extraction corner  parasitics of the level's own nets
+LEVEL.func.sdc            func (scan_en 0)                 constraints in plain SDC
+LEVEL.shift.sdc           shift (scan_en 1)                constraints in plain SDC
+scripts/                                                   ECO revision only, the scripts that made it
+SHA256SUMS                                                 the sum of every other file
+========================  ===============================  ================================================================
 
 The chip needs only the ldq_top views to place and time the block.
 The partition views are handed over so that the chip team can repeat the flat timing across the hierarchy and audit the ECO.
-The Makefile builds every view from a clean checkout (``make handoff`` puts each level's views in build/handoff/LEVEL with their SHA-256 sums), and none is committed.
-Each timing view is written in a session with that corner alone, from the constraints without set_driving_cell, so that no arc carries the port driver's delay.
-The SRAM macros have typical Liberty only, so every timing figure on a path through u_ssit0 to u_ssit7 or u_pchash is an estimate.
+Each timing model is written in a session with that corner alone, from the constraints without set_driving_cell, so that no arc carries the port driver's delay.
+
+The flow extracts each level once, with the kit's single set of extraction rules, and reads the same parasitics at every timing corner.
+There is therefore one extraction corner, called nominal in the file name, and its SPEF is used with the SS, TT and FF models alike.
+No worst-case or best-case parasitics exist, and the top's SPEF holds only the top's nets, so flat timing also reads each partition's own SPEF.
+
+The SDC files are written from each level's routed database and its parasitics, with the mode already resolved.
+They contain SDC commands only, with no environment variable, sourced script, procedure or control flow.
+The Specification counts the port budgets from the mean clock arrival (section Port budgets), and the files count them from the clock arrival at the register nearest that mean at SS and FF, which the first lines of each file name for each clock.
+The driving cell is given without its library, so that a file can be read with the libraries of any one corner.
+Times are in ps and capacitances in fF.
+Before a folder is complete, each SDC file is read back on the handed-over netlist and SPEF, and the setup and hold slack at every port and register input, the worst and total slack at SS and FF and the worst transition slack must match those of the original constraints within 0.1 ps.
+A line that is not an SDC command, or any message while the file is read, also fails the hand-off.
+``make handoff-negative`` shows the check failing on the bank's constraints with one input budget changed by 5 ps and on its unresolved constraints.
+
+The ECO folders add scripts/ with eco/eco.tcl, eco/settings.tcl, eco/revision.sdc and tools/hooks/eco_repair.tcl at their paths in the project.
+The hook stays under tools/ in the project because it calls the router tool's own repair command, and it is handed over as it is, because the revision cannot be repeated without it.
+The scripts run from a checkout of the project, whose flow/lib scripts they read.
+
+The SRAM macros have typical Liberty only, so at every corner their delays are the typical ones, derated by 10% each way as the Specification gives in section Timing.
+Every timing figure on a path through u_ssit0 to u_ssit7 or u_pchash is therefore an estimate, in the Liberty models of every level at every corner and in timing with the SDC files.
+The derate applies to the macros' delays, and their setup and hold values are the typical ones at every corner.
+
+The views leave the following to the chip:
+
+- The clock at the clk and pclk ports. Each budget is the external part of one cycle, counted from the block's mean clock arrival, which lies one insertion delay of the block's tree after the clock port (the Liberty models of ldq_top include that tree). The chip must place its clock arrival at each clock port so that its own registers launch and capture within the budgets counted from there (section Port timing).
+- VDD and VSS on the top's M7 straps, with the drop in the chip's grid down to those pins budgeted by the chip (section Power).
+- Routing to each pin at its edge (section Pins) on the layer that the LEF gives it. The top's obstructions cover M1 to M7, so the chip routes over the block only above M7.
+- The two clk cycles of the load-result bus from lrb_in\_ to lrb_out\_, which count in the load-store unit's load-to-use latency (section Load-result bus).
 
 Pins
 ----
