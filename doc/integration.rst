@@ -130,6 +130,31 @@ The port budgets and the driver and load they assume are given in the Specificat
 Each budget is the external part of a path of one clk cycle (one pclk cycle for apb\_), so the chip must deliver every input and take every output within it.
 The Liberty models of ldq_top time every port against its clock port with the block's clock tree included, and they are what the chip times the block with.
 
+Clock arrival and port budgets
+------------------------------
+
+The mean clock arrival from which the port budgets count is taken over the registers of ldq_top itself, and the registers inside u_pred and u_bank0 to u_bank3 are not part of it.
+Every input is registered and every output is driven by a register of the top (Interface), so the chip's paths at the ports start and end at the top's registers alone.
+The chip times the block with the ldq_top Liberty models and constraints, which are made on the top's routed database, where each partition is a hard block with its own timing model.
+The top's layout and sign-off see the partitions in the same way.
+
+The mean is taken at each corner on the routed clock tree with its extracted parasitics, midway between the early and the late arrival of each rising-edge register of clk (of pclk for apb\_).
+Clock gates and macros are not counted.
+
+Flat timing across the hierarchy keeps this reference, although its netlist contains the partitions' registers as ordinary cells.
+The flat timing script therefore leaves them out while the constraints choose their reference register, and it reads the parasitics of every level before the constraints.
+Each run names the reference register and gives the mean at each corner in reference.txt beside its summary.
+
+The partitions' registers are clocked earlier on average than the top's, so a mean over every register would move the budgets earlier and shorten the hold margin at the inputs.
+On top layout run 23 with bank run 5 and predictor run 7, flat timing in the func mode measured these means.
+
+===============================  ========  ========
+Mean arrival of clk              SS        FF
+===============================  ========  ========
+Registers of ldq_top             390.7 ps  244.8 ps
+Every register of the hierarchy  380.8 ps  240.3 ps
+===============================  ========  ========
+
 Load-result bus
 ---------------
 

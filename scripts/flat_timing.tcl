@@ -5,6 +5,24 @@ if {[info exists ::env(FLAT_REPORTS)]} {
   set report_dir $::env(FLAT_REPORTS)
 }
 file mkdir $report_dir
+file delete $report_dir/reference.txt $report_dir/summary.txt $report_dir/verdict.txt
+
+# layouts of every level, from build/LEVEL unless FLAT_BUILD or FLAT_BUILD_LEVEL points elsewhere
+set build_root build
+if {[info exists ::env(FLAT_BUILD)]} {
+  set build_root $::env(FLAT_BUILD)
+}
+foreach level {ldq_bank ldq_pred ldq_top} {
+  set layout($level) $build_root/$level
+  if {[info exists ::env(FLAT_BUILD_$level)]} {
+    set layout($level) $::env(FLAT_BUILD_$level)
+  }
+  foreach file {final.v final.spef} {
+    if {![file readable $layout($level)/$file]} {
+      error "no $layout($level)/$file"
+    }
+  }
+}
 
 # views
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -28,28 +46,76 @@ foreach corner {slow fast} {
 }
 
 # netlists of every level, linked as one design
-read_verilog build/ldq_bank/final.v
-read_verilog build/ldq_pred/final.v
-read_verilog build/ldq_top/final.v
+read_verilog $layout(ldq_bank)/final.v
+read_verilog $layout(ldq_pred)/final.v
+read_verilog $layout(ldq_top)/final.v
 # each partition copy keeps its hierarchy, which read_spef -path needs for nets that leave by a port
 link_design -hier ldq_top
 
-set ::clock_tree_built 1
-set sdc_file constraints/ldq_top.sdc
-if {[info exists ::env(FLAT_SDC)]} {
-  set sdc_file $::env(FLAT_SDC)
-}
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-
-# parasitics, each partition copy by its own path
+# parasitics, each partition copy by its own path, before the constraints take their reference register
 set partitions {u_bank0 ldq_bank u_bank1 ldq_bank u_bank2 ldq_bank u_bank3 ldq_bank u_pred ldq_pred}
 foreach corner {slow fast} {
-  read_spef -corner $corner build/ldq_top/final.spef
+  read_spef -corner $corner $layout(ldq_top)/final.spef
   foreach {instance level} $partitions {
-    read_spef -corner $corner -path $instance build/$level/final.spef
+    read_spef -corner $corner -path $instance $layout($level)/final.spef
   }
 }
+
+# constraints, read in order
+set sdc_files constraints/ldq_top.sdc
+if {[info exists ::env(FLAT_SDC)]} {
+  set sdc_files $::env(FLAT_SDC)
+}
+
+# The port budgets count from the mean clock arrival at the top's own registers, as in the top's
+# layout and sign-off, where the partitions are hard blocks. In the flat netlist all_registers also
+# returns the partitions' registers, so they are hidden from the clock arrival helper that the
+# constraints source while the constraints are read.
+proc in_partition {object} {
+  set name [get_full_name $object]
+  foreach {instance level} $::partitions {
+    if {[string match $instance/* $name]} { return 1 }
+  }
+  return 0
+}
+rename all_registers all_registers_flat
+proc all_registers {args} {
+  lmap object [all_registers_flat {*}$args] { if {[in_partition $object]} continue; set object }
+}
+
+set ::clock_tree_built 1
+foreach file $sdc_files {
+  read_sdc $file
+}
+set_propagated_clock [all_clocks]
+
+# the reference as the constraints took it, with the mean it stands for
+set reference [open $report_dir/reference.txt w]
+puts $reference "port budgets count from the mean clock arrival at the registers of the top level, outside [dict keys $partitions]"
+foreach clock {clk pclk} {
+  set words [at_mean_arrival $clock]
+  if {[lsearch -exact $words -reference_pin] < 0} {
+    error "no reference register for $clock: the port budgets would count from the ideal clock edge"
+  }
+  set pin [lindex $words end]
+  if {[in_partition $pin]} {
+    error "the reference register of $clock, [get_full_name $pin], lies in a partition"
+  }
+  set count [llength [all_registers -rise_clock $clock -edge_triggered -clock_pins]]
+  foreach corner {slow fast} {
+    set mean [mean_clock_arrival $clock $corner]
+    with_output_to_variable text {report_arrival -scene $corner -digits 1 $pin}
+    if {![regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} {
+      error "no rising arrival of $clock at [get_full_name $pin] at $corner"
+    }
+    puts $reference [format "%s %s %s registers %d mean_ps %.1f reference %s early_ps %.1f late_ps %.1f" \
+      $mode $corner $clock $count $mean [get_full_name $pin] $early $late]
+  }
+}
+close $reference
+
+rename all_registers {}
+rename all_registers_flat all_registers
 
 proc worst_slack {corner kind pins} {
   set through {}
@@ -69,10 +135,12 @@ proc worst_slack {corner kind pins} {
 }
 
 # worst paths overall and across each partition boundary
+set figures {}
 set summary [open $report_dir/summary.txt w]
 foreach corner {slow fast} {
   set setup [worst_slack $corner max {}]
   set hold [worst_slack $corner min {}]
+  lappend figures $setup $hold
   puts $summary [format "%s %s setup_ps %.1f hold_ps %.1f" $mode $corner $setup $hold]
   report_checks -corner $corner -path_delay max -group_path_count 10 > $report_dir/${corner}_setup.rpt
   report_checks -corner $corner -path_delay min -group_path_count 10 > $report_dir/${corner}_hold.rpt
@@ -80,6 +148,7 @@ foreach corner {slow fast} {
     set pins [get_pins $instance/*]
     foreach {kind check} {max setup min hold} {
       set slack [worst_slack $corner $kind $pins]
+      lappend figures $slack
       puts $summary [format "%s %s %s boundary_%s_ps %.1f" $mode $corner $instance $check $slack]
     }
     report_checks -corner $corner -path_delay max -through $pins -group_path_count 3 > $report_dir/${corner}_${instance}_setup.rpt
@@ -87,19 +156,18 @@ foreach corner {slow fast} {
   }
 }
 close $summary
-puts [exec cat $report_dir/summary.txt]
+puts [exec cat $report_dir/reference.txt $report_dir/summary.txt]
 
 # a negative slack anywhere is a miss
-set misses 0
-foreach line [split [string trim [exec cat $report_dir/summary.txt]] \n] {
-  foreach {name value} [lrange $line 2 end] {
-    if {[string match *_ps $name] && $value < 0} { incr misses }
-  }
+set misses [llength [lmap slack $figures { if {$slack >= 0} continue; set slack }]]
+set label $mode
+if {[info exists ::env(FLAT_LABEL)]} {
+  set label $::env(FLAT_LABEL)
 }
 set verdict [expr {$misses == 0 ? "PASS" : "FAIL"}]
 set file [open $report_dir/verdict.txt w]
-puts $file "$verdict flat timing $mode: $misses negative figures"
+puts $file "$verdict flat timing $label: $misses negative of [llength $figures] figures"
 close $file
 if {$misses > 0} {
-  error "flat timing $mode: $misses negative figures"
+  error "flat timing $label: $misses negative figures"
 }
