@@ -39,8 +39,9 @@ model:
 include scripts/handoff.mk
 
 # Every level from its sources to GDS and a whole sign-off run, one level at a time because a
-# run takes most of the memory, then each level's revision by ECO and its own run. A failing
-# level does not stop the others; the exit status tells.
+# run takes most of the memory, then flat timing of the hierarchy, then each level's revision by
+# ECO with its own run and the revision's flat timing. A failing level does not stop the others;
+# the exit status tells.
 .PHONY: signoff
 .NOTPARALLEL: signoff
 signoff:
@@ -50,11 +51,19 @@ signoff:
 		signoff run signoff/$$level.toml -j $(THREADS) --record || status=1; \
 		$(MAKE) --no-print-directory checks-$$level || status=1; \
 	done; \
+	$(MAKE) --no-print-directory -k flat || status=1; \
 	for level in $(LEVELS); do \
 		$(MAKE) --no-print-directory handoff-eco-$$level || status=1; \
 		signoff run signoff/$${level}_eco.toml -j $(THREADS) --record || status=1; \
 	done; \
+	$(MAKE) --no-print-directory -k flat-eco || status=1; \
 	exit $$status
+
+# routed pictures of every level, small enough for the run records
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),build/$(level)/routed.png)
+build/%/routed.png: build/%/final.gds flow/lib/routed_picture.py
+	klayout -zz -r flow/lib/routed_picture.py -rd gds=$< -rd png=$@
 
 # the test command of the README and of CI
 .PHONY: ci
