@@ -451,6 +451,11 @@ Any RTL or test change that it needs is a patch in eco/, which make applies to a
 
 To leave the ECO little to do, the base flow keeps free area near the macros and the port registers, and closes hold with a margin that the base limits do not require (see Sizing).
 
+The top's fences (the port-register bands, the distribution copies' bands beside each bank, the APB fences and the dispatch fence) only guide the base placement of their registers toward their pins.
+They bound no supply domain and no keep-out that the chip relies on, and they are not part of the handed-over abstract.
+The revision keeps every base cell where it stands, so the fenced registers stay in their bands, and it removes the fences from its own database before the repair.
+Its new hold buffers and repeaters may then stand in any free site, inside a band or beside it, because a cell outside a fence cannot stand in it and a full band had left the top's hold buffers 177 sites short.
+
 Sizing
 ------
 

@@ -35,3 +35,9 @@ run,level,stage,commit,outline_um,utilization_pct,wns_ps,tns_ps,hold_ps,overflow
 21,ldq_top,route,this commit,504.90x201.96,,+1.9,0,+9.7,none,0,4079,26591,first routed top: 0 router violations; 209 pins over the 90 ps transition in the flow's report (85 on the dispatch port wires over u_pred)
 22,ldq_top,route,this commit,504.90x201.96,,+22.1,0,+8.2,none,0,4336,32097,partition supplies on the core straps; nets renamed apart from instances; 168 pins over the transition limit in the flow's report
 23,ldq_top,route,this commit,504.90x201.96,,+3.4,0,+8.2,none,0,4237,31562,clock tree aims at 48 ps of slew; clock-pin slew at typical 50.9 ps (68.2 in run 22); hold buffers 6.28%
+6,ldq_bank,route,this commit,177.12x77.76,57,+51.9,0,+11.2,none,0,7251,54838,outline 3240 x 280 for the top's area goal (13,773 um2); sign-off PASS at +60.9 ps setup and +10.7 ps hold
+9,ldq_pred,route,this commit,97.20x187.38,,+17.5,0,+8.7,none,0,8710,68547,outline 1760 x 686 under the top's dispatch strip and dispatch pins on the north edge; rows end before the macro rows' edge gaps; clock rule at SS 46.0 ps from the mean (memories at 230.8 to 309.9 ps, registers up to +31.9)
+10,ldq_pred,groute,this commit,97.20x187.38,,+13.2,0,+8.1,,,8695,68176,memories hung by arrival and the tree without BUFx4; stopped at global route: the search took the first memory's own buffer net as a source for the next
+11,ldq_pred,route,this commit,97.20x187.38,,,,,,1 short,,,search fixed; detailed route left one short on M5 at the south-west corner of the north macro row (more nets than tracks), so extraction refused the layout
+24,ldq_top,route,this commit,494.10x197.64,,-248.9,-28286,+8.5,,,3015,21949,dispatch ports over their predictor pins with the registers left free: at the top's placement density of 0.15 they spread over the channel and the north strip; APB pclk fence 95% full; stopped in detailed route
+25,ldq_top,route,this commit,494.10x197.64,,-131.1,-1864,+7.2,congested at the predictor channel's middle,4689,4499,36147,dispatch fence and APB fences shared by area: +16.0 ps after the tree; the APB counters' logic spread 40 um up the channel and the M6 straps at 5.4 um everywhere took the channels' tracks; detailed route did not close

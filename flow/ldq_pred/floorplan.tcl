@@ -90,6 +90,10 @@ foreach y [list $north_y $south_y] {
 }
 keepout $core_margin [expr {$core_top - $port_keepout_depth}] $row_x $core_top $port_keepout_density
 keepout $core_margin $core_margin [expr {$core_margin + $port_keepout_depth}] $core_top $port_keepout_density
+# The dispatch wires come down the north row's west face from the pins beside it, and at its
+# south-west corner the router found more nets than tracks (one short left, run 11).
+keepout [expr {$row_x - $macro_row_halo - $row_face_depth}] [expr {$north_y - $row_face_depth}] \
+  [expr {$row_x - $macro_row_halo}] $core_top $channel_keepout_density
 
 # power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

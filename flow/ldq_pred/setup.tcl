@@ -40,6 +40,7 @@ set dispatch_pin_margin 2.0
 
 # room kept for the late change
 set channel_keepout_density 40
+set row_face_depth 6.0
 set port_keepout_depth 3.24
 set port_keepout_density 60
 
@@ -61,7 +62,7 @@ set setup_margin 40
 # tree takes the larger buffers only.
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # Each memory's clock buffer hangs on the tree net, within the reach, that brings its clock pin
-# nearest the registers' mean arrival; the buffer and its wire take about the delay given.
+# nearest the registers' mean arrival, of the few best by estimate that are tried.
 set macro_clock_by_arrival 1
-set macro_clock_reach 40.0
-set macro_clock_delay 25.0
+set macro_clock_reach 90.0
+set macro_clock_trials 6

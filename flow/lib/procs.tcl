@@ -428,6 +428,7 @@ proc attach_macro_clocks {detached} {
     dict lappend pins [[$iterm getInst] getName] $entry
   }
   set count 0
+  set buffers {}
   dict for {name entries} $pins {
     lassign [lindex $entries 0] first root
     set leaves [leaf_drivers $root]
@@ -446,9 +447,6 @@ proc attach_macro_clocks {detached} {
     if {$best ne ""} {
       set source [[[$best getInst] findITerm A] getNet]
     }
-    if {[info exists ::macro_clock_by_arrival] && $::macro_clock_by_arrival} {
-      set source [net_by_arrival $root $x $y $source]
-    }
     set buffer [odb::dbInst_create $block $master macro_clock_buffer_$count]
     set net [odb::dbNet_create $block macro_clock_$count]
     $net setSigType CLOCK
@@ -461,21 +459,34 @@ proc attach_macro_clocks {detached} {
     $buffer setLocation [expr {$x - 2 * $width}] $y
     $buffer setPlacementStatus PLACED
     puts [format "%s clocked by %s from %s" $name [$buffer getName] [$source getName]]
+    lappend buffers [list $buffer $root [lindex $entries 0 0]]
     incr count
+  }
+  if {[info exists ::macro_clock_by_arrival] && $::macro_clock_by_arrival} {
+    detailed_placement
+    foreach entry $buffers {
+      hang_by_arrival {*}$entry
+    }
   }
 }
 
 # last-level buffers of the tree below a net, through buffers only
-# The tree net near a macro's clock pin whose driver, with the macro's clock buffer behind it,
-# reaches the pin closest to the registers' mean arrival. Hung on the nearest leaf's input, the
-# predictor's macros were clocked 46 ps before and 33 ps after that mean at SS.
-proc net_by_arrival {root x y nearest} {
+# A memory's clock buffer moves to the tree net, within the reach, that brings the memory's clock
+# pin nearest the registers' mean arrival, each candidate measured on the placed buffer. Hung on
+# the nearest leaf's input, the predictor's memories were clocked 46 ps before and 33 ps after
+# that mean at SS (run 9), and the south row's pins lie in the edge gap, far from any leaf.
+proc pin_arrival {iterm} {
+  get_property [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+
+proc hang_by_arrival {buffer root macro_pin} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
   if {![info exists ::register_mean_arrival]} {
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
     set sum 0.0
     set count 0
-    foreach pin [all_registers -clock_pins] {
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} { continue }
       set arrival [get_property $pin arrival_max_rise]
       if {![string is double -strict $arrival] || abs($arrival) > 1e6} { continue }
       set sum [expr {$sum + $arrival}]
@@ -483,36 +494,49 @@ proc net_by_arrival {root x y nearest} {
     }
     set ::register_mean_arrival [expr {$sum / $count}]
   }
-  set best $nearest
-  set best_error 1e30
+  set input [$buffer findITerm A]
+  set delay [expr {[pin_arrival $macro_pin] - [pin_arrival [[$input getNet] getFirstOutput]]}]
+  lassign [$macro_pin getAvgXY] found x y
+
+  # tree nets in reach, by the arrival that the present delay behind them would give
+  set candidates {}
   set nets [list $root]
   while {[llength $nets] > 0} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
-    set driver ""
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isOutputSignal]} { set driver $iterm }
       if {[is_buffer_cell $inst] && [$iterm isInputSignal] && ![string match macro_clock_buffer_* [$inst getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
         }
       }
     }
-    if {$driver eq "" || [string match macro_clock_buffer_* [[$driver getInst] getName]]} { continue }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match macro_clock_buffer_* [[$driver getInst] getName]]} { continue }
     set box [[$driver getInst] getBBox]
-    if {abs([to_microns [$box xCenter]] - [to_microns $x]) + abs([to_microns [$box yCenter]] - [to_microns $y]) > $::macro_clock_reach} {
-      continue
-    }
-    set pin [get_pins -quiet [string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]]
-    if {[llength $pin] == 0} { continue }
-    set error [expr {abs([get_property $pin arrival_max_rise] + $::macro_clock_delay - $::register_mean_arrival)}]
+    if {[to_microns [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]] > $::macro_clock_reach} { continue }
+    set error [expr {abs([pin_arrival $driver] + $delay - $::register_mean_arrival)}]
+    lappend candidates [list $net $error]
+  }
+
+  # the best few, measured
+  set best [$input getNet]
+  set best_error [expr {abs([pin_arrival $macro_pin] - $::register_mean_arrival)}]
+  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 $::macro_clock_trials-1] {
+    $input disconnect
+    $input connect [lindex $candidate 0]
+    estimate_parasitics -placement
+    set error [expr {abs([pin_arrival $macro_pin] - $::register_mean_arrival)}]
     if {$error < $best_error} {
-      set best $net
+      set best [lindex $candidate 0]
       set best_error $error
     }
   }
-  return $best
+  $input disconnect
+  $input connect $best
+  puts [format "%s hangs on %s, %.1f ps from the registers' mean arrival of %.1f ps" \
+    [$buffer getName] [$best getName] $best_error $::register_mean_arrival]
 }
 
 proc leaf_drivers {root} {
