@@ -1,5 +1,10 @@
 PNR := laypnr
 PNR_THREADS ?= 4
+# a run repeats exactly only at the same thread count: the partitions run on 4 threads, the top on 8
+PNR_TOP_THREADS ?= 8
+pnr_threads_ldq_bank = $(PNR_THREADS)
+pnr_threads_ldq_pred = $(PNR_THREADS)
+pnr_threads_ldq_top = $(PNR_TOP_THREADS)
 PYTHON_EXE ?= /opt/eda/bin/python3
 PNR_STAGES := floorplan scan_swap global_place scan_stitch place cts groute route finish
 PNR_PARTITIONS := ldq_bank ldq_pred
@@ -32,7 +37,7 @@ pnr_sum = $(shell cat $(1) 2>/dev/null | sha256sum | cut -c1-32)
 pnr_run = mkdir -p build/$(1)/logs && \
 	LEVEL=$(1) NETLIST=build/$(1)/synth.v SDC_FILE=constraints/$(1).sdc LDQ_MODE=$(pnr_mode_$(1)) \
 	POST_DETAIL_ROUTE_TCL=tools/hooks/post_detail_route.tcl POST_FLOORPLAN_TCL=tools/hooks/post_floorplan.tcl $(3) \
-	$(PNR) -threads $(PNR_THREADS) -exit -log build/$(1)/logs/$(2)$(4).log flow/lib/$(2).tcl > /dev/null || \
+	$(PNR) -threads $(pnr_threads_$(1)) -exit -log build/$(1)/logs/$(2)$(4).log flow/lib/$(2).tcl > /dev/null || \
 	{ grep -E 'ERROR|Error' build/$(1)/logs/$(2)$(4).log | tail -n 5; exit 1; }
 
 PNR_PLATFORM := $(FLOW_HOME)/platforms/asap7
