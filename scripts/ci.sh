@@ -52,7 +52,7 @@ read -r bank_passed bank_failed < build/ci/bank.count
 passed=$((passed + bank_passed))
 failed=$((failed + bank_failed))
 # the top on the partitions' views, through detailed routing and the GDS merge
-step route-ldq_top make --no-print-directory pnr-ldq_top PNR_THREADS=8
+step route-ldq_top make --no-print-directory pnr-ldq_top
 
 # routed results and the floorplan, each check also seen to fail on a bad input
 step routed python3 scripts/check_routed.py build/ldq_bank build/ldq_pred build/ldq_top
