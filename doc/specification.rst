@@ -282,7 +282,9 @@ The remaining bank pins (clock, reset, scan, lq_head, ``sq_``) are placed near t
 The predictor's allocation pins face the strips at its north and south ends on its west edge, and its training pins face the center channel.
 Its dispatch pins lie on its north edge, west of the north SSIT row, one M5 track apart and slot by slot.
 Each dispatch port stands on the die edge straight above its predictor pin, or on the next free M5 track where a strap is in the way, and the top's dispatch and wait-tag registers stand in the strip between them.
-The registers take the upper 5.4 um of the 8.1 um strip, and the rows next to the predictor stay free for their clock and hold buffers.
+The registers stand in the 13.5 um strip above its lowest three rows, over the x range of the dispatch pins and 5 um beyond it on both sides, into the predictor channel's mouth.
+The rest of the strip stays free for their clock and hold buffers.
+With the registers spread over the whole strip, half of them stood east of the pins, and their wires back crossed the strip's middle more often than it has horizontal tracks.
 Every dispatch wire is therefore a drop of a few um through the strip, and none of them runs over the predictor or through the predictor channel.
 
 Routing by side
@@ -518,13 +520,17 @@ The synthesized sizes and the outlines that the utilization targets gave are the
 ==========  ==================  ===============  =====================  ====================
 Level       Synthesized cells   Registers        Outline (um)           Placed in the top
 ==========  ==================  ===============  =====================  ====================
-ldq_bank    35,024              6,499            174.96 x 79.92         four times
-ldq_pred    43,366              4,925            93.74 x 199.80         once
-ldq_top     11,087 of its own   4,476            504.90 x 201.96 (5:2)
+ldq_bank    35,024              6,499            177.12 x 77.76         four times
+ldq_pred    43,366              4,925            100.55 x 181.98        once
+ldq_top     11,087 of its own   4,476            494.10 x 197.64 (5:2)
 ==========  ==================  ===============  =====================  ====================
 
-The channels between partitions are 11.88 um wide, the strips 14.04 um, and the west column 35.3 um.
+The channels between partitions are 11.88 um wide, the strips 14.04 um, the dispatch strip over the predictor 13.5 um, and the west column 13.4 um.
 The first outlines (bank 172.26 x 74.52, predictor 96.23 x 189.00) were sized from the first timed placement, and routed at 60.2% and 62.1%, because the clock tree and the hold and timing repairs add about 7% of cell area.
-The bank is now 3200 sites by 288 rows and routes at 55.1% of its core less the macro, in standard cells and taps, against 56%.
-The predictor takes the top's core height (732 rows) at 1696 sites and routes at 58.8% against 62%.
-The 5:2 outline ties the die width to its height, so the taller banks widen the west column.
+The die-area goals are 14,000 um2 for a bank, 18,300 um2 for the predictor and 98,000 um2 for the top.
+
+A bank of 3240 sites by 280 rows has 13,773 um2 of die and routes at 56.9% of its core less the macro, in standard cells and taps, against 56%.
+Its height of 77.76 um sets the top's die height, 2 x 1.08 + 2 x 14.04 + 2 x 77.76 + 11.88 = 197.64 um, and the 5:2 outline then gives 494.10 x 197.64 um (97,654 um2).
+The predictor takes the top's core height less the dispatch strip, 195.48 - 13.5 = 181.98 um (666 rows).
+Its width is the most that its goal allows, 1822 sites (100.55 um, 18,298 um2), because at 1760 sites its global route overflowed beside the dispatch logic.
+The west column takes the rest of the die width, 494.10 - 2 x 1.08 - 2 x 177.12 - 2 x 11.88 - 100.55 = 13.4 um.

@@ -41,3 +41,10 @@ run,level,stage,commit,outline_um,utilization_pct,wns_ps,tns_ps,hold_ps,overflow
 11,ldq_pred,route,this commit,97.20x187.38,,,,,,1 short,,,search fixed; detailed route left one short on M5 at the south-west corner of the north macro row (more nets than tracks), so extraction refused the layout
 24,ldq_top,route,this commit,494.10x197.64,,-248.9,-28286,+8.5,,,3015,21949,dispatch ports over their predictor pins with the registers left free: at the top's placement density of 0.15 they spread over the channel and the north strip; APB pclk fence 95% full; stopped in detailed route
 25,ldq_top,route,this commit,494.10x197.64,,-131.1,-1864,+7.2,congested at the predictor channel's middle,4689,4499,36147,dispatch fence and APB fences shared by area: +16.0 ps after the tree; the APB counters' logic spread 40 um up the channel and the M6 straps at 5.4 um everywhere took the channels' tracks; detailed route did not close
+12,ldq_pred,route,this commit,97.20x187.38,,+11.4,0,+8.5,none,0,8830,69931,keep-out along the north row's west face: routed clean; registers within 29.7 ps of each other at SS but the south row's memories hung 64 ps early, since no tree net lay within 40 um of their pins in the edge gap
+13,ldq_pred,route,this commit,97.20x187.38,,+9.7,0,+9.0,none,0,8745,69214,each memory's clock buffer tried on the six best tree nets within 90 um, measured on its placed buffer: clock rule at SS 19.5 ps from the mean (skew 35.8 ps)
+26,ldq_top,route,this commit,494.10x197.64,,+0.4,0,+9.0,214 gcells over by 1 to 3 in the dispatch strip,0,4093,30882,APB fences with their logic and M6 at 5.4 um over the predictor only (on predictor run 12): routed with no violation; 4 slew misses left in the flow's report
+27,ldq_top,route,this commit,494.10x197.64,,-66.8,-292,+1.1,2491 gcells over in the dispatch strip,15955,4425,30764,run 26 on predictor run 13: the dispatch registers spread over the whole strip while the pins take its west 44 um; detailed route did not close
+28,ldq_top,groute,this commit,494.10x197.64,,-92.6,-1507,-54.8,,,4088,24572,dispatch fence over the pins' x range only: the load-result P1 band came 57 ps after the reference register on BUFx8 and BUFx4 stages and hold repair ran out of room at 1,493 endpoints; stopped
+29,ldq_top,groute,this commit,494.10x197.64,,-188.1,-2348,-11.6,1267 gcells over in the dispatch fence,,4136,25364,tree of BUFx8 and BUFx12f only: +8.2 ps hold after the tree; the 8.1 um strip over the pins' 44 um had too few tracks for the 633 registers; stopped
+14,ldq_pred,groute,this commit,97.20x181.98,,-148.9,-13146,-0.8,116 gcells over beside the dispatch logic,,8876,70366,666 rows under a 13.5 um dispatch strip at 1760 sites: the LFST bypass paths lost 171 ps from the tree to the global route; stopped

@@ -202,7 +202,18 @@ fence apb_core [list [list $banks_right $apb_split $predictor_x $apb_core_top]] 
 fence apb_regs [list [list $banks_right $south_y $predictor_x $apb_split]] $apb_regs_cells
 
 # dispatch registers
-# They stand in the upper rows of the strip over the predictor, under their ports. The rows next
-# to the predictor stay out of the fence for the hold and clock buffers that serve them.
-fence dispatch [list [list $predictor_x [expr {$core_top - $dispatch_fence_depth}] $core_right $core_top]] \
+# They stand under their ports, over the x range of the predictor's dispatch pins and the
+# channel's mouth beside it. Fenced over the whole strip, half of them stood east of the pins, and
+# their wires back to the pins crossed the strip's middle 632 times against 284 tracks (run 27).
+# The rows next to the predictor stay free for their hold and clock buffers.
+set dispatch_pin_xs {}
+foreach iterm [$predictor getITerms] {
+  if {[string match dsp_* [[$iterm getMTerm] getName]]} {
+    lassign [$iterm getAvgXY] found x y
+    lappend dispatch_pin_xs [to_microns $x]
+  }
+}
+set predictor_top [expr {$core_margin + $predictor_height + $dispatch_buffer_rows * $row_height}]
+fence dispatch [list [list [expr {$predictor_x - $dispatch_fence_overhang}] $predictor_top \
+  [expr {[tcl::mathfunc::max {*}$dispatch_pin_xs] + $dispatch_fence_overhang}] $core_top]] \
   [concat [cells_named d1_*] [cells_named dsp_wait_*] [cells_named dsp_ready*]]

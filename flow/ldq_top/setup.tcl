@@ -16,9 +16,11 @@ set bank_channel 11.88
 set predictor_channel 11.88
 set min_west_column 10.8
 # The top's dispatch registers stand in a strip between the predictor and the north edge, under
-# their ports and over the predictor's dispatch pins.
-set dispatch_strip 8.1
-set dispatch_fence_depth 5.4
+# their ports and over the predictor's dispatch pins. At 8.1 um the strip over the pins' 44 um
+# had too few tracks for their 633 registers (runs 27 and 29).
+set dispatch_strip 13.5
+set dispatch_fence_overhang 5.0
+set dispatch_buffer_rows 3
 set west_fence_width 10.8
 set block_halo 1.08
 
@@ -81,3 +83,7 @@ set route_allow_congestion 1
 # The leaves in the crowded APB fence reached 68 ps of slew at typical after routing (run 22)
 # against the 60 ps limit, so the top's tree aims lower than the partitions'.
 set clock_max_slew 48
+# The load-result P1 band hung on BUFx8 and BUFx4 stages of 45 to 61 ps and came 57 ps after the
+# reference register, which hung on BUFx12f stages, and hold repair then ran out of room at 1,493
+# endpoints (run 28). As in the predictor, the tree takes the larger buffers only.
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
