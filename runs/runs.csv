@@ -48,3 +48,6 @@ run,level,stage,commit,outline_um,utilization_pct,wns_ps,tns_ps,hold_ps,overflow
 28,ldq_top,groute,this commit,494.10x197.64,,-92.6,-1507,-54.8,,,4088,24572,dispatch fence over the pins' x range only: the load-result P1 band came 57 ps after the reference register on BUFx8 and BUFx4 stages and hold repair ran out of room at 1,493 endpoints; stopped
 29,ldq_top,groute,this commit,494.10x197.64,,-188.1,-2348,-11.6,1267 gcells over in the dispatch fence,,4136,25364,tree of BUFx8 and BUFx12f only: +8.2 ps hold after the tree; the 8.1 um strip over the pins' 44 um had too few tracks for the 633 registers; stopped
 14,ldq_pred,groute,this commit,97.20x181.98,,-148.9,-13146,-0.8,116 gcells over beside the dispatch logic,,8876,70366,666 rows under a 13.5 um dispatch strip at 1760 sites: the LFST bypass paths lost 171 ps from the tree to the global route; stopped
+15,ldq_pred,route,this commit,100.55x181.98,,+0.7,0,+9.1,20 gcells over by 1,0,9121,67890,1822 x 666 sites (18,298 um2): the LFST bypass paths lose 60 ps to the global route and the routed repair wins them back; clock rule at SS 18.5 ps from the mean
+30,ldq_top,route,this commit,494.10x197.64,,+1.7,0,+10.2,53 gcells over by 1 to 2,0,4308,30475,13.5 um dispatch strip over predictor run 15: routed with no violation; hold buffers 7.52% (limit 7%) with up to three HB1 to HB3 on each dispatch and load-result input; flat timing passes
+31,ldq_top,route,this commit,494.10x197.64,,+3.2,0,+8.2,,0,4309,29536,hold repair with HB3 and HB4 only: hold buffers 6.36% (3,113); clock rule 19.5 ps at SS

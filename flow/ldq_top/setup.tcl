@@ -63,9 +63,11 @@ set noise_cures 0
 
 # Hold repair with BUFx3 as its smallest buffer took 7.4% of the cell area after the tree (3,395
 # buffers) against the limit of 7%, so it may use the hold buffers, which give more delay for
-# their area. Setup repair never takes them.
+# their area. Setup repair never takes them. Of those, HB3 and HB4 give the most delay for their
+# area (212 and 226 ps per um of width at SS, HB1 176), and with all four the repair strung up to
+# three small ones on each dispatch and load-result input and reached 7.52% (run 30).
 set hold_cells {}
-foreach size {1 2 3 4} {
+foreach size {3 4} {
   lappend hold_cells HB${size}xp67_ASAP7_75t_*
 }
 
