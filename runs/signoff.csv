@@ -29,18 +29,18 @@ ldq_bank_eco,timed_endpoints,26386
 ldq_bank_eco,wire_length_um,420821
 ldq_pred,bench_fetch_group_rate,1
 ldq_pred,bench_mem_ops_per_cycle,6
-ldq_pred,cell_area_um2,8892.15
-ldq_pred,core_area_um2,18100.7
-ldq_pred,die_area_um2,18730.1
+ldq_pred,cell_area_um2,9120.46
+ldq_pred,core_area_um2,17692.1
+ldq_pred,die_area_um2,18297.7
 ldq_pred,excepted_endpoints,0
 ldq_pred,exceptions,1
-ldq_pred,hold_slack_ns,0.008572
+ldq_pred,hold_slack_ns,0.008381
 ldq_pred,period_ns,0.9009
-ldq_pred,power_mw,49.0149
-ldq_pred,setup_slack_ns,0.007519
+ldq_pred,power_mw,49.4027
+ldq_pred,setup_slack_ns,0.011766
 ldq_pred,synth_cells,43358
 ldq_pred,timed_endpoints,21364
-ldq_pred,wire_length_um,643057
+ldq_pred,wire_length_um,604399
 ldq_pred_eco,bench_fetch_group_rate,1
 ldq_pred_eco,bench_mem_ops_per_cycle,6
 ldq_pred_eco,cell_area_um2,8909.12
