@@ -2,10 +2,10 @@ set max_layer M6
 set supply_layer M6
 
 # outline
-# 60.2% routed at 3150 x 268 and 55.1% at 3200 x 288. The planned 56% is about 13,770 um2 of
-# die, and 280 rows (77.76 um) keep the top's die, which the 5:2 outline ties to the banks'
-# height, within its area goal.
-set core_sites 3240
+# 60.2% routed at 3150 x 268, 55.1% at 3200 x 288 and 56.1% at 3240 x 280. 280 rows (77.76 um)
+# keep the top's die, which the 5:2 outline ties to the banks' height, within its area goal, and
+# the width takes the bank under 56%.
+set core_sites 3260
 set core_rows 280
 
 # power grid

@@ -58,7 +58,14 @@ define_pdn_grid -name core -pins $supply_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $m5_strap_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing 0.096 -pitch $m6_strap_pitch -offset 1.5
+# The M6 straps are spread over the core height with the same distance to both edges, so that
+# the rows along the north edge have a strap over them. From 1.5 um the last strap stood 10.4 um
+# below the north edge, and the dispatch registers and port buffers in the top rows drew their
+# current down 10 um of M5.
+set core_height [expr {$core_top - $core_margin}]
+set m6_pair [expr {2 * $m6_strap_width + 0.096}]
+set m6_offset [expr {($core_height - $m6_strap_pitch * floor(($core_height - $m6_pair) / $m6_strap_pitch) - $m6_pair) / 2}]
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing 0.096 -pitch $m6_strap_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing 0.096 -pitch $m7_strap_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
