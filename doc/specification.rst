@@ -520,17 +520,17 @@ The synthesized sizes and the outlines that the utilization targets gave are the
 ==========  ==================  ===============  =====================  ====================
 Level       Synthesized cells   Registers        Outline (um)           Placed in the top
 ==========  ==================  ===============  =====================  ====================
-ldq_bank    35,024              6,499            178.20 x 77.76         four times
+ldq_bank    35,024              6,499            177.12 x 77.76         four times
 ldq_pred    43,366              4,925            100.55 x 181.98        once
 ldq_top     11,087 of its own   4,476            494.10 x 197.64 (5:2)
 ==========  ==================  ===============  =====================  ====================
 
-The channels between partitions are 11.88 um wide, the strips 14.04 um, the dispatch strip over the predictor 13.5 um, and the west column 11.2 um.
+The channels between partitions are 11.88 um wide, the strips 14.04 um, the dispatch strip over the predictor 13.5 um, and the west column 13.4 um.
 The first outlines (bank 172.26 x 74.52, predictor 96.23 x 189.00) were sized from the first timed placement, and routed at 60.2% and 62.1%, because the clock tree and the hold and timing repairs add about 7% of cell area.
 The die-area goals are 14,000 um2 for a bank, 18,300 um2 for the predictor and 98,000 um2 for the top.
 
-A bank of 3260 sites by 280 rows has 13,857 um2 of die and is used to less than 56% of its core outside the macro, in standard cells and taps, against 56% (3240 sites gave 56.1%).
+A bank of 3240 sites by 280 rows has 13,773 um2 of die and is used to 56.0% of its core outside the macro, in standard cells and taps, against 56%, once its hold repair takes the HB3 and HB4 hold cells (56.1% with buffers).
 Its height of 77.76 um sets the top's die height, 2 x 1.08 + 2 x 14.04 + 2 x 77.76 + 11.88 = 197.64 um, and the 5:2 outline then gives 494.10 x 197.64 um (97,654 um2).
 The predictor takes the top's core height less the dispatch strip, 195.48 - 13.5 = 181.98 um (666 rows).
 Its width is the most that its goal allows, 1822 sites (100.55 um, 18,298 um2), because at 1760 sites its global route overflowed beside the dispatch logic.
-The west column takes the rest of the die width, 494.10 - 2 x 1.08 - 2 x 178.20 - 2 x 11.88 - 100.55 = 11.2 um, which holds the port registers' 10.8 um band.
+The west column takes the rest of the die width, 494.10 - 2 x 1.08 - 2 x 177.12 - 2 x 11.88 - 100.55 = 13.4 um, which holds the port registers' 10.8 um band. A wider bank would leave the column too narrow for the port wires (11.2 um at 3260 sites overflowed).

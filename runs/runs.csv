@@ -51,3 +51,6 @@ run,level,stage,commit,outline_um,utilization_pct,wns_ps,tns_ps,hold_ps,overflow
 15,ldq_pred,route,this commit,100.55x181.98,,+0.7,0,+9.1,20 gcells over by 1,0,9121,67890,1822 x 666 sites (18,298 um2): the LFST bypass paths lose 60 ps to the global route and the routed repair wins them back; clock rule at SS 18.5 ps from the mean
 30,ldq_top,route,this commit,494.10x197.64,,+1.7,0,+10.2,53 gcells over by 1 to 2,0,4308,30475,13.5 um dispatch strip over predictor run 15: routed with no violation; hold buffers 7.52% (limit 7%) with up to three HB1 to HB3 on each dispatch and load-result input; flat timing passes
 31,ldq_top,route,this commit,494.10x197.64,,+3.2,0,+8.2,,0,4309,29536,hold repair with HB3 and HB4 only: hold buffers 6.36% (3,113); clock rule 19.5 ps at SS
+7,ldq_bank,route,this commit,178.20x77.76,56,+33.3,0,+9.6,none,0,7271,55410,3260 sites for the 56% limit (56.1% at 3240 in run 6): 55.9% used; not taken, since the top's west column fell to 11.2 um (top run 33)
+32,ldq_top,route,this commit,494.10x197.64,,,,,,,,,bank run 7 under the top: stopped for the M6 strap spacing, whose last strap stood 10.4 um below the north edge under the dispatch registers
+33,ldq_top,groute,this commit,494.10x197.64,,-116.9,-3487,+6.7,2920 gcells over in the west column,,4618,33319,M6 straps spread evenly over the core height; with bank run 7 the west column was 11.2 um and the port wires overflowed it; stopped

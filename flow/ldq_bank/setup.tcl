@@ -2,10 +2,11 @@ set max_layer M6
 set supply_layer M6
 
 # outline
-# 60.2% routed at 3150 x 268, 55.1% at 3200 x 288 and 56.1% at 3240 x 280. 280 rows (77.76 um)
-# keep the top's die, which the 5:2 outline ties to the banks' height, within its area goal, and
-# the width takes the bank under 56%.
-set core_sites 3260
+# 60.2% routed at 3150 x 268 and 55.1% at 3200 x 288. 280 rows (77.76 um) keep the top's die,
+# which the 5:2 outline ties to the banks' height, within its area goal, and 3240 sites leave the
+# top's west column 13.4 um. At 3260 sites it was 11.2 um, and the port wires overflowed it
+# (top run 33).
+set core_sites 3240
 set core_rows 280
 
 # power grid
@@ -28,3 +29,11 @@ set port_keepout_density 60
 
 set scan_chains {clk 2 0}
 set scan_partitions {}
+
+# Hold repair with buffers took 3.23% of the cell area (bank run 6), and with it the bank was 56.1%
+# used against 56%. HB3 and HB4 give the most delay for their area (212 and 226 ps per um of width
+# at SS, BUFx2 117, which the repair took), and at the top they cut the hold-buffer area by a sixth.
+set hold_cells {}
+foreach size {3 4} {
+  lappend hold_cells HB${size}xp67_ASAP7_75t_*
+}
