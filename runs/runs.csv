@@ -54,3 +54,5 @@ run,level,stage,commit,outline_um,utilization_pct,wns_ps,tns_ps,hold_ps,overflow
 7,ldq_bank,route,this commit,178.20x77.76,56,+33.3,0,+9.6,none,0,7271,55410,3260 sites for the 56% limit (56.1% at 3240 in run 6): 55.9% used; not taken, since the top's west column fell to 11.2 um (top run 33)
 32,ldq_top,route,this commit,494.10x197.64,,,,,,,,,bank run 7 under the top: stopped for the M6 strap spacing, whose last strap stood 10.4 um below the north edge under the dispatch registers
 33,ldq_top,groute,this commit,494.10x197.64,,-116.9,-3487,+6.7,2920 gcells over in the west column,,4618,33319,M6 straps spread evenly over the core height; with bank run 7 the west column was 11.2 um and the port wires overflowed it; stopped
+8,ldq_bank,route,this commit,177.12x77.76,56,+45.7,0,+11.1,none,0,7232,54673,3240 x 280 with HB3 and HB4 for hold: 56.0% used; hold buffers 2.92% (3.23% with buffers); sign-off PASS at +57.4 ps setup and +10.6 ps hold
+34,ldq_top,route,this commit,494.10x197.64,,+0.1,0,+9.0,48 gcells over by 1 to 2,0,4372,30477,on bank run 8 and predictor run 15 with the M6 straps spread evenly: no router violation; hold buffers 8.92% (4,369) against 7%: the dispatch registers came 17 ps after the mean at FF and the early and late derates of their clock paths apart from the reference register's added 40 ps

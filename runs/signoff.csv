@@ -1,18 +1,18 @@
 name,figure,value
 ldq_bank,bench_fetch_group_rate,1
 ldq_bank,bench_mem_ops_per_cycle,6
-ldq_bank,cell_area_um2,7250.69
+ldq_bank,cell_area_um2,7231.97
 ldq_bank,core_area_um2,13227
 ldq_bank,die_area_um2,13772.9
 ldq_bank,excepted_endpoints,0
 ldq_bank,exceptions,1
-ldq_bank,hold_slack_ns,0.010711
+ldq_bank,hold_slack_ns,0.010631
 ldq_bank,period_ns,0.9009
-ldq_bank,power_mw,22.1545
-ldq_bank,setup_slack_ns,0.060885
+ldq_bank,power_mw,22.1587
+ldq_bank,setup_slack_ns,0.057442
 ldq_bank,synth_cells,34599
 ldq_bank,timed_endpoints,26386
-ldq_bank,wire_length_um,408788
+ldq_bank,wire_length_um,407156
 ldq_bank_eco,bench_fetch_group_rate,1
 ldq_bank_eco,bench_mem_ops_per_cycle,6
 ldq_bank_eco,cell_area_um2,7286.91
