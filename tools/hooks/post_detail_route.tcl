@@ -3,7 +3,11 @@
 if {[info exists ::hold_cells]} {
   unset_dont_use $::hold_cells
 }
-repair_routed_timing -hold_margin $::hold_margin -extract_args [list -ext_model_file $::extraction_rules]
+set routed_margins [list -hold_margin $::hold_margin]
+if {[info exists ::routed_setup_margin]} {
+  lappend routed_margins -setup_margin $::routed_setup_margin
+}
+repair_routed_timing {*}$routed_margins -extract_args [list -ext_model_file $::extraction_rules]
 if {[info exists ::hold_cells]} {
   set_dont_use $::hold_cells
 }
