@@ -19,7 +19,9 @@ set min_west_column 10.8
 # their ports and over the predictor's dispatch pins. At 8.1 um the strip over the pins' 44 um
 # had too few tracks for their 633 registers (runs 27 and 29).
 set dispatch_strip 13.5
-set dispatch_fence_overhang 5.0
+# 5 um beside the pins packed the registers so that their clock pins saw 68 ps of slew at typical
+# (run 34), over the 60 ps limit
+set dispatch_fence_overhang 12.0
 set dispatch_buffer_rows 3
 set west_fence_width 10.8
 set block_halo 1.08
@@ -80,6 +82,9 @@ set scan_partitions {ldq_bank 0 2 ldq_pred 8 2}
 # die over), so the top keeps a smaller reserve and leaves those gcells to detailed routing.
 set route_adjustment 0.15
 set route_allow_congestion 1
+# Sign-off read setup 2.6 ps worse than the routed repair's own extraction on a dispatch input
+# (run 34: +0.1 ps in the flow, -2.5 ps in sign-off), so the routed repair keeps a margin.
+set routed_setup_margin 5
 
 # clock tree
 # The leaves in the crowded APB fence reached 68 ps of slew at typical after routing (run 22)
