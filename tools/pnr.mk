@@ -107,3 +107,16 @@ wire-slew:
 	WIRE_SLEW_REPORT=build/wire_slew/wire_slew.rpt $(PNR) -threads 1 -exit -log build/wire_slew/wire_slew.log \
 		scripts/wire_slew.tcl > /dev/null || { grep -E 'ERROR|Error' build/wire_slew/wire_slew.log | tail -n 5; exit 1; }
 	@cat build/wire_slew/wire_slew.rpt
+
+# the top's static drop with each partition's current on its own supply pins, from the cells'
+# power of the top's sign-off run; the negative run at ten times the power must fail
+IR_POWER ?= build/signoff/ldq_top/power/instances.tsv
+.PHONY: ir-spread ir-spread-negative
+ir-spread ir-spread-negative: ir-spread%:
+	@mkdir -p build/ir$*
+	@test -f $(IR_POWER) || { echo "FAIL ir-spread: no $(IR_POWER), run the top's sign-off first"; exit 1; }
+	ODB=build/ldq_top/finish.odb IR_POWER=$(IR_POWER) IR_REPORT=build/ir$*/ir_spread.rpt $(if $*,IR_SCALE=10) \
+		$(PNR) -threads 4 -exit -log build/ir$*/ir_spread.log scripts/ir_spread.tcl > /dev/null || \
+		{ grep -E 'ERROR|Error' build/ir$*/ir_spread.log | tail -n 5; exit 1; }
+	@cat build/ir$*/ir_spread.rpt
+	@$(if $*,grep -q '^FAIL' build/ir$*/ir_spread.rpt && echo "PASS ir-spread-negative: ten times the power fails",grep -q '^PASS' build/ir$*/ir_spread.rpt)
