@@ -3,6 +3,14 @@
 if {[info exists ::hold_cells]} {
   unset_dont_use $::hold_cells
 }
+# The port budgets count from the register nearest the mean clock arrival, which the constraints
+# choose when they are read. Chosen on the placement's wire estimate, it is not the one that
+# sign-off chooses on the routed wires, and the top's repair then timed its inputs 14 ps early
+# (top run 36), so a level that asks has its constraints read again on the routed wires first.
+if {[info exists ::routed_reference] && $::routed_reference} {
+  load_extraction $::build_dir/route_reference.spef
+  read_constraints
+}
 set routed_margins [list -hold_margin $::hold_margin]
 if {[info exists ::routed_setup_margin]} {
   lappend routed_margins -setup_margin $::routed_setup_margin
