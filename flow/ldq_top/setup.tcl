@@ -19,9 +19,7 @@ set min_west_column 10.8
 # their ports and over the predictor's dispatch pins. At 8.1 um the strip over the pins' 44 um
 # had too few tracks for their 633 registers (runs 27 and 29).
 set dispatch_strip 13.5
-# 5 um beside the pins packed the registers so that their clock pins saw 68 ps of slew at typical
-# (run 34), over the 60 ps limit
-set dispatch_fence_overhang 12.0
+set dispatch_fence_overhang 5.0
 set dispatch_buffer_rows 3
 set west_fence_width 10.8
 set block_halo 1.08
@@ -82,14 +80,18 @@ set scan_partitions {ldq_bank 0 2 ldq_pred 8 2}
 # die over), so the top keeps a smaller reserve and leaves those gcells to detailed routing.
 set route_adjustment 0.15
 set route_allow_congestion 1
-# Sign-off read setup 2.6 ps worse than the routed repair's own extraction on a dispatch input
-# (run 34: +0.1 ps in the flow, -2.5 ps in sign-off), so the routed repair keeps a margin.
+# Sign-off read setup on the dispatch inputs 2.6 ps (run 34) and 14 ps (run 36) worse than the
+# flow, which had chosen the port budgets' reference register on the placement's wire estimate.
+# The routed repair now has the constraints read again on the routed wires, and keeps a margin.
 set routed_setup_margin 5
+set routed_reference 1
 
 # clock tree
 # The leaves in the crowded APB fence reached 68 ps of slew at typical after routing (run 22)
 # against the 60 ps limit, so the top's tree aims lower than the partitions'.
-set clock_max_slew 48
+# The dispatch registers' clock pins reached 67 ps at typical (run 34), and a fence 12 um beside
+# the pins in place of 5 overflowed the channel's mouth (run 35), so the tree aims lower again.
+set clock_max_slew 40
 # The load-result P1 band hung on BUFx8 and BUFx4 stages of 45 to 61 ps and came 57 ps after the
 # reference register, which hung on BUFx12f stages, and hold repair then ran out of room at 1,493
 # endpoints (run 28). As in the predictor, the tree takes the larger buffers only.

@@ -12,6 +12,8 @@ write_verilog -include_pwr_gnd $build_dir/final_pg.v
 write_sdc $build_dir/final.sdc
 
 load_extraction $build_dir/final.spef
+# the port budgets' reference register, chosen again on the extracted wires as sign-off chooses it
+read_constraints
 report_clock_skew > $report_dir/final_skew.rpt
 report_clock_skew -hold >> $report_dir/final_skew.rpt
 report_stage final
