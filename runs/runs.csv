@@ -56,3 +56,6 @@ run,level,stage,commit,outline_um,utilization_pct,wns_ps,tns_ps,hold_ps,overflow
 33,ldq_top,groute,this commit,494.10x197.64,,-116.9,-3487,+6.7,2920 gcells over in the west column,,4618,33319,M6 straps spread evenly over the core height; with bank run 7 the west column was 11.2 um and the port wires overflowed it; stopped
 8,ldq_bank,route,this commit,177.12x77.76,56,+45.7,0,+11.1,none,0,7232,54673,3240 x 280 with HB3 and HB4 for hold: 56.0% used; hold buffers 2.92% (3.23% with buffers); sign-off PASS at +57.4 ps setup and +10.6 ps hold
 34,ldq_top,route,this commit,494.10x197.64,,+0.1,0,+9.0,48 gcells over by 1 to 2,0,4372,30477,on bank run 8 and predictor run 15 with the M6 straps spread evenly: no router violation; hold buffers 8.92% (4,369) against 7%: the dispatch registers came 17 ps after the mean at FF and the early and late derates of their clock paths apart from the reference register's added 40 ps
+35,ldq_top,groute,this commit,494.10x197.64,,-317.5,-4074,-16.6,1476 gcells over at the predictor channel's mouth,,4431,31133,dispatch fence 12 um beside the pins and the routed repair 5 ps over setup: the fence's west end filled the channel's mouth; stopped
+36,ldq_top,route,this commit,494.10x197.64,,+0.5,0,+8.3,91 gcells over by 1 to 2,0,4393,29422,fence back to 5 um and the tree at 40 ps of slew: clock-pin slew 46 ps at typical; sign-off -13.3 ps setup at 32 dispatch and snoop inputs with five hold cells each, as the flow had chosen the port budgets' reference register on estimated wires; hold buffers 8.69%; IR 2.82% at u_pred in sign-off's partition model
+37,ldq_top,route,this commit,494.10x197.64,,+5.7,0,+8.3,91 gcells over by 1 to 2,0,4391,29411,port budgets' reference register chosen again on the routed wires before the routed repair: the dispatch inputs that sign-off read at -13.3 ps are met; hold buffers 8.69%; the dispatch registers 36.4 ps after the mean at SS (clock rule missed); flat timing +5.8 ps setup and +8.3 ps hold
