@@ -10,7 +10,7 @@ This specification describes how the block is built to meet them.
 Levels
 ------
 
-The block is a top with one predictor partition and four copies of a load-queue bank partition, about 295,000 placed cells and 12 SRAM macros in all.
+The block is a top with one predictor partition and four copies of a load-queue bank partition, 12 SRAM macros and 315,993 placed cells in all (4 x 54,673 in the banks, 67,890 in the predictor and 29,411 at the top, layout runs 8, 15 and 37). The plan had 56,000 cells a bank and 50,000 in the predictor (section Sizing).
 
 ==========  ====================  ===================  =========================================
 Level       Instances at the top  Planned cells        Macros

@@ -6,6 +6,29 @@ The revision raises the hold uncertainty from 5 ps to 10 ps and lowers the data-
 The script lifts the fences, removes the fill, extracts, repairs slew and hold on the extracted wires, routes the changed nets again, fills and extracts once more.
 The partitions go first, and the top is repaired against their revised timing views.
 
+Revision on the closed base
+---------------------------
+
+The revision was made again on bank run 8, predictor run 15 and top run 37, with the same scripts.
+
+========  ============  ===========  ==============================  ============  ============
+Level     Setup (flow)  Hold (flow)  Instances touched               Hold buffers  Router
+========  ============  ===========  ==============================  ============  ============
+ldq_bank  +45.7 ps      +9.8 ps      1.38%: 664 added, 86 resized,   3.59%         0 violations
+                                     4 moved
+ldq_pred  +0.7 ps       +8.1 ps      0.76%: 246 added, 43 resized,   1.53%         0 violations
+                                     224 moved
+ldq_top   +2.4 ps       +3.3 ps      1.54%: 320 added, 122 resized,  8.66%         0 violations
+                                     11 moved
+========  ============  ===========  ==============================  ============  ============
+
+The top's revision added 237 repeaters for the 70 ps transition limit and no hold cell, because the base repairs hold with 8 ps over its 5 ps of uncertainty.
+Its hold-buffer area stays at the base's 8.66%, over the 7% limit (see the pending row hold_buffers_ldq_top).
+The flow's own report of each revision leaves 2, 1 and 4 pins over the limit after the last repair round; only a sign-off run of the revision judges them.
+Flat timing of the revised hierarchy (make flat-eco) passes in both modes: +2.1 ps setup at SS and +3.3 ps hold at FF with 10 ps of hold uncertainty.
+The counts of touched instances leave out fill and decap cells, which the revision removes and lays again.
+
+
 ========  ============  ===========  ===============  ==============================  ============  ============
 Level     Setup (flow)  Hold (flow)  Transition       Instances touched               Hold buffers  Router
 ========  ============  ===========  ===============  ==============================  ============  ============

@@ -3,7 +3,7 @@ Closure on the area goals
 
 The locked limits added die-area goals: ldq_bank at most 14,000 um2, ldq_pred at most 18,300 um2 and ldq_top at most 98,000 um2.
 The base of the previous record (bank run 5, predictor run 7, top run 23) met only the bank's, and its top was open on transitions and IR drop.
-This record covers bank runs 6 to 8, predictor runs 9 to 15 and top runs 24 to 34.
+This record covers bank runs 6 to 8, predictor runs 9 to 15 and top runs 24 to 37.
 
 Outlines
 --------
@@ -94,3 +94,52 @@ At 5.4 um everywhere the channels lost their tracks and run 25 did not route.
 An estimate of the solver with the partitions' currents alone gave 6.7 mV at u_pred for run 23's grid, 4.8 mV for the new outline at 10.8 um and 1.7 mV at 5.4 um over the predictor.
 The same estimate with the top's cells drawing 32 mW by their area put the worst drop of run 31 in the dispatch strip's top rows (1.5%), 10.4 um above the last M6 strap.
 From run 33 the core's M6 straps are spread evenly over the core height, so the last one lies over the north rows.
+
+Flow against sign-off at the port registers
+-------------------------------------------
+
+Sign-off read top run 36 at -13.3 ps on 32 dispatch and snoop inputs, which the flow had left at +0.5 ps.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.013274 ns (at least 0), dsp_pc[180] to d1_pc[180]$_DFF_P_/D; 32 of 11333 endpoints miss
+
+The port budgets count from the register nearest the mean clock arrival, and the constraints choose it when they are read.
+The flow read them on the placement's wire estimate and so counted from another register than sign-off, which chooses on the extracted wires (u_dist0.sn_line_q[37] in that run).
+Each of those inputs carried five hold cells, so its setup had no room for the difference.
+From run 37 the routed repair and the final report read the constraints again on the routed wires, and the repair aims 5 ps over setup.
+
+Hold buffers and the dispatch clock
+-----------------------------------
+
+The hold-buffer area depends on the clock arrival of the port registers, since every registered input needs about 65 ps of hold at FF.
+The dispatch registers stand at the die's far corner from the clock pin.
+
+=====  ==============================================  ==============  ===================  ============
+Run    Tree and fence                                  Hold buffers    Dispatch clock pins  Clock rule
+=====  ==============================================  ==============  ===================  ============
+31     48 ps slew aim, fence 5 um beside the pins      6.36%           52.0 ps at TT        19.5 ps
+34     same, bank run 8                                8.92%           67.9 ps at TT        20.1 ps
+36     40 ps slew aim                                  8.69%           46.0 ps at TT        not run
+37     40 ps slew aim, reference on routed wires       8.69%           46.3 ps at TT        36.4 ps
+=====  ==============================================  ==============  ===================  ============
+
+With the tree aiming at 48 ps the dispatch clock pins broke sign-off's 60 ps at TT (run 34), and with 40 ps the dispatch registers came 36.4 ps after the mean at SS (run 37), beyond the project's 30 ps rule.
+The top's hold-buffer area (8.69%) and its clock rule at SS stay open in signoff/pending with these figures.
+A fence 12 um beside the pins, which would have thinned the registers, filled the predictor channel's mouth (run 35).
+
+Result
+------
+
+=========================  ================  ================  ================
+Figure                     ldq_bank run 8    ldq_pred run 15   ldq_top run 37
+=========================  ================  ================  ================
+Die area                   13,773 um2        18,298 um2        97,654 um2
+Placed cells               54,673            67,890            29,411
+Flow setup, hold           +45.7, +11.1 ps   +0.7, +9.1 ps     +5.7, +8.3 ps
+Sign-off setup, hold       +57.4, +10.6 ps   +11.8, +8.4 ps    @@TOPSO@@
+Sign-off verdict           PASS              PASS              @@TOPV@@
+=========================  ================  ================  ================
+
+Flat timing of the three (make flat) passes in both modes: +5.8 ps setup at SS and +8.3 ps hold at FF in func.
+
