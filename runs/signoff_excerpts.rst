@@ -1,11 +1,38 @@
 Sign-off excerpts
 =================
 
-The last lines of the whole runs of the base revision's final layouts (bank layout run 5, predictor layout run 7, top layout run 23) and of the revision by ECO, as the sign-off command printed them.
+The last lines of the whole runs of the base revision's final layouts (bank layout run 8, predictor layout run 15, top layout run 37), as the sign-off command printed them, and below them the runs of the earlier base and its revision.
 The figures are in runs/signoff.csv.
 
-ldq_bank
---------
+ldq_bank (run 8)
+----------------
+
+.. code-block:: text
+
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=34599 die_area_um2=13773 core_area_um2=13227 cell_area_um2=7232 wire_length_um=4.0716e+05 power_mw=22.159 period_ns=0.9009 setup_slack_ns=0.057442 hold_slack_ns=0.010631 timed_endpoints=26386 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS ldq_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+ldq_pred (run 15)
+-----------------
+
+.. code-block:: text
+
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=43358 die_area_um2=18298 core_area_um2=17692 cell_area_um2=9120.5 wire_length_um=6.044e+05 power_mw=49.403 period_ns=0.9009 setup_slack_ns=0.011766 hold_slack_ns=0.008381 timed_endpoints=21364 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS ldq_pred: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+ldq_top (run 37)
+----------------
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 513 s
+           fail drop/VDD: 2.8166 % (at most 1.5), 19.7 mV at u_pred (444.053, 92.094) [open: tool: sign-off takes a hardened partition's whole current at the centers of its supply pin shapes, one row across u_pred, so the p
+           fail drop/VSS: 2.8816 % (at most 1.5), 20.2 mV at u_pred (443.897, 92.094) [open: tool: sign-off takes a hardened partition's whole current at the centers of its supply pin shapes, one row across u_pred, so the p
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=11082 die_area_um2=97654 core_area_um2=96164 cell_area_um2=4391.1 wire_length_um=6.1768e+05 power_mw=171.04 period_ns=0.9009 setup_slack_ns=0.009655 hold_slack_ns=0.008054 timed_endpoints=23822 exceptions=15 excepted_endpoints=9
+   SIGNOFF OPEN ldq_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+ldq_bank, run 5
+---------------
 
 .. code-block:: text
 
@@ -21,8 +48,8 @@ ldq_bank
     hold_slack_ns=0.004365 timed_endpoints=26386 exceptions=1 excepted_endpoints=0
    SIGNOFF PASS ldq_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-ldq_pred
---------
+ldq_pred, run 7
+---------------
 
 .. code-block:: text
 
@@ -38,8 +65,8 @@ ldq_pred
     hold_slack_ns=0.008572 timed_endpoints=21364 exceptions=1 excepted_endpoints=0
    SIGNOFF PASS ldq_pred: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-ldq_top
--------
+ldq_top, run 23
+---------------
 
 The run took the ir row into signoff/pending only after its check had failed, so the verdict is FAIL.
 
