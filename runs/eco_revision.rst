@@ -16,16 +16,18 @@ Level     Setup (flow)  Hold (flow)  Instances touched               Hold buffer
 ========  ============  ===========  ==============================  ============  ============
 ldq_bank  +45.7 ps      +9.8 ps      1.38%: 664 added, 86 resized,   3.59%         0 violations
                                      4 moved
-ldq_pred  +0.7 ps       +8.1 ps      0.76%: 246 added, 43 resized,   1.53%         0 violations
-                                     224 moved
-ldq_top   +2.4 ps       +3.3 ps      1.54%: 320 added, 122 resized,  8.66%         0 violations
-                                     11 moved
+ldq_pred  +1.0 ps       +8.1 ps      0.78%: 244 added, 42 resized,   1.53%         0 violations
+                                     246 moved
+ldq_top   +5.2 ps       +3.3 ps      1.54%: 328 added, 116 resized,  8.66%         0 violations
+                                     9 moved
 ========  ============  ===========  ==============================  ============  ============
 
+The first whole run of the bank's revision failed only on two clock-buffer inputs at 71.0 and 70.6 ps at SS, because the revision's constraints set the 70 ps limit on every net.
+The specification gives it to data nets, so ``eco/revision.sdc`` now sets it with -data_path, and the clock pins keep the base limit and the clock rule; the table is from the revision made after that change.
 The top's revision added 237 repeaters for the 70 ps transition limit and no hold cell, because the base repairs hold with 8 ps over its 5 ps of uncertainty.
 Its hold-buffer area stays at the base's 8.66%, over the 7% limit (see the pending row hold_buffers_ldq_top).
-The flow's own report of each revision leaves 2, 1 and 4 pins over the limit after the last repair round; only a sign-off run of the revision judges them.
-Flat timing of the revised hierarchy (make flat-eco) passes in both modes: +2.1 ps setup at SS and +3.3 ps hold at FF with 10 ps of hold uncertainty.
+The flow's own report of each revision leaves 2, 1 and 1 pins over the limit after the last repair round; only a sign-off run of the revision judges them.
+Flat timing of the revised hierarchy (make flat-eco) passes in both modes: +3.0 ps setup at SS and +3.3 ps hold at FF with 10 ps of hold uncertainty.
 The counts of touched instances leave out fill and decap cells, which the revision removes and lays again.
 
 

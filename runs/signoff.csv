@@ -15,18 +15,18 @@ ldq_bank,timed_endpoints,26386
 ldq_bank,wire_length_um,407156
 ldq_bank_eco,bench_fetch_group_rate,1
 ldq_bank_eco,bench_mem_ops_per_cycle,6
-ldq_bank_eco,cell_area_um2,7286.91
-ldq_bank_eco,core_area_um2,13436.9
-ldq_bank_eco,die_area_um2,13982.8
+ldq_bank_eco,cell_area_um2,7282.36
+ldq_bank_eco,core_area_um2,13227
+ldq_bank_eco,die_area_um2,13772.9
 ldq_bank_eco,excepted_endpoints,0
 ldq_bank_eco,exceptions,1
-ldq_bank_eco,hold_slack_ns,0.005313
+ldq_bank_eco,hold_slack_ns,0.009637
 ldq_bank_eco,period_ns,0.9009
-ldq_bank_eco,power_mw,22.5891
-ldq_bank_eco,setup_slack_ns,0.054436
+ldq_bank_eco,power_mw,22.1921
+ldq_bank_eco,setup_slack_ns,0.057435
 ldq_bank_eco,synth_cells,34599
 ldq_bank_eco,timed_endpoints,26386
-ldq_bank_eco,wire_length_um,420821
+ldq_bank_eco,wire_length_um,407698
 ldq_pred,bench_fetch_group_rate,1
 ldq_pred,bench_mem_ops_per_cycle,6
 ldq_pred,cell_area_um2,9120.46
