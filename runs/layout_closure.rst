@@ -137,9 +137,14 @@ Figure                     ldq_bank run 8    ldq_pred run 15   ldq_top run 37
 Die area                   13,773 um2        18,298 um2        97,654 um2
 Placed cells               54,673            67,890            29,411
 Flow setup, hold           +45.7, +11.1 ps   +0.7, +9.1 ps     +5.7, +8.3 ps
-Sign-off setup, hold       +57.4, +10.6 ps   +11.8, +8.4 ps    @@TOPSO@@
-Sign-off verdict           PASS              PASS              @@TOPV@@
+Sign-off setup, hold       +57.4, +10.6 ps   +11.8, +8.4 ps    +9.7, +8.1 ps
+Sign-off verdict           PASS              PASS              OPEN (IR)
 =========================  ================  ================  ================
 
 Flat timing of the three (make flat) passes in both modes: +5.8 ps setup at SS and +8.3 ps hold at FF in func.
+
+The top's whole run gives SIGNOFF OPEN: every check passes but the IR drop, which sign-off reads at 2.88% at u_pred with the partition's current at its pins' centers.
+The project's estimate with each partition's current on its own pins (make ir-spread, the cells' power from that run) reads 1.50% on VDD and 1.99% on VSS, worst at (382.3, 77.0) um in the predictor channel beside the APB fences, so the top misses its share there too (1.12% on run 34).
+Its ten-times-power run fails as it must (make ir-spread-negative).
+The project's checks at the top pass but for the hold-buffer area and the clock rule above; the partitions pass all of them.
 
