@@ -43,18 +43,18 @@ ldq_pred,timed_endpoints,21364
 ldq_pred,wire_length_um,604399
 ldq_pred_eco,bench_fetch_group_rate,1
 ldq_pred_eco,bench_mem_ops_per_cycle,6
-ldq_pred_eco,cell_area_um2,8909.12
-ldq_pred_eco,core_area_um2,18100.7
-ldq_pred_eco,die_area_um2,18730.1
+ldq_pred_eco,cell_area_um2,9140.33
+ldq_pred_eco,core_area_um2,17692.1
+ldq_pred_eco,die_area_um2,18297.7
 ldq_pred_eco,excepted_endpoints,0
 ldq_pred_eco,exceptions,1
-ldq_pred_eco,hold_slack_ns,0.006946
+ldq_pred_eco,hold_slack_ns,0.003859
 ldq_pred_eco,period_ns,0.9009
-ldq_pred_eco,power_mw,49.0317
-ldq_pred_eco,setup_slack_ns,0.007516
+ldq_pred_eco,power_mw,49.4326
+ldq_pred_eco,setup_slack_ns,0.012909
 ldq_pred_eco,synth_cells,43358
 ldq_pred_eco,timed_endpoints,21364
-ldq_pred_eco,wire_length_um,643341
+ldq_pred_eco,wire_length_um,605197
 ldq_top,bench_fetch_group_rate,1
 ldq_top,bench_mem_ops_per_cycle,6
 ldq_top,cell_area_um2,4391.07
