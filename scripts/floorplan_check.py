@@ -38,7 +38,8 @@ LEVELS = {
         "keepouts": True,
     },
     "ldq_pred": {
-        "sides": {"west": ["*"]},
+        # Dispatch pins on the north edge (specification, pin plan); every other pin on the west edge.
+        "sides": {"north": ["dsp_*"], "west": ["!dsp_*"]},
         "orientations": {
             "u_ssit0.u_macro": "MY", "u_ssit1.u_macro": "R0", "u_ssit2.u_macro": "MY", "u_ssit3.u_macro": "R0",
             "u_ssit4.u_macro": "R180", "u_ssit5.u_macro": "MX", "u_ssit6.u_macro": "R180", "u_ssit7.u_macro": "MX",
@@ -55,6 +56,13 @@ def layer_number(name):
     return int(match.group(1)) if match else None
 
 
+def matches(name, pattern):
+    """A pattern that starts with '!' matches every name that the rest does not match."""
+    if pattern.startswith("!"):
+        return not fnmatch.fnmatchcase(name, pattern[1:])
+    return fnmatch.fnmatchcase(name, pattern)
+
+
 def pin_sides(layout, rules):
     die_x1, die_y1, die_x2, die_y2 = layout.die
     wrong = []
@@ -69,7 +77,7 @@ def pin_sides(layout, rules):
         distances = {"west": pin.x - die_x1, "east": die_x2 - pin.x, "south": pin.y - die_y1, "north": die_y2 - pin.y}
         side, distance = min(distances.items(), key=lambda item: item[1])
         expected = [edge for edge, patterns in rules.items()
-                    if any(fnmatch.fnmatchcase(pin.name, pattern) for pattern in patterns)]
+                    if any(matches(pin.name, pattern) for pattern in patterns)]
         checked += 1
         if distance > EDGE_TOLERANCE_UM or side not in expected:
             wrong.append(f"{pin.name} on {side if distance <= EDGE_TOLERANCE_UM else 'no edge'}"
