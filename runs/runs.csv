@@ -59,3 +59,8 @@ run,level,stage,commit,outline_um,utilization_pct,wns_ps,tns_ps,hold_ps,overflow
 35,ldq_top,groute,this commit,494.10x197.64,,-317.5,-4074,-16.6,1476 gcells over at the predictor channel's mouth,,4431,31133,dispatch fence 12 um beside the pins and the routed repair 5 ps over setup: the fence's west end filled the channel's mouth; stopped
 36,ldq_top,route,this commit,494.10x197.64,,+0.5,0,+8.3,91 gcells over by 1 to 2,0,4393,29422,fence back to 5 um and the tree at 40 ps of slew: clock-pin slew 46 ps at typical; sign-off -13.3 ps setup at 32 dispatch and snoop inputs with five hold cells each, as the flow had chosen the port budgets' reference register on estimated wires; hold buffers 8.69%; IR 2.82% at u_pred in sign-off's partition model
 37,ldq_top,route,this commit,494.10x197.64,,+5.7,0,+8.3,91 gcells over by 1 to 2,0,4391,29411,port budgets' reference register chosen again on the routed wires before the routed repair: the dispatch inputs that sign-off read at -13.3 ps are met; hold buffers 8.69%; the dispatch registers 36.4 ps after the mean at SS (clock rule missed); flat timing +5.8 ps setup and +8.3 ps hold
+38,ldq_top,route,this commit,494.10x197.64,,+7.7,0,+9.1,,0,4269,33337,hold repair mends only ends that miss (no padding of ends that meet the margin); leaf clock buffers join their registers' fences; clock buffers padded 8 sites: the padding moved cells up to 304 um in legalization after the tree (-193 ps there) and the repair at global route added 4000 cells; hold buffers 6.45%; clock 32.4 ps from the mean at SS (dispatch leaves at the fence's ends)
+39,ldq_top,route,this commit,494.10x197.64,,+6.1,0,+9.3,,0,4305,33514,padding only outside fences and 4 sites: the same 304 um moves after the tree; not taken further
+40,ldq_top,route,this commit,494.10x197.64,,+7.9,0,+8.3,,0,4351,29780,no padding at the tree stage (legalization moves nothing again): hold buffers 6.85%; clock 31.4 ps from the mean at SS: the tree left the dispatch leaf buffers at the fence's two ends 20 um from their registers
+41,ldq_top,route,this commit,494.10x197.64,,+8.9,0,+8.2,,0,4306,29060,leaf buffers moved to their registers' middle: dispatch registers within 15 ps of the mean; clock 31.7 ps from the mean at SS set by u_picker.fl_valid behind a clock buffer that the setup repair added at global route; hold buffers 7.19%
+42,ldq_top,route,this commit,494.10x197.64,,+9.9,0,+8.1,,0,4299,29054,clock buffers of the setup repair taken out; spare hold cells made smaller at global route: clock 22.8 ps from the mean at SS (passes); hold buffers 7.05% (the repair inside setup repair and the tree stage's leave ends 20 to 30 ps over the margin at FF)

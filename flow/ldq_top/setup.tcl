@@ -71,6 +71,13 @@ foreach size {3 4} {
   lappend hold_cells HB${size}xp67_ASAP7_75t_*
 }
 
+# The repair also pads ends that meet the margin narrowly, and with whole hold cells of about
+# 35 ps at FF the port registers ended 35 to 75 ps over it (run 37). The top's repair mends only
+# the ends that miss, and on the final global routes takes out, or makes smaller, the hold cells
+# that every corner can spare with a guard for the routed wires (6.59% of cell area on run 43).
+set hold_missed_only 1
+set hold_recovery_guard 6
+
 set scan_chains {clk 2 10 pclk 1 12}
 set scan_partitions {ldq_bank 0 2 ldq_pred 8 2}
 
@@ -96,3 +103,7 @@ set clock_max_slew 40
 # reference register, which hung on BUFx12f stages, and hold repair then ran out of room at 1,493
 # endpoints (run 28). As in the predictor, the tree takes the larger buffers only.
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_fence_reach 25
+set keep_clock_tree 1
+# about 0.2 um each side
+set clock_buffer_padding 4

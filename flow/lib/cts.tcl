@@ -7,6 +7,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_inverters \
   -max_slew $clock_max_slew -max_skew $clock_max_skew
 attach_macro_clocks $macro_clocks
+if {[info exists clock_fence_reach]} {
+  fence_clock_buffers $clock_fence_reach
+}
 
 # port delays now count from the registers' mean clock arrival
 set ::clock_tree_built 1

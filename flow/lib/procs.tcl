@@ -579,8 +579,182 @@ proc repair_hold {} {
   if {[info exists ::hold_cells]} {
     unset_dont_use $::hold_cells
   }
-  repair_timing -hold -hold_margin $::hold_margin
+  if {[info exists ::hold_missed_only] && $::hold_missed_only} {
+    source $::env(REPAIR_HOLD_TCL)
+  } else {
+    repair_timing -hold -hold_margin $::hold_margin
+  }
   if {[info exists ::hold_cells]} {
     set_dont_use $::hold_cells
   }
+}
+
+# The tree's buffers join no fence, so the legalizer pushed the leaf buffers of the dispatch
+# registers out of their fence, 24 um from their registers, and those registers came 36 ps late.
+# A leaf buffer within reach of a fence that holds all its registers joins it and moves to their
+# middle, since the tree had left it at the fence's end, 20 um away (run 40).
+proc fence_clock_buffers {reach} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![string match clkbuf_* [$inst getName]]} { continue }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} { continue }
+    set groups {}
+    set leaf 1
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal]} { continue }
+      if {![is_register [$load getInst]]} { set leaf 0 }
+      set group [[$load getInst] getGroup]
+      lappend groups [expr {$group eq "NULL" ? "none" : [$group getName]}]
+    }
+    set groups [lsort -unique $groups]
+    if {!$leaf || [llength $groups] != 1 || $groups eq "none"} { continue }
+    set group [$block findGroup $groups]
+    lassign [$inst getLocation] x y
+    set distance 1e9
+    foreach box [[$group getRegion] getBoundaries] {
+      set dx [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
+      set dy [expr {max(0, [$box yMin] - $y, $y - [$box yMax])}]
+      set distance [expr {min($distance, [to_microns [expr {$dx + $dy}]])}]
+    }
+    if {$distance > $reach} { continue }
+    $group addInst $inst
+    set xs {}
+    set ys {}
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal]} { continue }
+      lassign [[$load getInst] getLocation] load_x load_y
+      lappend xs $load_x
+      lappend ys $load_y
+    }
+    $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    incr joined
+  }
+  puts "leaf clock buffers joined to their registers' fences: $joined"
+}
+
+# Clock buffers side by side in one row drew their current through a single pair of rail vias
+# and read 2% of drop in sign-off (top run 37), so the tree's buffers outside fences keep some
+# sites apart. Inside a fence the padding pushed cells far (304 um, run 38).
+proc pad_clock_buffers {sites} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && [$inst getGroup] eq "NULL"} { lappend names [$inst getName] }
+  }
+  if {[llength $names] > 0} {
+    set_placement_padding -instances [get_cells $names] -left $sites -right $sites
+  }
+}
+
+# hold slack and the cell's own delay on the worst hold path through a pin, at one corner
+proc hold_through {pin corner} {
+  with_output_to_variable text [list report_checks -path_delay min -corner $corner -through [get_pins $pin] -digits 3]
+  set slack ""
+  set delay 0.0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*([-0-9.]+)\s+slack} $line -> value]} { set slack $value }
+    if {![catch {lindex $line 3} word] && $word eq $pin && [string is double -strict [lindex $line 0]]} { set delay [lindex $line 0] }
+  }
+  return [list $slack $delay]
+}
+
+# The hold repair steps in whole hold cells of about 35 ps at FF, and each stage adds more where
+# the wires' estimate moved the budgets, so the top's port registers ended 35 to 75 ps over their
+# margin at FF (run 37). A hold cell goes again where every corner keeps the margin and the guard
+# without it.
+proc recover_hold_cells {margin guard} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]] || [$inst isDoNotTouch]} { continue }
+    set master [[$inst getMaster] getName]
+    if {[llength [lmap pattern $::hold_cells { if {[string match $pattern $master]} { set pattern } else { continue } }]] == 0} {
+      continue
+    }
+    lappend candidates [$inst getName]
+  }
+  set removed 0
+  foreach name $candidates {
+    set pin $name/Y
+    set keep 0
+    foreach corner $::timing_corners {
+      lassign [hold_through $pin $corner] slack delay
+      if {$slack eq "" || $slack - $delay < $margin + $guard} {
+        set keep 1
+        break
+      }
+    }
+    if {$keep} { continue }
+    # with no instance named, remove_buffers would strip every buffer, the clock tree's too
+    if {[$block findInst $name] eq "NULL"} { continue }
+    remove_buffers $name
+    incr removed
+  }
+  puts "hold cells recovered: $removed of [llength $candidates]"
+
+  # the rest to a smaller hold cell where every corner keeps the margin and the guard
+  set smaller 0
+  foreach name $candidates {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { continue }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^HB([0-9])xp67(_ASAP7_75t_.*)$} $master -> size suffix]} { continue }
+    for {set other 1} {$other < $size} {incr other} {
+      replace_cell $name HB${other}xp67$suffix
+      set keep 1
+      foreach corner $::timing_corners {
+        lassign [hold_through $name/Y $corner] slack delay
+        if {$slack eq "" || $slack < $margin + $guard} {
+          set keep 0
+          break
+        }
+      }
+      if {$keep} {
+        incr smaller
+        break
+      }
+      replace_cell $name $master
+    }
+  }
+  puts "hold cells made smaller: $smaller"
+}
+
+# buffers of the clock trees, through clock gates, from the clock ports down
+proc clock_tree_buffers {} {
+  set found {}
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] eq "CLOCK" || [$bterm getName] in {clk pclk}} {
+      if {[$bterm getNet] ne "NULL"} { lappend nets [$bterm getNet] }
+    }
+  }
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $found [$inst getName]]} { continue }
+      if {![is_buffer_cell $inst] && ![string match ICG* [[$inst getMaster] getName]]} { continue }
+      dict set found [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Setup repair on global routes may delay a late register's clock with a buffer of its own, which
+# put u_picker.fl_valid 31.7 ps after the mean (run 41, limit 30). Such buffers go again, and the
+# routed repair mends their paths on real wires.
+proc remove_new_clock_buffers {before} {
+  set added {}
+  foreach name [clock_tree_buffers] {
+    if {[lsearch -exact -sorted $before $name] < 0} { lappend added $name }
+  }
+  if {[llength $added] > 0} {
+    remove_buffers {*}$added
+  }
+  puts "clock buffers of the repair taken out: [llength $added]"
 }
