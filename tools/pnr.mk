@@ -29,14 +29,14 @@ pnr_mode_ldq_top := layout
 # A stage reruns when the content of its inputs changes, not their dates. The partitions' views
 # count by content only: make views-PARTITION builds them ahead of the top.
 # hooks that only some levels' scripts source
-pnr_hooks_ldq_top := tools/hooks/post_floorplan.tcl
+pnr_hooks_ldq_top := tools/hooks/post_floorplan.tcl tools/hooks/repair_hold.tcl
 
 pnr_inputs = $(PNR_LIB) flow/lib/$(2).tcl tools/hooks/post_detail_route.tcl $(pnr_hooks_$(1)) $(wildcard flow/$(1)/*.tcl) constraints/$(1).sdc \
 	$(if $(filter floorplan,$(2)),build/$(1)/synth.v $(pnr_blocks_$(1)),build/$(1)/$(pnr_previous_$(2)).odb)
 pnr_sum = $(shell cat $(1) 2>/dev/null | sha256sum | cut -c1-32)
 pnr_run = mkdir -p build/$(1)/logs && \
 	LEVEL=$(1) NETLIST=build/$(1)/synth.v SDC_FILE=constraints/$(1).sdc LDQ_MODE=$(pnr_mode_$(1)) \
-	POST_DETAIL_ROUTE_TCL=tools/hooks/post_detail_route.tcl POST_FLOORPLAN_TCL=tools/hooks/post_floorplan.tcl $(3) \
+	POST_DETAIL_ROUTE_TCL=tools/hooks/post_detail_route.tcl POST_FLOORPLAN_TCL=tools/hooks/post_floorplan.tcl REPAIR_HOLD_TCL=tools/hooks/repair_hold.tcl $(3) \
 	$(PNR) -threads $(pnr_threads_$(1)) -exit -log build/$(1)/logs/$(2)$(4).log flow/lib/$(2).tcl > /dev/null || \
 	{ grep -E 'ERROR|Error' build/$(1)/logs/$(2)$(4).log | tail -n 5; exit 1; }
 

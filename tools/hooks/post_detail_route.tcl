@@ -15,6 +15,9 @@ set routed_margins [list -hold_margin $::hold_margin]
 if {[info exists ::routed_setup_margin]} {
   lappend routed_margins -setup_margin $::routed_setup_margin
 }
+if {[info exists ::hold_missed_only] && $::hold_missed_only} {
+  lappend routed_margins -hold_args [list -hold_missed_only]
+}
 repair_routed_timing {*}$routed_margins -extract_args [list -ext_model_file $::extraction_rules]
 if {[info exists ::hold_cells]} {
   set_dont_use $::hold_cells
