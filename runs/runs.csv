@@ -64,3 +64,4 @@ run,level,stage,commit,outline_um,utilization_pct,wns_ps,tns_ps,hold_ps,overflow
 40,ldq_top,route,this commit,494.10x197.64,,+7.9,0,+8.3,,0,4351,29780,no padding at the tree stage (legalization moves nothing again): hold buffers 6.85%; clock 31.4 ps from the mean at SS: the tree left the dispatch leaf buffers at the fence's two ends 20 um from their registers
 41,ldq_top,route,this commit,494.10x197.64,,+8.9,0,+8.2,,0,4306,29060,leaf buffers moved to their registers' middle: dispatch registers within 15 ps of the mean; clock 31.7 ps from the mean at SS set by u_picker.fl_valid behind a clock buffer that the setup repair added at global route; hold buffers 7.19%
 42,ldq_top,route,this commit,494.10x197.64,,+9.9,0,+8.1,,0,4299,29054,clock buffers of the setup repair taken out; spare hold cells made smaller at global route: clock 22.8 ps from the mean at SS (passes); hold buffers 7.05% (the repair inside setup repair and the tree stage's leave ends 20 to 30 ps over the margin at FF)
+43,ldq_top,route,this commit,494.10x197.64,,+11.9,0,+8.3,,0,4277,28923,spare hold cells taken out or made smaller on the final global routes: hold buffers 6.59%; clock 25.3 ps from the mean at SS; IR in the channel 0.76% in sign-off (0.82% spread estimate); sign-off setup +28.9 ps and hold +7.9 ps; OPEN on the partition's lumped current at u_pred

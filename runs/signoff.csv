@@ -57,19 +57,19 @@ ldq_pred_eco,timed_endpoints,21364
 ldq_pred_eco,wire_length_um,605197
 ldq_top,bench_fetch_group_rate,1
 ldq_top,bench_mem_ops_per_cycle,6
-ldq_top,cell_area_um2,4391.07
+ldq_top,cell_area_um2,4277.23
 ldq_top,core_area_um2,96164.4
 ldq_top,die_area_um2,97653.9
 ldq_top,excepted_endpoints,958
 ldq_top,exceptions,15
-ldq_top,hold_slack_ns,0.008054
+ldq_top,hold_slack_ns,0.007878
 ldq_top,max_delays_ns,0.9009
 ldq_top,period_ns,0.9009
-ldq_top,power_mw,171.043
-ldq_top,setup_slack_ns,0.009655
+ldq_top,power_mw,170.467
+ldq_top,setup_slack_ns,0.028933
 ldq_top,synth_cells,11082
 ldq_top,timed_endpoints,23822
-ldq_top,wire_length_um,617675
+ldq_top,wire_length_um,608091
 ldq_top_eco,bench_fetch_group_rate,1
 ldq_top_eco,bench_mem_ops_per_cycle,6
 ldq_top_eco,cell_area_um2,4292.28
