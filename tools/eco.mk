@@ -1,6 +1,6 @@
 # the extended-lifetime revision: an ECO on each level's routed database, partitions first
 ECO_DIR := build/eco
-ECO_FILES := eco/eco.tcl eco/settings.tcl eco/revision.sdc tools/hooks/eco_repair.tcl $(PNR_LIB)
+ECO_FILES := eco/eco.tcl eco/settings.tcl eco/procs.tcl eco/open_extraction.tcl eco/revision.sdc tools/hooks/eco_repair.tcl $(PNR_LIB)
 eco_blocks_ldq_top := $(foreach p,$(PNR_PARTITIONS),$(ECO_DIR)/$(p)/$(p).lef $(ECO_DIR)/$(p)/$(p)_slow.lib $(ECO_DIR)/$(p)/$(p)_fast.lib)
 eco_gds_blocks_ldq_top := $(PNR_PARTITIONS)
 
@@ -54,4 +54,4 @@ $(foreach level,$(LEVELS),$(eval $(call eco_level,$(level))))
 .PHONY: handoff-eco $(addprefix handoff-eco-,$(LEVELS))
 handoff-eco: $(addprefix handoff-eco-,$(LEVELS))
 $(addprefix handoff-eco-,$(LEVELS)): handoff-eco-%: eco-%
-	$(call handoff_views,$*,$(ECO_DIR),$(HANDOFF)/eco/$*,$(HANDOFF_LOGS)/eco/$*,$(ECO_DIR)/$*/constraints.sdc,eco/eco.tcl eco/settings.tcl eco/revision.sdc tools/hooks/eco_repair.tcl)
+	$(call handoff_views,$*,$(ECO_DIR),$(HANDOFF)/eco/$*,$(HANDOFF_LOGS)/eco/$*,$(ECO_DIR)/$*/constraints.sdc,eco/eco.tcl eco/settings.tcl eco/procs.tcl eco/open_extraction.tcl eco/revision.sdc tools/hooks/eco_repair.tcl)
