@@ -47,7 +47,7 @@ Before a folder is complete, each SDC file is read back on the handed-over netli
 A line that is not an SDC command, or any message while the file is read, also fails the hand-off.
 ``make handoff-negative`` shows the check failing on the bank's constraints with one input budget changed by 5 ps and on its unresolved constraints.
 
-The ECO folders add scripts/ with eco/eco.tcl, eco/settings.tcl, eco/revision.sdc and tools/hooks/eco_repair.tcl at their paths in the project.
+The ECO folders add scripts/ with eco/eco.tcl, eco/settings.tcl, eco/procs.tcl, eco/open_extraction.tcl, eco/revision.sdc and tools/hooks/eco_repair.tcl at their paths in the project.
 The hook stays under tools/ in the project because it calls the router tool's own repair command, and it is handed over as it is, because the revision cannot be repeated without it.
 The scripts run from a checkout of the project, whose flow/lib scripts they read.
 

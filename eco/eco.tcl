@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 set timing_corners {slow fast}
 source flow/lib/common.tcl
 source eco/settings.tcl
+source eco/procs.tcl
 
 # the top reads the partitions' revised views
 if {[llength $block_masters] > 0} {
@@ -28,6 +29,7 @@ foreach inst [$block getInsts] {
     dict set base_instances [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 }
+set base_clock_tree [clock_tree_state $block]
 remove_fillers
 
 # The fences placed the base design. The revision's new cells may stand beside them, since a
@@ -41,8 +43,25 @@ foreach region [$block getRegions] {
 load_extraction $build_dir/start.spef
 report_stage start
 
+# The repair legalizes its new cells among the base cells, which are held FIRM meanwhile, so
+# that the clock tree and every unchanged cell keep their sites.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held [$inst getName]
+  }
+}
+
 # repair on the routed design
 source $::env(ECO_REPAIR_TCL)
+
+foreach name $held {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # fill and results
 filler_placement $fill_cells
@@ -55,6 +74,11 @@ write_sdc $build_dir/final.sdc
 load_extraction $build_dir/final.spef
 report_stage final
 save_stage finish
+
+# the final layout's slews by the open extraction
+open_extraction final_check
+set open_violations [dict size [slew_violations $report_dir/final_check_slew.rpt]]
+set open_pins [regexp -all {\(VIOLATED\)} [exec cat $report_dir/final_check_slew.rpt]]
 
 # instances added, removed, resized or moved against the routed base
 set added 0
@@ -83,9 +107,32 @@ foreach name [dict keys $base_instances] {
 set touched [expr {$added + $resized + $moved + $removed}]
 set share [expr {100.0 * $touched / [dict size $base_instances]}]
 set verdict [expr {$share <= $eco_touch_limit_pct ? "PASS" : "FAIL"}]
+
+# clock-tree cells changed against the routed base
+set clock_changes {}
+set final_clock_tree [clock_tree_state $block]
+dict for {name state} $base_clock_tree {
+  if {![dict exists $final_clock_tree $name]} {
+    lappend clock_changes "$name removed"
+  } elseif {[dict get $final_clock_tree $name] ne $state} {
+    lappend clock_changes "$name was {$state}, is {[dict get $final_clock_tree $name]}"
+  }
+}
+foreach name [dict keys $final_clock_tree] {
+  if {![dict exists $base_clock_tree $name]} { lappend clock_changes "$name added" }
+}
+set clock_verdict [expr {[llength $clock_changes] == 0 ? "PASS" : "FAIL"}]
+
 set file [open $report_dir/eco_changes.rpt w]
 puts $file [format "%s %s instances touched %.2f%% (%d of %d; added %d, removed %d, resized %d, moved %d), limit %.1f%%" \
   $verdict $level $share $touched [dict size $base_instances] $added $removed $resized $moved $eco_touch_limit_pct]
+puts $file [format "%s %s clock tree: %d of %d cells changed" \
+  $clock_verdict $level [llength $clock_changes] [dict size $base_clock_tree]]
+foreach change $clock_changes {
+  puts $file "  $change"
+}
+puts $file [format "%s %s open extraction: %d pins on %d nets over their slew limit" \
+  [expr {$open_pins == 0 ? "PASS" : "FAIL"}] $level $open_pins $open_violations]
 close $file
 puts [exec cat $report_dir/eco_changes.rpt]
 
@@ -102,4 +149,7 @@ puts $checks "check_setup_clean [check_setup -verbose]"
 close $checks
 if {$verdict eq "FAIL"} {
   error "the revision touches [format %.2f $share]% of the instances"
+}
+if {$clock_verdict eq "FAIL"} {
+  error "the revision changes [llength $clock_changes] clock-tree cells"
 }

@@ -10,6 +10,19 @@ if {$level eq "ldq_top"} {
   set eco_hold_margin 3
 }
 
+# Nets that the repair's rounds leave over their slew limit are mended one by one, by a shorter
+# route, a stronger driver or one buffer along the wire. Sign-off read long nets up to 14%
+# slower than the router's extraction, so a mended net must come out 15% under its limit, or 2%
+# under it by the open extraction, which is sign-off's own.
+set eco_reroute_stretch 1.3
+set eco_strong_size 6
+set eco_strong_drivers {BUF BUFx6f_ASAP7_75t_SL INV INVx6_ASAP7_75t_SL}
+set eco_split_buffers {BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set eco_mend_margin 15
+set eco_open_margin 2
+set eco_split_shares {0.5 0.35 0.65 0.8}
+set eco_mend_passes 3
+
 # taps, fill and decaps are not counted as instances of the design
 proc eco_counted {inst} {
   set master [$inst getMaster]
@@ -17,4 +30,34 @@ proc eco_counted {inst} {
     return 0
   }
   return [expr {![regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]}]
+}
+
+# Clock-tree cells are the buffers, inverters and clock gates from the clock sources down to the
+# registers and macros. Each is kept with its master, site, orientation and the pin driving it.
+proc clock_tree_state {block} {
+  set state [dict create]
+  set nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend nets [$bterm getNet] }
+    }
+  }
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set driver [$net getFirstOutput]
+    set driver_name [expr {$driver eq "NULL" ? [$net getName] : "[[$driver getInst] getName]/[[$driver getMTerm] getName]"}]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[dict exists $state $name] || ![regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} { continue }
+      dict set state $name [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $driver_name]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return $state
 }

@@ -70,3 +70,81 @@ The bank's and the predictor's revisions give SIGNOFF PASS in whole runs (bank s
 The top's revision gives SIGNOFF FAIL: 28 checks pass, setup +2.9 ps and hold +3.5 ps among them, and 1,146 pins are over 70 ps at SS.
 That run began before the predictor revision's own run had ended, so its IR check counted no power for u_pred and its level check found no run of the predictor's revised GDS.
 The lines are in the sign-off excerpts.
+
+Clock tree and transitions of the partitions' revisions
+-------------------------------------------------------
+
+The whole run of the predictor's revision failed on its frozen clock tree and on transitions:
+
+.. code-block:: text
+
+   fail clock_tree: 1 changes: u_gate_d2.u_icg (was ICGx1_ASAP7_75t_R on clkbuf_leaf_2_clk.Y at 26.136 167.13 MX, is ... at 25.866 167.13 MX)
+   fail slew/func/SS: 26 pins over; worst load_slew82300/A 0.1445 ns (at most 0.07), load_slew59495/Y 0.1316 ns (at most 0.07)
+   fail slew/func/TT: 5 pins over; worst load_slew82300/A 0.1027 ns, remap39885/A1 0.08415 ns
+   fail slew/func/FF: 4 pins over; worst remap39885/A1 0.08364 ns, load_slew82300/A 0.08324 ns
+
+The clock gate moved because every base cell was movable while the routed repair legalized its new cells.
+
+The flow and sign-off did not disagree on the transitions.
+The flow's final report of that revision listed 31 pins over 70 ps, with the same worst pin at 144.3 ps, and the figure of one pin came from the repair's last round, which repairs a few nets at a time.
+The repair's rounds had ended short of the target (RCX-0970), because each round that took on the last nets was undone for lost setup or for cells that did not route.
+The 26 pins lay on 12 nets, and 9 of them ran from the south face of the north memory row into the pin channel between u_ssit0 and u_ssit1.
+The router took these 3 to 4 times their span, mostly on M5 over u_ssit0, because the channel's mouth has more nets than tracks (load_slew59495, a BUFx2 added by the repair, drove 82 um of wire to a load 21 um away).
+The extractions differ by net length.
+Sign-off's parasitics, from the open extractor with the kit's rules and via resistances, give slews 3% lower than the router's own extraction on most nets, but on some nets longer than 60 um they give more (remap39885/A1: 82.4 ps in the flow, 87.3 ps in sign-off).
+The table compares the two on the first revision, and on a later layout one net of 85 um read 14% more.
+
+========================  ==========================  ====================  ====================
+Wire of the net           Pins over 55 ps (flow)      Median sign-off/flow  Largest sign-off/flow
+========================  ==========================  ====================  ====================
+under 20 um               2,469                       0.969                 1.003
+20 to 40 um               902                         0.958                 1.007
+40 to 60 um               636                         0.966                 1.029
+60 um and more            316                         0.977                 1.108
+========================  ==========================  ====================  ====================
+
+The revision now holds every base cell FIRM while the repair runs and sets it PLACED again afterwards, so only new cells move.
+The router's repair does not resize a FIRM cell, so the revision resizes almost nothing.
+``eco/eco.tcl`` compares every clock-tree cell (the buffers, inverters and clock gates from the clock source down to the registers and macros) with the base by master, site, orientation and driving pin, writes the count into ``reports/eco_changes.rpt`` and stops on any change.
+
+After the repair's rounds, the slews are read on the router's extraction and on the open extractor's, run as sign-off runs it (``eco/open_extraction.tcl``, whose SPEF of the predictor equalled sign-off's SS parasitics line for line).
+Each net that is over its limit in either view is mended on its own, in a trial that is taken back if it fails.
+The tries are, in order: a reroute ahead of the other nets within 1.3 times the span of its pins, a BUFx6f or INVx6 in place of a weaker driver, and one buffer (BUFx12f, BUFx6f or BUFx4f) at 0.5, 0.35, 0.65 or 0.8 of the wire from the driver to the farthest load.
+A try is kept when the net comes out 15% under its limit on the flow's extraction (or 2% under it on the open one), no more pins are over the limit, setup and hold keep their slack or stay above 0 and the hold margin, and the router leaves no violation.
+The check repeats up to three times, because a mended net can throw a neighbour over the limit.
+On the predictor the first pass mended net1484 by a reroute and three nets by a BUFx6f driver, and the second pass rerouted net55000, which the first changes had pushed to 70.1 ps.
+The bank's repair left no net over its limit in either view.
+The final report adds the open extractor's count of pins over the limit.
+
+Other ways were tried on the predictor and left more pins over 70 ps in the flow.
+A slew margin of 7% or 12% in the repair left 47 and 57, because its rounds then ended sooner.
+Leaving the drivers of the nets over the limit free to resize left 12.
+A second call of the routed repair changed nothing, and a plain repair_design with a full reroute lost 130 ps of setup.
+
+Partial sign-off runs (``--only frozen,timing``, signoff 1.6d) on the new revisions, against the whole runs of the earlier ones:
+
+==============================  ==============================  ==============================
+Figure                          Before (whole run)              After (partial run)
+==============================  ==============================  ==============================
+pred frozen clock_tree          1 change (u_gate_d2.u_icg)      0 changes
+pred slew over 70 ps            26 SS, 5 TT, 4 FF               0; worst 68.6 SS, 65.2 TT,
+                                                                67.8 FF ps
+pred setup, hold (sign-off)     +12.9 ps, +3.9 ps               +10.1 ps, +4.4 ps
+pred setup, hold (flow)         +1.0 ps, +8.1 ps                +0.0 ps, +8.0 ps
+pred instances touched          0.78%: 244 added, 42 resized,   0.38%: 257 added, 3 resized
+                                246 moved
+bank frozen                     pass                            pass
+bank slew over 70 ps            2 SS, clock-tree inputs         2 SS, clock-tree inputs
+                                (71.0, 70.6 ps)                 (71.1, 70.6 ps)
+bank setup, hold (sign-off)     +57.4 ps, +9.6 ps               +57.4 ps, +9.6 ps
+bank instances touched          1.38%: 664 added, 86 resized,   1.29%: 704 added
+                                4 moved
+==============================  ==============================  ==============================
+
+The predictor's partial run passes every check of the frozen and timing groups (electrical, slack, corners, parasitics, clocks, constraints, exceptions and SDC).
+It failed only on the rows ldq_pred_eco:frozen and ldq_pred_eco:electrical of the pending list, under which nothing failed any more, and both rows are removed.
+The bank's partial run ends SIGNOFF PARTIAL with electrical open: sign-off 1.6d still holds the two clock-tree buffer inputs to the limit that the revision sets on data paths alone, so the row ldq_bank_eco:electrical stays.
+
+The bases (build/ldq_bank/finish.odb and build/ldq_pred/finish.odb) are unchanged.
+Their stage input hashes no longer match the layout scripts at hand, so the revisions were made with ``make -o build/LEVEL/finish.odb eco-LEVEL PNR_THREADS=4``, which keeps make from rebuilding a base.
+Not run: whole sign-off runs of both revisions (function, logic, layout and decks checks and the record), the top's revision with these scripts, flat timing of the revised hierarchy and the hand-off of the revision.
