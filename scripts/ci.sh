@@ -57,6 +57,7 @@ step route-ldq_top make --no-print-directory pnr-ldq_top
 # routed results and the floorplan, each check also seen to fail on a bad input
 step routed python3 scripts/check_routed.py build/ldq_bank build/ldq_pred build/ldq_top
 step routed-negative expect_failure python3 scripts/check_routed.py --pending /dev/null tests/cases/routed_bad/ldq_bank
+step routed-unconstrained-negative expect_failure python3 scripts/check_routed.py --pending /dev/null tests/cases/routed_unconstrained/ldq_top
 step floorplan make --no-print-directory checks-floorplan
 step checks-negative make --no-print-directory checks-negative
 
