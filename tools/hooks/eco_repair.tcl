@@ -15,7 +15,8 @@ if {[info exists ::hold_cells]} {
 # way along its wire, tried at a few places and sizes. A try is
 # taken back where the net misses the margin, more pins go over the limit, setup or hold is
 # lost, or the route is not clean. A change can throw neighbours over the limit, so the check is
-# repeated, and a net that no try mended is not tried again.
+# repeated, and a net that no try mended is not tried again. An input port's wire is mended by
+# moving its one buffer beside the pin.
 set block [ord::get_db_block]
 set mended 0
 set tried [dict create]
@@ -41,19 +42,40 @@ for {set pass 1} {$pass <= $::eco_mend_passes} {incr pass} {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"} { continue }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [dict exists $::base_clock_tree [[$driver getInst] getName]]} { continue }
+    set port ""
+    if {$driver eq "NULL"} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { set port $bterm }
+      }
+      if {$port eq ""} { continue }
+    } elseif {[dict exists $::base_clock_tree [[$driver getInst] getName]]} {
+      continue
+    }
     set timing_net [get_nets -quiet $name]
     if {$timing_net eq ""} { continue }
     set target [expr {$limit * (1.0 - $::eco_mend_margin / 100.0)}]
 
     set tries [list [list reroute $::eco_reroute_stretch]]
-    set driver_inst [$driver getInst]
-    if {[regexp {^(BUF|INV)x([0-9]+)} [[$driver_inst getMaster] getName] -> kind size] && $size < $::eco_strong_size} {
-      lappend tries [list resize [dict get $::eco_strong_drivers $kind]]
-    }
-    foreach share $::eco_split_shares {
-      foreach cell $::eco_split_buffers {
-        lappend tries [list split [list $share $cell]]
+    if {$port ne ""} {
+      # an input port's wire: its one buffer is moved beside the pin, so that the port drives
+      # a short wire and the buffer the long one
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+      }
+      if {[llength $loads] == 1 && [regexp {^BUF} [[[lindex $loads 0] getMaster] getName]] \
+          && ![dict exists $::base_clock_tree [[lindex $loads 0] getName]]} {
+        lappend tries [list pull [lindex $loads 0]]
+      }
+    } else {
+      set driver_inst [$driver getInst]
+      if {[regexp {^(BUF|INV)x([0-9]+)} [[$driver_inst getMaster] getName] -> kind size] && $size < $::eco_strong_size} {
+        lappend tries [list resize [dict get $::eco_strong_drivers $kind]]
+      }
+      foreach share $::eco_split_shares {
+        foreach cell $::eco_split_buffers {
+          lappend tries [list split [list $share $cell]]
+        }
       }
     }
 
@@ -76,6 +98,21 @@ for {set pass 1} {$pass <= $::eco_mend_passes} {incr pass} {
         $driver_inst setPlacementStatus PLACED
         detailed_placement
         $driver_inst setPlacementStatus FIRM
+      } elseif {$kind eq "pull"} {
+        set inst $value
+        set description "[$inst getName] moved beside [$port getName]"
+        set box [$port getBBox]
+        set core [$block getCoreArea]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+        set output_net [get_nets -of_objects [get_pins [$inst getName]/Y]]
+        foreach moved_net [list $net [[$inst findITerm Y] getNet]] {
+          if {[$moved_net getWire] ne "NULL"} { odb::dbWire_destroy [$moved_net getWire] }
+        }
+        $inst setPlacementStatus PLACED
+        $inst setLocation $x $y
+        detailed_placement
+        $inst setPlacementStatus FIRM
       } else {
         lassign $value share cell
         set location [route_point $net $share]
