@@ -40,7 +40,7 @@ include scripts/handoff.mk
 
 # Every level from its sources to GDS and a whole sign-off run, one level at a time because a
 # run takes most of the memory, then flat timing of the hierarchy, then each level's revision by
-# ECO with its own run and the revision's flat timing. A failing level does not stop the others;
+# ECO with its own run, its layout targets and the revision's flat timing. A failing level does not stop the others;
 # the exit status tells.
 .PHONY: signoff
 .NOTPARALLEL: signoff
@@ -55,6 +55,7 @@ signoff:
 	for level in $(LEVELS); do \
 		$(MAKE) --no-print-directory handoff-eco-$$level || status=1; \
 		signoff run signoff/$${level}_eco.toml -j $(THREADS) --record || status=1; \
+		$(MAKE) --no-print-directory checks-eco-$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k flat-eco || status=1; \
 	exit $$status

@@ -46,6 +46,16 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call checks_level,$(level))))
 
+# the revision's layout targets (SLVT share, hold-buffer area, channels) on its own DEF and views
+.PHONY: checks-eco $(addprefix checks-eco-,$(LEVELS))
+checks-eco:
+	@status=0; for level in $(LEVELS); do \
+		$(MAKE) --no-print-directory checks-eco-$$level || status=1; \
+	done; exit $$status
+$(addprefix checks-eco-,$(LEVELS)): checks-eco-%:
+	@python3 scripts/layout_targets.py --revision build/eco/$*/final.def \
+		$(if $(filter ldq_top,$*),$(foreach part,ldq_bank ldq_pred,--lef build/eco/$(part)/$(part).lef))
+
 # each check must fail on its bad input in tests/cases
 .PHONY: checks-negative-targets checks-negative-floorplan
 checks-negative: checks-negative-targets checks-negative-floorplan checks-negative-scan checks-negative-reset checks-negative-clocks

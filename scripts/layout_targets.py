@@ -105,6 +105,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--revision", action="store_true",
+                        help="an ECO revision on the frozen floorplan: utilization is the base's target, "
+                             "so it is printed and not judged")
     args = parser.parse_args()
 
     try:
@@ -113,7 +116,8 @@ def main():
         figures = Figures(layout, masters)
         items = [figures.slvt(), figures.hold_buffers()]
         if layout.design in UTILIZATION_MAX_PCT:
-            items.append(figures.utilization())
+            verdict, text = figures.utilization()
+            items.append(("INFO", text + ", the base's target, not judged on a revision") if args.revision else (verdict, text))
         elif layout.design == "ldq_top":
             items.append(figures.channels())
         else:
@@ -124,8 +128,9 @@ def main():
 
     for verdict, text in items:
         print(f"{verdict} {layout.design} {text}")
-    failed = sum(verdict != "PASS" for verdict, text in items)
-    print(f"{'FAIL' if failed else 'PASS'} layout targets {layout.design}: {len(items) - failed} of {len(items)} met")
+    judged = [verdict for verdict, text in items if verdict != "INFO"]
+    failed = sum(verdict != "PASS" for verdict in judged)
+    print(f"{'FAIL' if failed else 'PASS'} layout targets {layout.design}: {len(judged) - failed} of {len(judged)} met")
     return 1 if failed else 0
 
 
