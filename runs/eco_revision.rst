@@ -148,3 +148,48 @@ The bank's partial run ends SIGNOFF PARTIAL with electrical open: sign-off 1.6d 
 The bases (build/ldq_bank/finish.odb and build/ldq_pred/finish.odb) are unchanged.
 Their stage input hashes no longer match the layout scripts at hand, so the revisions were made with ``make -o build/LEVEL/finish.odb eco-LEVEL PNR_THREADS=4``, which keeps make from rebuilding a base.
 Not run: whole sign-off runs of both revisions (function, logic, layout and decks checks and the record), the top's revision with these scripts, flat timing of the revised hierarchy and the hand-off of the revision.
+
+Revision on top run 43
+----------------------
+
+The top's revision was made on top run 43 with the scripts above, against the partitions' present revisions (``make eco-ldq_top``, 4 threads).
+Its first run left 5 pins on 3 nets over 70 ps on the open extraction:
+
+.. code-block:: text
+
+   input68358/A                           70.00   88.99  -18.99 (VIOLATED)
+   input67830/A                           70.00   80.86  -10.86 (VIOLATED)
+   input68366/A                           70.00   76.87   -6.87 (VIOLATED)
+   dsp_store[3]                           70.00   74.71   -4.71 (VIOLATED)
+   dsp_load[3]                            70.00   72.03   -2.03 (VIOLATED)
+
+They are the port wires of dispatch lane 3 (dsp_valid[3], dsp_load[3], dsp_store[3]), whose pins stand at x = 412.6 um on the north edge and whose port buffers stand 27 um west and 18 um south of them at the predictor channel's mouth.
+The router had taken the wires about 117 um for a span of 45 um, which the base's 90 ps limit allowed.
+The one-by-one mending skipped every net without a driving cell, so it never tried these.
+It now also takes a net driven by an input port: first a reroute ahead of the other nets within 1.3 times the span of its pins, then the port's one buffer moved beside the pin.
+The reroute alone mended all three (58 to 61 um, 56.2 to 58.8 ps for the 59.5 ps aim).
+
+================================  ==============================  ==============================
+Figure (flow's report)            First run                       With port nets mended
+================================  ==============================  ==============================
+Setup, hold                       +11.6 ps, +3.3 ps               +11.6 ps, +3.3 ps
+Pins over 70 ps, open extraction  5 on 3 nets                     0
+Nets mended one by one            7                               10
+Instances touched                 1.02%: 289 added, 5 resized     1.02%: 289 added, 5 resized
+Clock-tree cells changed          0 of 273                        0 of 273
+Hold buffers (make checks-eco)    not run                         6.59% of 4,303.6 um2
+================================  ==============================  ==============================
+
+The partitions' revisions came out byte for byte as before with the new script (bank 1.29% touched, predictor 0.38%; hold buffers 3.59% and 1.53%).
+The top's two kept repair rounds added 267 repeaters and 22 hold buffers (for 16 hold ends, then 3), since the base's hold margin covered the other ends under the added 5 ps of uncertainty; the third round changed nothing (RCX-0970).
+
+A partial sign-off run of this revision (``--only frozen,timing``, signoff 1.6d) passed the frozen table, slack (setup +28.1 ps, hold +2.9 ps with 10 ps of hold uncertainty), corners, parasitics, clocks, exceptions, constraints and SDC.
+Electrical stayed open on three clock-tree buffer inputs and no data pin:
+
+.. code-block:: text
+
+   clkbuf_leaf_114_clk/A                   0.070000    0.078022   -0.008022 (VIOLATED)
+   clkbuf_leaf_115_clk/A                   0.070000    0.076890   -0.006890 (VIOLATED)
+   clkbuf_6_3_0_clk/A                      0.070000    0.070972   -0.000972 (VIOLATED)
+
+These are pins of the frozen clock tree, which the revision does not change, and the 70 ps limit is the data nets' (``set_max_transition -data_path``); sign-off holds them to it as it does the bank's two, and the row ldq_top_eco:electrical now says so.

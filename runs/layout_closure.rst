@@ -3,7 +3,7 @@ Closure on the area goals
 
 The locked limits added die-area goals: ldq_bank at most 14,000 um2, ldq_pred at most 18,300 um2 and ldq_top at most 98,000 um2.
 The base of the previous record (bank run 5, predictor run 7, top run 23) met only the bank's, and its top was open on transitions and IR drop.
-This record covers bank runs 6 to 8, predictor runs 9 to 15 and top runs 24 to 37.
+This record covers bank runs 6 to 8, predictor runs 9 to 15 and top runs 24 to 37; top runs 38 to 43, which closed the hold-buffer area and the clock rule, are in the record Top clock, hold buffers and channel drop, and top run 43 is the base of the release.
 
 Outlines
 --------

@@ -65,3 +65,5 @@ run,level,stage,commit,outline_um,utilization_pct,wns_ps,tns_ps,hold_ps,overflow
 41,ldq_top,route,this commit,494.10x197.64,,+8.9,0,+8.2,,0,4306,29060,leaf buffers moved to their registers' middle: dispatch registers within 15 ps of the mean; clock 31.7 ps from the mean at SS set by u_picker.fl_valid behind a clock buffer that the setup repair added at global route; hold buffers 7.19%
 42,ldq_top,route,this commit,494.10x197.64,,+9.9,0,+8.1,,0,4299,29054,clock buffers of the setup repair taken out; spare hold cells made smaller at global route: clock 22.8 ps from the mean at SS (passes); hold buffers 7.05% (the repair inside setup repair and the tree stage's leave ends 20 to 30 ps over the margin at FF)
 43,ldq_top,route,this commit,494.10x197.64,,+11.9,0,+8.3,,0,4277,28923,spare hold cells taken out or made smaller on the final global routes: hold buffers 6.59%; clock 25.3 ps from the mean at SS; IR in the channel 0.76% in sign-off (0.82% spread estimate); sign-off setup +28.9 ps and hold +7.9 ps; OPEN on the partition's lumped current at u_pred
+43,ldq_top,eco,b4e341b,494.10x197.64,,+11.6,0,+3.3,,0,4304,29212,revision on top run 43: 1.02% touched (289 added 5 resized); 5 pins on 3 nets over 70 ps on the open extraction (the lane-3 dispatch port wires; the one-by-one mending skipped nets without a driving cell)
+43,ldq_top,eco,1d48c8d,494.10x197.64,,+11.6,0,+3.3,,0,4304,29212,port wires mended by a priority reroute: 0 pins over 70 ps on the open extraction; 1.02% touched; hold buffers 6.59%; partial sign-off setup +28.1 ps hold +2.9 ps; electrical open on three clock-tree buffer inputs (78.0 ps at SS) held to the data-net limit
