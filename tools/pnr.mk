@@ -120,3 +120,15 @@ ir-spread ir-spread-negative: ir-spread%:
 		{ grep -E 'ERROR|Error' build/ir$*/ir_spread.log | tail -n 5; exit 1; }
 	@cat build/ir$*/ir_spread.rpt
 	@$(if $*,grep -q '^FAIL' build/ir$*/ir_spread.rpt && echo "PASS ir-spread-negative: ten times the power fails",grep -q '^PASS' build/ir$*/ir_spread.rpt)
+
+# the same on the revision, from the revision's own sign-off runs
+IR_ECO_POWER ?= build/signoff/ldq_top_eco/power/instances.tsv
+.PHONY: ir-spread-eco
+ir-spread-eco:
+	@mkdir -p build/ir-eco
+	@test -f $(IR_ECO_POWER) || { echo "FAIL ir-spread-eco: no $(IR_ECO_POWER), run the top revision's sign-off first"; exit 1; }
+	ODB=build/eco/ldq_top/finish.odb IR_POWER=$(IR_ECO_POWER) IR_REPORT=build/ir-eco/ir_spread.rpt IR_PARTITION_SUFFIX=_eco \
+		$(PNR) -threads 4 -exit -log build/ir-eco/ir_spread.log scripts/ir_spread.tcl > /dev/null || \
+		{ grep -E 'ERROR|Error' build/ir-eco/ir_spread.log | tail -n 5; exit 1; }
+	@cat build/ir-eco/ir_spread.rpt
+	@grep -q '^PASS' build/ir-eco/ir_spread.rpt
