@@ -40,8 +40,9 @@ include scripts/handoff.mk
 
 # Every level from its sources to GDS and a whole sign-off run, one level at a time because a
 # run takes most of the memory, then flat timing of the hierarchy, then each level's revision by
-# ECO with its own run, its layout targets and the revision's flat timing. A failing level does not stop the others;
-# the exit status tells.
+# ECO with its own run, its layout targets and the revision's flat timing. The top's drop with
+# the partitions' currents spread over their pins (make ir-spread) follows each top run. A failing
+# level does not stop the others; the exit status tells.
 .PHONY: signoff
 .NOTPARALLEL: signoff
 signoff:
@@ -52,12 +53,14 @@ signoff:
 		$(MAKE) --no-print-directory checks-$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k flat || status=1; \
+	$(MAKE) --no-print-directory ir-spread || status=1; \
 	for level in $(LEVELS); do \
 		$(MAKE) --no-print-directory handoff-eco-$$level || status=1; \
 		signoff run signoff/$${level}_eco.toml -j $(THREADS) --record || status=1; \
 		$(MAKE) --no-print-directory checks-eco-$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k flat-eco || status=1; \
+	$(MAKE) --no-print-directory ir-spread-eco || status=1; \
 	exit $$status
 
 # routed pictures of every level, small enough for the run records

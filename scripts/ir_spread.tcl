@@ -47,15 +47,22 @@ close $file
 if {[dict size $powers] == 0} {
   error "no instance power in $::env(IR_POWER)"
 }
+# the partitions' runs of the same revision: ldq_bank and ldq_pred, or ldq_bank_eco and ldq_pred_eco
+set suffix ""
+if {[info exists ::env(IR_PARTITION_SUFFIX)]} {
+  set suffix $::env(IR_PARTITION_SUFFIX)
+}
 set partition_mw [dict create]
 set file [open runs/signoff.csv]
 foreach line [split [read $file] \n] {
   lassign [split $line ,] level figure value
-  if {$figure eq "power_mw" && $level in {ldq_bank ldq_pred}} { dict set partition_mw $level $value }
+  foreach master {ldq_bank ldq_pred} {
+    if {$figure eq "power_mw" && $level eq "$master$suffix"} { dict set partition_mw $master $value }
+  }
 }
 close $file
-foreach level {ldq_bank ldq_pred} {
-  if {![dict exists $partition_mw $level]} { error "no power_mw of $level in runs/signoff.csv" }
+foreach master {ldq_bank ldq_pred} {
+  if {![dict exists $partition_mw $master]} { error "no power_mw of $master$suffix in runs/signoff.csv" }
 }
 
 set total 0.0
