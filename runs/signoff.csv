@@ -15,18 +15,18 @@ ldq_bank,timed_endpoints,26386
 ldq_bank,wire_length_um,407156
 ldq_bank_eco,bench_fetch_group_rate,1
 ldq_bank_eco,bench_mem_ops_per_cycle,6
-ldq_bank_eco,cell_area_um2,7282.36
+ldq_bank_eco,cell_area_um2,7283.09
 ldq_bank_eco,core_area_um2,13227
 ldq_bank_eco,die_area_um2,13772.9
 ldq_bank_eco,excepted_endpoints,0
 ldq_bank_eco,exceptions,1
 ldq_bank_eco,hold_slack_ns,0.009637
 ldq_bank_eco,period_ns,0.9009
-ldq_bank_eco,power_mw,22.1921
-ldq_bank_eco,setup_slack_ns,0.057435
+ldq_bank_eco,power_mw,22.1955
+ldq_bank_eco,setup_slack_ns,0.057436
 ldq_bank_eco,synth_cells,34599
 ldq_bank_eco,timed_endpoints,26386
-ldq_bank_eco,wire_length_um,407698
+ldq_bank_eco,wire_length_um,407832
 ldq_pred,bench_fetch_group_rate,1
 ldq_pred,bench_mem_ops_per_cycle,6
 ldq_pred,cell_area_um2,9120.46
@@ -43,18 +43,18 @@ ldq_pred,timed_endpoints,21364
 ldq_pred,wire_length_um,604399
 ldq_pred_eco,bench_fetch_group_rate,1
 ldq_pred_eco,bench_mem_ops_per_cycle,6
-ldq_pred_eco,cell_area_um2,9140.33
+ldq_pred_eco,cell_area_um2,9143.34
 ldq_pred_eco,core_area_um2,17692.1
 ldq_pred_eco,die_area_um2,18297.7
 ldq_pred_eco,excepted_endpoints,0
 ldq_pred_eco,exceptions,1
-ldq_pred_eco,hold_slack_ns,0.003859
+ldq_pred_eco,hold_slack_ns,0.004403
 ldq_pred_eco,period_ns,0.9009
-ldq_pred_eco,power_mw,49.4326
-ldq_pred_eco,setup_slack_ns,0.012909
+ldq_pred_eco,power_mw,49.4318
+ldq_pred_eco,setup_slack_ns,0.010108
 ldq_pred_eco,synth_cells,43358
 ldq_pred_eco,timed_endpoints,21364
-ldq_pred_eco,wire_length_um,605197
+ldq_pred_eco,wire_length_um,605220
 ldq_top,bench_fetch_group_rate,1
 ldq_top,bench_mem_ops_per_cycle,6
 ldq_top,cell_area_um2,4277.23
@@ -72,16 +72,16 @@ ldq_top,timed_endpoints,23822
 ldq_top,wire_length_um,608091
 ldq_top_eco,bench_fetch_group_rate,1
 ldq_top_eco,bench_mem_ops_per_cycle,6
-ldq_top_eco,cell_area_um2,4292.28
-ldq_top_eco,core_area_um2,81501.6
-ldq_top_eco,die_area_um2,101970
+ldq_top_eco,cell_area_um2,4303.58
+ldq_top_eco,core_area_um2,96164.4
+ldq_top_eco,die_area_um2,97653.9
 ldq_top_eco,excepted_endpoints,958
 ldq_top_eco,exceptions,15
-ldq_top_eco,hold_slack_ns,0.003542
+ldq_top_eco,hold_slack_ns,0.002879
 ldq_top_eco,max_delays_ns,0.9009
 ldq_top_eco,period_ns,0.9009
-ldq_top_eco,power_mw,120.692
-ldq_top_eco,setup_slack_ns,0.002906
+ldq_top_eco,power_mw,170.727
+ldq_top_eco,setup_slack_ns,0.028137
 ldq_top_eco,synth_cells,11082
 ldq_top_eco,timed_endpoints,23822
-ldq_top_eco,wire_length_um,713664
+ldq_top_eco,wire_length_um,608169
