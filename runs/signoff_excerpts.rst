@@ -1,8 +1,77 @@
 Sign-off excerpts
 =================
 
-The last lines of the whole runs of the base revision's final layouts (bank layout run 8, predictor layout run 15, top layout run 37), as the sign-off command printed them, and below them the runs of the earlier base and its revision.
-The figures are in runs/signoff.csv.
+The first part holds the lines of the release run: one ``make signoff THREADS=12`` in a clean checkout of commit bc3ecdf (2026-12-24), whose layouts are bank layout run 8, predictor run 15 and top run 43 and whose revisions are their ECOs.
+Each block gives the checks that did not pass, with their failing items cut at 200 characters, the figures and the verdict, as the sign-off command printed them; the figures are in runs/signoff.csv.
+The open items of ldq_top_eco quote the pending rows as they stood at commit bc3ecdf, which still described the revision of an earlier base; the rows were reworded after the run with its figures, and the --release runs, made after that, quote the new wording.
+Below them are the earlier runs.
+
+ldq_bank (release run)
+----------------------
+
+.. code-block:: text
+
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=34599 die_area_um2=13773 core_area_um2=13227 cell_area_um2=7232 wire_length_um=4.0716e+05 power_mw=22.159 period_ns=0.9009 setup_slack_ns=0.057442 hold_slack_ns=0.010631 timed_endpoints=26386 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS ldq_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+ldq_pred (release run)
+----------------------
+
+.. code-block:: text
+
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=43358 die_area_um2=18298 core_area_um2=17692 cell_area_um2=9120.5 wire_length_um=6.044e+05 power_mw=49.403 period_ns=0.9009 setup_slack_ns=0.011766 hold_slack_ns=0.008381 timed_endpoints=21364 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS ldq_pred: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+ldq_top (release run)
+---------------------
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 520 s
+   fail drop/VDD: 2.8166 % (at most 1.5), 19.7 mV at u_pred (444.053, 92.094) [open: tool: sign-off takes a hardened partition's whole current at the centers of its supply pin shapes, one row across u...
+   fail drop/VSS: 2.8816 % (at most 1.5), 20.2 mV at u_pred (443.897, 92.094) [open: tool: sign-off takes a hardened partition's whole current at the centers of its supply pin shapes, one row across u...
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=11082 die_area_um2=97654 core_area_um2=96164 cell_area_um2=4277.2 wire_length_um=6.0809e+05 power_mw=170.47 period_ns=0.9009 setup_slack_ns=0.028933 hold_slack_ns=0.007878 timed_endpoints=23822 exceptions=15 excepted_endpoints=958 max_delays_ns=0.9009
+   SIGNOFF OPEN ldq_top (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+ldq_bank_eco (release run)
+--------------------------
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 178 s
+   fail slew/func/SS: 2 pins over; worst clkbuf_2_0__f_clk/A 0.07107 ns (at most 0.07), clkbuf_leaf_9__06609_/A 0.07057 ns (at most 0.07) [open: tool: the revision's constraints set the 70 ps limit on...
+   fail slew/shift/SS: 2 pins over; worst clkbuf_2_0__f_clk/A 0.07107 ns (at most 0.07), clkbuf_leaf_9__06609_/A 0.07057 ns (at most 0.07) [open: tool: the revision's constraints set the 70 ps limit o...
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=34599 die_area_um2=13773 core_area_um2=13227 cell_area_um2=7283.1 wire_length_um=4.0783e+05 power_mw=22.195 period_ns=0.9009 setup_slack_ns=0.057436 hold_slack_ns=0.009637 timed_endpoints=26386 exceptions=1 excepted_endpoints=0
+   SIGNOFF OPEN ldq_bank_eco (not signed off): 27 passed; open: electrical; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+ldq_pred_eco (release run)
+--------------------------
+
+.. code-block:: text
+
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=43358 die_area_um2=18298 core_area_um2=17692 cell_area_um2=9143.3 wire_length_um=6.0522e+05 power_mw=49.432 period_ns=0.9009 setup_slack_ns=0.010108 hold_slack_ns=0.004403 timed_endpoints=21364 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS ldq_pred_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+ldq_top_eco (release run)
+-------------------------
+
+.. code-block:: text
+
+   OPEN  electrical   9 of 13 items passed, 82 s
+   fail slew/func/SS: 3 pins over; worst clkbuf_leaf_114_clk/A 0.07802 ns (at most 0.07), clkbuf_leaf_115_clk/A 0.07689 ns (at most 0.07) [open: the revision of the top leaves pins over the 70 ps data...
+   fail slew/func/TT: 1 pins over; worst clkbuf_leaf_114_clk/A 0.07021 ns (at most 0.07) [open: the revision of the top leaves pins over the 70 ps data-net transition (1,208 in the flow's report of th...
+   fail slew/shift/SS: 3 pins over; worst clkbuf_leaf_114_clk/A 0.07802 ns (at most 0.07), clkbuf_leaf_115_clk/A 0.07689 ns (at most 0.07) [open: the revision of the top leaves pins over the 70 ps dat...
+   fail slew/shift/TT: 1 pins over; worst clkbuf_leaf_114_clk/A 0.07021 ns (at most 0.07) [open: the revision of the top leaves pins over the 70 ps data-net transition (1,208 in the flow's report of t...
+   OPEN  ir           0 of 2 items passed, 535 s
+   fail drop/VDD: 2.8183 % (at most 1.5), 19.7 mV at u_pred (444.053, 92.094) [open: the revision keeps the base grid, so the drop at u_pred is expected as in the base revision (3.64% on VSS against 1...
+   fail drop/VSS: 2.8831 % (at most 1.5), 20.2 mV at u_pred (443.897, 92.094) [open: the revision keeps the base grid, so the drop at u_pred is expected as in the base revision (3.64% on VSS against 1...
+   OPEN  levels       1 of 2 items passed, 0 s
+   fail ldq_bank: build/signoff/ldq_bank_eco/report.json says OPEN [open: listed at the block's level]
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=11082 die_area_um2=97654 core_area_um2=96164 cell_area_um2=4303.6 wire_length_um=6.0817e+05 power_mw=170.73 period_ns=0.9009 setup_slack_ns=0.028137 hold_slack_ns=0.002879 timed_endpoints=23822 exceptions=15 excepted_endpoints=958 max_delays_ns=0.9009
+   SIGNOFF OPEN ldq_top_eco (not signed off): 26 passed; open: ir, electrical, levels; not applicable: lock, antenna, rebuilt, faults, record
+
+Earlier runs
+============
 
 ldq_bank (run 8)
 ----------------
