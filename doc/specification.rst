@@ -448,6 +448,7 @@ The extended-lifetime revision raises the hold uncertainty to 10 ps and lowers t
 It is delivered as an ECO script on each level's routed database, with no RTL change and equivalence to the frozen netlists.
 Floorplan, pins, macros and clock tree stay frozen.
 Cells may be added, resized or moved, touching at most 4% of the instances of each level.
+The count is made by eco/eco.tcl against the routed base database: an instance is touched when it is added, removed, given another master or moved to another site; well taps, end caps, fill and decap cells, which the revision removes and lays again, and the hardened partitions at the top are not counted, neither among the touched nor among the instances.
 The ECO has its own sign-off configuration with the same limits, a [frozen] table and its own targets.
 Any RTL or test change that it needs is a patch in eco/, which make applies to a copy, so the frozen design still rebuilds its database.
 

@@ -193,3 +193,42 @@ Electrical stayed open on three clock-tree buffer inputs and no data pin:
    clkbuf_6_3_0_clk/A                      0.070000    0.070972   -0.000972 (VIOLATED)
 
 These are pins of the frozen clock tree, which the revision does not change, and the 70 ps limit is the data nets' (``set_max_transition -data_path``); sign-off holds them to it as it does the bank's two, and the row ldq_top_eco:electrical now says so.
+
+Release run
+-----------
+
+The release run (``make signoff THREADS=12`` in a clean checkout of commit bc3ecdf) made the three revisions again from the rebuilt bases and ran each one's whole sign-off, its layout targets (``make checks-eco``) and flat timing of the revised hierarchy.
+The revisions came out as in the sections above.
+The flow's figures of the base use the base's 5 ps of hold uncertainty, those of the revision its 10 ps.
+
+========  ======================  ======================  ==================================  ============  ============
+Level     Flow setup, hold        Sign-off setup, hold    Instances touched                   Hold buffers  Verdict
+          (base, revision)        (revision)
+========  ======================  ======================  ==================================  ============  ============
+ldq_bank  +42.5, +11.1 ps;        +57.4, +9.6 ps          1.29%: 704 added                    3.59%         OPEN
+          +45.7, +9.8 ps
+ldq_pred  +5.8, +9.1 ps;          +10.1, +4.4 ps          0.38%: 257 added, 3 resized         1.53%         PASS
+          +0.0, +8.0 ps
+ldq_top   +11.6, +8.3 ps;         +28.1, +2.9 ps          1.02%: 289 added, 5 resized         6.59%         OPEN
+          +11.6, +3.3 ps
+========  ======================  ======================  ==================================  ============  ============
+
+Every level's report (``reports/eco_changes.rpt``) reads 0 clock-tree cells changed (of 736, 765 and 273) and 0 pins over the slew limit on the open extraction, and sign-off's frozen table passes at every level.
+The touched counts leave out taps, end caps, fill, decaps and the partitions themselves, as the Specification states in section Late change.
+Flat timing of the revised hierarchy passes in both modes: +1.3 ps setup at SS and +3.4 ps hold at FF in func, with 10 ps of hold uncertainty.
+The spread-current drop of the top's revision (``make ir-spread-eco``, run in the same checkout after the release run) is 0.78% on VDD and 0.67% on VSS.
+
+The open items are sign-off's, and the pending list gives them as 'tool:' rows:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ldq_bank_eco (not signed off): 27 passed; open: electrical; not applicable: lock, antenna, rebuilt, levels, faults, record
+   fail slew/func/SS: 2 pins over; worst clkbuf_2_0__f_clk/A 0.07107 ns (at most 0.07), clkbuf_leaf_9__06609_/A 0.07057 ns (at most 0.07)
+   SIGNOFF PASS ldq_pred_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN ldq_top_eco (not signed off): 26 passed; open: ir, electrical, levels; not applicable: lock, antenna, rebuilt, faults, record
+   fail slew/func/SS: 3 pins over; worst clkbuf_leaf_114_clk/A 0.07802 ns (at most 0.07), clkbuf_leaf_115_clk/A 0.07689 ns (at most 0.07)
+   fail drop/VDD: 2.8183 % (at most 1.5), 19.7 mV at u_pred (444.053, 92.094)
+   fail ldq_bank: build/signoff/ldq_bank_eco/report.json says OPEN [open: listed at the block's level]
+
+The top's level check fails only because it reads the bank revision's OPEN run.
+Not checked on the revision: the project's scan, reset and clock checks (``make checks-LEVEL``), which run on the base; the revision changes no register, scan connection or clock-tree cell, which its frozen table and the clock-tree comparison hold.
