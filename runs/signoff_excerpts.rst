@@ -70,6 +70,43 @@ ldq_top_eco (release run)
    figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=11082 die_area_um2=97654 core_area_um2=96164 cell_area_um2=4303.6 wire_length_um=6.0817e+05 power_mw=170.73 period_ns=0.9009 setup_slack_ns=0.028137 hold_slack_ns=0.002879 timed_endpoints=23822 exceptions=15 excepted_endpoints=958 max_delays_ns=0.9009
    SIGNOFF OPEN ldq_top_eco (not signed off): 26 passed; open: ir, electrical, levels; not applicable: lock, antenna, rebuilt, faults, record
 
+--release runs
+---------------
+
+Each configuration was run with ``--release`` after the release run, one at a time in the same checkout at commit 85d60fa (``-j 14``, own ``--out``); the lines with ``===`` give each run's start time, and the failing items are cut at 200 characters.
+
+.. code-block:: text
+
+   === ldq_bank 18:42:55
+   SIGNOFF PASS ldq_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   === ldq_pred 18:52:22
+   SIGNOFF PASS ldq_pred: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   === ldq_pred_eco 19:09:16
+   SIGNOFF PASS ldq_pred_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   === ldq_top 19:26:57
+   FAIL  ir           0 of 2 items passed, 462 s
+   fail drop/VDD: 2.8166 % (at most 1.5), 19.7 mV at u_pred (444.053, 92.094) [open: tool: sign-off takes a hardened partition's whole current at the centers of its supply pin shapes, one row across u...
+   fail drop/VSS: 2.8816 % (at most 1.5), 20.2 mV at u_pred (443.897, 92.094) [open: tool: sign-off takes a hardened partition's whole current at the centers of its supply pin shapes, one row across u...
+   SIGNOFF FAIL ldq_top (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+   === ldq_bank_eco 19:43:38
+   FAIL  electrical   11 of 13 items passed, 168 s
+   fail slew/func/SS: 2 pins over; worst clkbuf_2_0__f_clk/A 0.07107 ns (at most 0.07), clkbuf_leaf_9__06609_/A 0.07057 ns (at most 0.07) [open: tool: the revision's constraints set the 70 ps limit on...
+   fail slew/shift/SS: 2 pins over; worst clkbuf_2_0__f_clk/A 0.07107 ns (at most 0.07), clkbuf_leaf_9__06609_/A 0.07057 ns (at most 0.07) [open: tool: the revision's constraints set the 70 ps limit o...
+   SIGNOFF FAIL ldq_bank_eco (not signed off): 28 passed; failed: electrical; not applicable: lock, antenna, rebuilt, levels, faults
+   === ldq_top_eco 19:54:59
+   FAIL  electrical   9 of 13 items passed, 84 s
+   fail slew/func/SS: 3 pins over; worst clkbuf_leaf_114_clk/A 0.07802 ns (at most 0.07), clkbuf_leaf_115_clk/A 0.07689 ns (at most 0.07) [open: tool: the revision's constraints set the 70 ps limit on...
+   fail slew/func/TT: 1 pins over; worst clkbuf_leaf_114_clk/A 0.07021 ns (at most 0.07) [open: tool: the revision's constraints set the 70 ps limit on the data paths alone (set_max_transition -data_p...
+   fail slew/shift/SS: 3 pins over; worst clkbuf_leaf_114_clk/A 0.07802 ns (at most 0.07), clkbuf_leaf_115_clk/A 0.07689 ns (at most 0.07) [open: tool: the revision's constraints set the 70 ps limit o...
+   fail slew/shift/TT: 1 pins over; worst clkbuf_leaf_114_clk/A 0.07021 ns (at most 0.07) [open: tool: the revision's constraints set the 70 ps limit on the data paths alone (set_max_transition -data_...
+   FAIL  ir           0 of 2 items passed, 545 s
+   fail drop/VDD: 2.8183 % (at most 1.5), 19.7 mV at u_pred (444.053, 92.094) [open: tool: as in ldq_top:ir, sign-off takes the predictor revision's whole current at the centers of its supply pin shap...
+   fail drop/VSS: 2.8831 % (at most 1.5), 20.2 mV at u_pred (443.897, 92.094) [open: tool: as in ldq_top:ir, sign-off takes the predictor revision's whole current at the centers of its supply pin shap...
+   FAIL  levels       1 of 2 items passed, 0 s
+   fail ldq_bank: /var/cache/furud-ldq/rel2/build/release/ldq_bank_eco/report.json says FAIL
+   SIGNOFF FAIL ldq_top_eco (not signed off): 27 passed; failed: ir, electrical, levels; not applicable: lock, antenna, rebuilt, faults
+   === end 20:12:58
+
 Earlier runs
 ============
 
