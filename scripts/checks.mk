@@ -46,19 +46,26 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call checks_level,$(level))))
 
-# the revision's layout targets (SLVT share, hold-buffer area, channels) on its own DEF and views
+# the revision's layout targets (SLVT share, hold-buffer area, channels) on its own DEF and views,
+# and the hold uncertainty of its constraints in each mode
+CHECKS_ECO_DIR ?= build/eco
+checks_eco_views_ldq_top = $(foreach part,ldq_bank ldq_pred,$(CHECKS_ECO_DIR)/$(part)/$(part).lef)
+
 .PHONY: checks-eco $(addprefix checks-eco-,$(LEVELS))
 checks-eco:
 	@status=0; for level in $(LEVELS); do \
 		$(MAKE) --no-print-directory checks-eco-$$level || status=1; \
 	done; exit $$status
 $(addprefix checks-eco-,$(LEVELS)): checks-eco-%:
-	@python3 scripts/layout_targets.py --revision build/eco/$*/final.def \
-		$(if $(filter ldq_top,$*),$(foreach part,ldq_bank ldq_pred,--lef build/eco/$(part)/$(part).lef))
+	@status=0; python3 scripts/layout_targets.py --revision $(CHECKS_ECO_DIR)/$*/final.def \
+		$(addprefix --lef ,$(checks_eco_views_$*)) || status=1; \
+	$(MAKE) --no-print-directory checks-eco-uncertainty-$* || status=1; \
+	exit $$status
 
 # each check must fail on its bad input in tests/cases
 .PHONY: checks-negative-targets checks-negative-floorplan
-checks-negative: checks-negative-targets checks-negative-floorplan checks-negative-scan checks-negative-reset checks-negative-clocks
+checks-negative: checks-negative-targets checks-negative-floorplan checks-negative-scan checks-negative-reset checks-negative-clocks \
+	checks-negative-eco-uncertainty
 
 checks-negative-targets:
 	@scripts/expect_failure.sh build/checks/negative/targets_bank.log 'FAIL ldq_bank SLVT' 'FAIL ldq_bank hold-buffer' \

@@ -2,8 +2,13 @@ include = "signoff/ldq_bank.limits.toml"
 name = "ldq_bank_eco"
 design = "designs/ldq_bank.json"
 
-# the extended-lifetime revision: hold uncertainty 10 ps, data-net transition 70 ps (in the
-# revision's constraints, since the included limits already set the base revision's 90 ps)
+# extended-lifetime revision
+# The included limits have their own "*" entry with 5 ps of hold uncertainty, which matches first and
+# binds. This entry's 10 ps is therefore not applied, and sign-off's constraint check holds the
+# revision's constraints to 5 ps of hold uncertainty only. The timing uses the 10 ps that
+# eco/revision.sdc sets on every clock, so the slack figures stand, and make checks-eco holds every
+# clock in both modes to 10 ps. The 70 ps data-net transition is also set in eco/revision.sdc,
+# because the limits already set the base revision's 90 ps.
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.010, 0.027]
