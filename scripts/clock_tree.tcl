@@ -8,9 +8,49 @@ set mean_share 0.05
 set mean_limit_ps 30.0
 set slew_limit_ps 60.0
 set max_root_loads 4
+# The revision freezes the tree and holds every data net to 70 ps at SS, and sign-off's timer holds
+# the clock network's pins to it too; the base tree leaves 10% of that for the revision's rerouting.
+set clock_net_limit_ps 63.0
+set clock_net_listed 5
+
+# every pin on a clock network, from the clock's source ports through buffers, inverters and
+# clock gates to the sinks, with its transition at this corner
+proc clock_network_pins {clock} {
+  set block [ord::get_db_block]
+  set pins {}
+  set nets {}
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_name $source]]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend nets [$bterm getNet] }
+  }
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} { continue }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      lappend pins $name
+      # buffers, inverters and clock gates pass the clock on; registers and macros end it
+      set cell [$master getName]
+      if {[string match {BUF*} $cell] || [string match {INV*} $cell] || [string match {ICG*} $cell] || [string match {HB*} $cell]} {
+        if {[string match {ICG*} $cell] && [[$iterm getMTerm] getName] ne "CLK"} { continue }
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+        }
+      }
+    }
+  }
+  return $pins
+}
 
 proc check {} {
   global platform_dir level corner corner_tag mean_share mean_limit_ps slew_limit_ps max_root_loads
+  global clock_net_limit_ps clock_net_listed
 
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   foreach tag {R L SL} {
@@ -99,6 +139,30 @@ proc check {} {
       set verdict [expr {$slew <= $slew_limit_ps ? "PASS" : "FAIL"}]
       if {$verdict eq "FAIL"} { incr failed }
       puts [format "%s %s %s %s: clock-pin slew %.1f ps, limit %.0f ps" $verdict $level $corner $name $slew $slew_limit_ps]
+    }
+    if {$corner eq "slow"} {
+      set slews {}
+      foreach pin [clock_network_pins $clock] {
+        set sta_pin [get_pins $pin]
+        lappend slews [list $pin [expr {max([get_property $sta_pin slew_max_rise], [get_property $sta_pin slew_max_fall])}]]
+      }
+      if {[llength $slews] == 0} {
+        puts [format "FAIL %s %s %s: no clock network pins traced" $level $corner $name]
+        incr failed
+        continue
+      }
+      set slews [lsort -real -decreasing -index 1 $slews]
+      set over 0
+      foreach item $slews {
+        if {[lindex $item 1] > $clock_net_limit_ps} { incr over }
+      }
+      set verdict [expr {$over == 0 ? "PASS" : "FAIL"}]
+      if {$over} { incr failed }
+      puts [format "%s %s %s %s: clock-network transition %.1f ps at worst over %d pins, %d over the limit of %.0f ps" \
+        $verdict $level $corner $name [lindex $slews 0 1] [llength $slews] $over $clock_net_limit_ps]
+      foreach item [lrange $slews 0 [expr {$clock_net_listed - 1}]] {
+        puts [format "note: %s %s %s clock network %s %.1f ps" $level $corner $name [lindex $item 0] [lindex $item 1]]
+      }
     }
   }
   return $failed
