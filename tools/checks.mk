@@ -64,3 +64,38 @@ checks-negative-clocks:
 	@LEVEL=ldq_bank CORNER=slow DEF_FILE=tests/cases/clock_skew.def SDC_FILE=tests/cases/clock_skew.sdc BLOCK_LEFS= BLOCK_LIBS= \
 	scripts/expect_failure.sh build/checks/negative/clocks.log 'FAIL ldq_bank slow clk: insertion delay' -- \
 		timeout $(CHECKS_TIMEOUT) $(CHECKS_ROUTER) -log build/checks/negative/clocks_run.log scripts/clock_tree.tcl
+	@LEVEL=ldq_bank CORNER=slow DEF_FILE=tests/cases/clock_slew.def SDC_FILE=tests/cases/clock_skew.sdc BLOCK_LEFS= BLOCK_LIBS= \
+	scripts/expect_failure.sh build/checks/negative/clock_slew.log 'FAIL ldq_bank slow clk: clock-network transition' -- \
+		timeout $(CHECKS_TIMEOUT) $(CHECKS_ROUTER) -log build/checks/negative/clock_slew_run.log scripts/clock_tree.tcl
+
+# the revision's constraints in each mode, read by the timer as sign-off reads them
+checks_eco_modes := func shift
+checks_eco_log = build/checks/eco_uncertainty/$(1)/$(2).log
+
+define checks_eco_level
+.PHONY: checks-eco-uncertainty-$(1)
+checks-eco-uncertainty-$(1):
+	@mkdir -p build/checks/eco_uncertainty/$(1)
+	@[ -f $(CHECKS_ECO_DIR)/$(1)/final.def ] || \
+		{ echo "FAIL hold uncertainty $(1): no revision DEF $(CHECKS_ECO_DIR)/$(1)/final.def, make eco-$(1) builds it"; exit 1; }
+	@status=0; for mode in $(checks_eco_modes); do \
+		rm -f $(call checks_eco_log,$(1),$$$$mode); \
+		LEVEL=$(1) LDQ_MODE=$$$$mode DEF_FILE=$(CHECKS_ECO_DIR)/$(1)/final.def BLOCK_LEFS="$(checks_eco_views_$(1))" \
+		SDC_FILES="constraints/$(1).sdc eco/revision.sdc" WRITTEN_SDC=build/checks/eco_uncertainty/$(1)/$$$$mode.sdc \
+		timeout $(CHECKS_TIMEOUT) $(CHECKS_ROUTER) -log $(call checks_eco_log,$(1),$$$$mode) \
+		scripts/hold_uncertainty.tcl > /dev/null 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL)' $(call checks_eco_log,$(1),$$$$mode) 2> /dev/null || \
+			{ echo "FAIL hold uncertainty $(1) $$$$mode: no verdict, see $(call checks_eco_log,$(1),$$$$mode)"; status=1; }; \
+	done; exit $$$$status
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call checks_eco_level,$(level))))
+
+# the bank's constraints on the small clock case, followed by a revision that keeps 5 ps
+.PHONY: checks-negative-eco-uncertainty
+checks-negative-eco-uncertainty:
+	@LEVEL=ldq_bank LDQ_MODE=func DEF_FILE=tests/cases/clock_skew.def BLOCK_LEFS= \
+	SDC_FILES="constraints/ldq_bank.sdc tests/cases/revision_hold_5ps.sdc" \
+	WRITTEN_SDC=build/checks/eco_uncertainty/negative/written.sdc \
+	scripts/expect_failure.sh build/checks/eco_uncertainty/negative/hold_5ps.log 'FAIL ldq_bank func clk: hold uncertainty 5.0 ps' -- \
+		timeout $(CHECKS_TIMEOUT) $(CHECKS_ROUTER) -log build/checks/eco_uncertainty/negative/run.log scripts/hold_uncertainty.tcl
