@@ -50,6 +50,14 @@ add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing 0.096 -pitch
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-define_pdn_grid -name macro -macro -cells [$pchash_master getName] -halo [lrepeat 4 $macro_row_halo]
+# u_pchash draws 6.7 mW through its thin M4 pins, and with the core's M5 straps 2 to 3 um from
+# the pins' middle the drop there was 1.44% (bank run 9), so it has M5 straps of its own at a
+# quarter of the core's pitch, clear of its signal pins along the west edge. Its grid reaches half the rows' halo: at the full halo the rail
+# along the rows' edge below it lost the core's straps and had no via.
+define_pdn_grid -name macro -macro -cells [$pchash_master getName] -halo [lrepeat 4 [expr {$macro_row_halo / 2}]]
+add_pdn_stripe -grid macro -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $macro_m5_pitch \
+  -offset $macro_m5_offset
+add_pdn_connect -grid macro -layers {M2 M5}
 add_pdn_connect -grid macro -layers {M4 M5}
+add_pdn_connect -grid macro -layers {M5 M6}
 pdngen

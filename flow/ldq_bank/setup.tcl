@@ -17,6 +17,8 @@ set m6_strap_width 0.288
 # u_pchash draws its 0.6 mW through M5 between M6 straps, and at a 10.8 um pitch the
 # drop there was 1.60% of the bank's 1.5% share
 set m6_strap_pitch 5.4
+set macro_m5_pitch 1.35
+set macro_m5_offset 1.08
 
 # pins
 set corner_span 20.0
@@ -26,6 +28,12 @@ set macro_keepout_depth 6.0
 set macro_keepout_density 50
 set port_keepout_depth 3.24
 set port_keepout_density 60
+
+# clock tree
+# The tree's upper nets ran up to 78 um from their drivers (a level-2 buffer on a level-1 net) and
+# a clock gate's tree hung ten leaves on one 265 um net, 69 ps at SS against the revision's 70 ps
+# (run 8), since the tree aims its slew at the registers' pins only. Its cells stand closer.
+set clock_buffer_distance 55
 
 set scan_chains {clk 2 0}
 set scan_partitions {}

@@ -66,7 +66,18 @@ set core_height [expr {$core_top - $core_margin}]
 set m6_pair [expr {2 * $m6_strap_width + 0.096}]
 set m6_offset [expr {($core_height - $m6_strap_pitch * floor(($core_height - $m6_pair) / $m6_strap_pitch) - $m6_pair) / 2}]
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing 0.096 -pitch $m6_strap_pitch -offset $m6_offset
-add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing 0.096 -pitch $m7_strap_pitch -offset 2.0
+# The M7 straps alternate VSS and VDD at half the pitch, placed to cross the banks' supply pins
+# in both of their orientations (see supply_pins.tcl).
+source flow/lib/supply_pins.tcl
+set bank_crossing [dict get $supply_crossings ldq_bank]
+set m7_pitch [dict get $bank_crossing pitch]
+set m7_vss [expr {fmod($west_x + [dict get $bank_crossing VSS] - $core_margin, $m7_pitch)}]
+set east_vss [expr {fmod($east_x + $bank_width - [dict get $bank_crossing VSS] - $core_margin, $m7_pitch)}]
+if {abs($m7_vss - $east_vss) > 0.001} {
+  error "the banks' VSS pins stand [expr {$east_vss - $m7_vss}] um apart in the M7 pitch"
+}
+add_pdn_stripe -grid core -layer M7 -width [dict get $bank_crossing width] -pitch $m7_pitch -offset $m7_vss \
+  -spacing [expr {[dict get $bank_crossing VDD] - [dict get $bank_crossing VSS] - [dict get $bank_crossing width]}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -79,12 +90,16 @@ add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 # Over the predictor the top's M6 straps have half the core's pitch, so that its M5 straps meet
 # the top's grid every 5.4 um. At a 10.8 um pitch sign-off read 3.64% of drop at u_pred (run 23),
 # and the same pitch over the channels would take the tracks of their buses.
+set predictor_crossing [dict get $supply_crossings ldq_pred]
+set width [dict get $predictor_crossing width]
 define_pdn_grid -name predictor -macro -cells ldq_pred -halo [lrepeat 4 $block_halo]
-add_pdn_stripe -grid predictor -layer M6 -width $m6_strap_width -spacing 0.096 -pitch [expr {$m6_strap_pitch / 2}] \
-  -offset 1.5
+add_pdn_stripe -grid predictor -layer M6 -width $width -pitch [dict get $predictor_crossing pitch] \
+  -spacing [expr {[dict get $predictor_crossing VDD] - [dict get $predictor_crossing VSS] - $width}] \
+  -offset [dict get $predictor_crossing VSS]
 add_pdn_connect -grid predictor -layers {M5 M6}
 add_pdn_connect -grid predictor -layers {M6 M7} -cut_pitch 0.078
 pdngen
+check_supply_pins
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

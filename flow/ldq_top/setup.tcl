@@ -40,8 +40,6 @@ set m5_strap_width 0.12
 set m5_strap_pitch 5.4
 set m6_strap_width 0.288
 set m6_strap_pitch 10.8
-set m7_strap_width 0.544
-set m7_strap_pitch 10.8
 
 # placement
 # The top's long wires run on M4 to M7 in the strips and channels and on M7 over the partitions,
@@ -104,6 +102,9 @@ set clock_max_slew 40
 # endpoints (run 28). As in the predictor, the tree takes the larger buffers only.
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_fence_reach 25
+# A net between two upper levels of the tree ran 85 um to each of its two loads (70 ps at SS,
+# run 43).
+set clock_buffer_distance 40
 set keep_clock_tree 1
 # about 0.2 um each side
 set clock_buffer_padding 4

@@ -4,8 +4,12 @@ open_stage place
 
 set macro_clocks [detach_macro_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
+set tree_options {}
+if {[info exists clock_buffer_distance]} {
+  lappend tree_options -distance_between_buffers $clock_buffer_distance
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_inverters \
-  -max_slew $clock_max_slew -max_skew $clock_max_skew
+  -max_slew $clock_max_slew -max_skew $clock_max_skew {*}$tree_options
 attach_macro_clocks $macro_clocks
 if {[info exists clock_fence_reach]} {
   fence_clock_buffers $clock_fence_reach

@@ -6,6 +6,11 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+source flow/lib/supply_pins.tcl
+if {[dict exists $supply_crossings $level]} {
+  cut_supply_pins $level
+}
+
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 write_verilog -include_pwr_gnd $build_dir/final_pg.v

@@ -596,6 +596,7 @@ proc repair_hold {} {
 proc fence_clock_buffers {reach} {
   set block [ord::get_db_block]
   set joined 0
+  set parents [dict create]
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || ![string match clkbuf_* [$inst getName]]} { continue }
     set output [$inst findITerm Y]
@@ -630,8 +631,39 @@ proc fence_clock_buffers {reach} {
     }
     $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
     incr joined
+    set parent [driver_of [$inst findITerm A]]
+    if {$parent ne "NULL"} { dict set parents [$parent getName] $parent }
   }
   puts "leaf clock buffers joined to their registers' fences: $joined"
+
+  # The moved leaves stretched their parent's net along the fence (65 um from the parent to the
+  # farthest, 76 ps at SS, run 43), so each parent moves to the middle of its loads' span.
+  set centred 0
+  dict for {name parent} $parents {
+    if {[$parent getGroup] ne "NULL" || ![string match clkbuf_* $name]} { continue }
+    set xs {}
+    set ys {}
+    foreach load [[[$parent findITerm Y] getNet] getITerms] {
+      if {![$load isInputSignal]} { continue }
+      lassign [[$load getInst] getLocation] load_x load_y
+      lappend xs $load_x
+      lappend ys $load_y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    $parent setLocation [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    incr centred
+  }
+  puts "parents of those leaves centred on their loads: $centred"
+}
+
+proc driver_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return NULL }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { return [$other getInst] }
+  }
+  return NULL
 }
 
 # Clock buffers side by side in one row drew their current through a single pair of rail vias
