@@ -29,9 +29,11 @@ pnr_mode_ldq_top := layout
 # A stage reruns when the content of its inputs changes, not their dates. The partitions' views
 # count by content only: make views-PARTITION builds them ahead of the top.
 # hooks that only some levels' scripts source
-pnr_hooks_ldq_top := tools/hooks/post_floorplan.tcl tools/hooks/repair_hold.tcl
+pnr_hooks_ldq_top := tools/hooks/post_floorplan.tcl tools/hooks/repair_hold.tcl flow/lib/supply_pins.tcl
+# the partitions' supply pins are cut at the end
+pnr_stage_inputs_finish := flow/lib/supply_pins.tcl
 
-pnr_inputs = $(PNR_LIB) flow/lib/$(2).tcl tools/hooks/post_detail_route.tcl $(pnr_hooks_$(1)) $(wildcard flow/$(1)/*.tcl) constraints/$(1).sdc \
+pnr_inputs = $(PNR_LIB) flow/lib/$(2).tcl $(pnr_stage_inputs_$(2)) tools/hooks/post_detail_route.tcl $(pnr_hooks_$(1)) $(wildcard flow/$(1)/*.tcl) constraints/$(1).sdc \
 	$(if $(filter floorplan,$(2)),build/$(1)/synth.v $(pnr_blocks_$(1)),build/$(1)/$(pnr_previous_$(2)).odb)
 pnr_sum = $(shell cat $(1) 2>/dev/null | sha256sum | cut -c1-32)
 pnr_run = mkdir -p build/$(1)/logs && \
