@@ -6,10 +6,10 @@
 # meets both orientations when 2s equals the east bank's origin plus its width less the west
 # bank's origin, modulo the pitch (2 x 2.16 = 203.496 + 177.12 - 14.496 - 67 x 5.4). At a 10.8 um
 # pitch one net's nearest crossing to u_pchash stood 5 um from it, and the bank read 2.02% of drop
-# there (bank run 9), so the M7 straps have half the width at half the pitch.
+# there (bank run 9), so the M7 straps stand at half the pitch, at about half the width (0.288 um).
 set supply_crossings {
   ldq_pred {layer M6 axis y width 0.288 pitch 5.4 VSS 1.5 VDD 1.884}
-  ldq_bank {layer M7 axis x width 0.272 pitch 5.4 VSS 2.16 VDD 4.86}
+  ldq_bank {layer M7 axis x width 0.288 pitch 5.4 VSS 2.16 VDD 4.86}
 }
 
 # pin shapes where the top's straps cross the partition's own, no strap cut or narrowed
