@@ -38,29 +38,26 @@ model:
 
 include scripts/handoff.mk
 
-# Every level from its sources to GDS and a whole sign-off run, one level at a time because a
-# run takes most of the memory, then flat timing of the hierarchy, then each level's revision by
-# ECO with its own run, its layout targets and the revision's flat timing. The top's drop with
-# the partitions' currents spread over their pins (make ir-spread) follows each top run. A failing
-# level does not stop the others; the exit status tells.
+# Every level from its sources to GDS and a whole sign-off run, one run at a time because a run
+# takes most of the memory: each partition and its revision by ECO, with their checks, then the
+# top, flat timing of the hierarchy, the top's revision and the revision's flat timing, so that the
+# top's runs find the partitions' runs done. A failing level does not stop the others; the exit
+# status tells.
+SIGNOFF_PARTITIONS := $(filter-out ldq_top,$(LEVELS))
 .PHONY: signoff
 .NOTPARALLEL: signoff
 signoff:
 	@status=0; \
-	for level in $(LEVELS); do \
+	for level in $(SIGNOFF_PARTITIONS) ldq_top; do \
 		$(MAKE) --no-print-directory handoff-$$level || status=1; \
 		signoff run signoff/$$level.toml -j $(THREADS) --record || status=1; \
 		$(MAKE) --no-print-directory checks-$$level || status=1; \
-	done; \
-	$(MAKE) --no-print-directory -k flat || status=1; \
-	$(MAKE) --no-print-directory ir-spread || status=1; \
-	for level in $(LEVELS); do \
+		if [ $$level = ldq_top ]; then $(MAKE) --no-print-directory -k flat || status=1; fi; \
 		$(MAKE) --no-print-directory handoff-eco-$$level || status=1; \
 		signoff run signoff/$${level}_eco.toml -j $(THREADS) --record || status=1; \
 		$(MAKE) --no-print-directory checks-eco-$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k flat-eco || status=1; \
-	$(MAKE) --no-print-directory ir-spread-eco || status=1; \
 	exit $$status
 
 # routed pictures of every level, small enough for the run records

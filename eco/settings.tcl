@@ -9,6 +9,10 @@ set eco_hold_margin 8
 if {$level eq "ldq_top"} {
   set eco_hold_margin 3
 }
+# The base top's hold repair mends only the ends that miss, so many of them meet the revision's
+# margin narrowly, and the repair padded all 1,168 of them as well (1,082 hold buffers, 4.94% of
+# the instances touched, top run 46). The top's revision mends only the ends that miss.
+set eco_hold_missed_only [expr {$level eq "ldq_top"}]
 
 # Nets that the repair's rounds leave over their slew limit are mended one by one, by a shorter
 # route, a stronger driver or one buffer along the wire. Sign-off read long nets up to 14%

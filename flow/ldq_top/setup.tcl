@@ -103,8 +103,9 @@ set clock_max_slew 40
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_fence_reach 25
 # A net between two upper levels of the tree ran 85 um to each of its two loads (70 ps at SS,
-# run 43).
-set clock_buffer_distance 40
+# run 43). At 40 um the tree grew to 571 ps of insertion delay at SS, and the hold buffers to
+# 6.98% (run 45).
+set clock_buffer_distance 70
 set keep_clock_tree 1
 # about 0.2 um each side
 set clock_buffer_padding 4
