@@ -3,7 +3,11 @@
 if {[info exists ::hold_cells]} {
   unset_dont_use $::hold_cells
 }
-repair_routed_timing -hold_margin $::eco_hold_margin -extract_args [list -ext_model_file $::extraction_rules]
+set hold_args {}
+if {$::eco_hold_missed_only} {
+  lappend hold_args -hold_missed_only
+}
+repair_routed_timing -hold_margin $::eco_hold_margin -hold_args $hold_args -extract_args [list -ext_model_file $::extraction_rules]
 if {[info exists ::hold_cells]} {
   set_dont_use $::hold_cells
 }
