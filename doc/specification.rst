@@ -10,7 +10,7 @@ This specification describes how the block is built to meet them.
 Levels
 ------
 
-The block is a top with one predictor partition and four copies of a load-queue bank partition, 12 SRAM macros and 315,993 placed cells in all (4 x 54,673 in the banks, 67,890 in the predictor and 29,411 at the top, layout runs 8, 15 and 37). The plan had 56,000 cells a bank and 50,000 in the predictor (section Sizing).
+The block is a top with one predictor partition and four copies of a load-queue bank partition, 12 SRAM macros and 312,476 placed cells in all (4 x 54,345 in the banks, 67,890 in the predictor and 27,206 at the top, layout runs 11, 16 and 46), and 315,838 in the extended-lifetime revision (4 x 55,057, 68,147 and 27,463). The plan had 56,000 cells a bank and 50,000 in the predictor (section Sizing).
 
 ==========  ====================  ===================  =========================================
 Level       Instances at the top  Planned cells        Macros
@@ -339,24 +339,37 @@ A row is 4 x 8.36 um + 2 x 5 um = 43.4 um wide and 42 um tall, and fits in the p
 Power
 -----
 
-=========  ==================  ===============  ==========================
-Level      Supply pins         IR drop share    Macro power for analysis
-=========  ==================  ===============  ==========================
-ldq_bank   M6 straps           1.5%             0.6 mW per fakeregfile_64x64
-ldq_pred   M5 straps           1.5%             1.5 mW per fakeram7_256x32
-ldq_top    M7 straps           1.5%             none
-=========  ==================  ===============  ==========================
+=========  ==============================================  ===============  ==========================
+Level      Supply pins                                     IR drop share    Macro power for analysis
+=========  ==============================================  ===============  ==========================
+ldq_bank   M6, where the top's M7 straps cross its straps  1.5%             0.6 mW per fakeregfile_64x64
+ldq_pred   M5, where the top's M6 straps cross its straps  1.5%             1.5 mW per fakeram7_256x32
+ldq_top    M7 straps                                       1.5%             none
+=========  ==============================================  ===============  ==========================
 
-The top joins the banks' straps from M7, and the predictor's from M6 and M7.
-The top's grid has M5 straps (0.12 um) at a 5.4 um pitch outside the partitions, M6 straps (0.288 um) at 5.4 um and M7 straps (0.544 um) at 10.8 um, and it is fed over its M7 straps.
+The top's grid has M5 straps (0.12 um) at a 5.4 um pitch outside the partitions, M6 straps (0.288 um) at 10.8 um, and M7 straps (0.288 um) at 5.4 um for each net, VSS and VDD alternating 2.7 um apart.
+It is fed over its M7 straps.
+Over the predictor its M6 straps have a 5.4 um pitch for each net, a VSS and VDD pair 0.384 um apart, starting 1.5 um above the predictor's origin.
 
-The predictor draws about 61 mW at the top's workload (top run 23), 87 mA at 0.7 V, and it reaches the top's grid only where the top's M6 straps cross its M5 straps.
-Each crossing is a via of two cuts of 11.8 ohm, 5.9 ohm in all.
-At a 10.8 um M6 pitch there are 17 x 18 = 306 crossings of each net over the predictor, at 5.4 um twice as many.
-With the current spread evenly, a crossing then carries 0.14 mA and drops 0.84 mV across its via, and the M6 straps between the M7 straps add about 0.3 mV, well within the top's 1.5% (10.5 mV at 0.7 V).
-Sign-off takes a partition's current at its supply pins' centers, not spread over its area, so the drop that it reads at u_pred depends on the crossings near the middle of the predictor.
-At the 10.8 um pitch it read 3.25% on VDD and 3.64% on VSS (top run 23).
-A bank draws about 25 mW over its M6 straps, which the top's M7 straps cross at every 10.8 um.
+A partition's supply current enters the top's grid only through the vias where the top's straps cross the partition's own, so the partition's supply pins are exactly those crossings.
+Each pin shape is the piece of a partition strap that a top strap covers, as wide as the partition's strap and as long as the top's strap is wide.
+The straps themselves stay whole.
+The shapes are cut in the partition's own database at the end of its layout, so that its LEF, DEF and GDS agree, and the top's floorplan stops unless every pin shape has a via of its own net.
+A partition's own sign-off feeds it over these shapes, and the top's sign-off takes a partition's current at the centre of each shape, which is the via.
+With full straps as pins, sign-off took the predictor's 49 mW at one row across u_pred and read 2.82% on VDD and 2.88% on VSS there (top run 43); with the crossings it reads 0.57% and 0.58% for the whole top (top run 46).
+
+The predictor's M5 straps run its full height of 181.98 um, and the top's M6 straps cross them every 5.4 um, so a full strap has 34 pin shapes of 0.12 x 0.288 um.
+With the two straps that the SSIT rows interrupt there are 664 on each net.
+At the predictor's 49.4 mW (predictor run 16) that is 71 mA, or 0.11 mA for each crossing.
+
+The banks' M6 straps run the 174.96 um of their core width.
+The two east banks are mirrored in x (orientations S and FN) and the west ones are not (N and FS), so a crossing must fall on the same place in the bank's own frame in both orientations.
+With VSS and VDD alternating at half of the pitch p, a bank whose VSS crossing lies s from its origin meets both when 2s equals the east bank's origin plus the bank's width less the west bank's origin, modulo p.
+Here that is 203.496 + 177.12 - 14.496 um, so 2s = 4.32 um modulo 5.4 um, s = 2.16 um for VSS and 4.86 um for VDD.
+A VSS and VDD pair 0.384 um apart, as over the predictor, could meet both orientations only if twice that distance were a multiple of the pitch.
+A bank strap has 33 pin shapes (VSS) or 32 (VDD) of 0.288 x 0.288 um, 462 and 448 on each net, and at a bank's 22.5 mW each crossing carries about 0.07 mA.
+At a 10.8 um pitch for each net the crossing of one net nearest u_pchash stood 5 um from it, and the bank read 2.02% of drop there (bank run 9), so the top's M7 pitch was halved with straps of about half the width (0.288 um in place of 0.544 um), which keeps its M7 tracks.
+u_pchash draws 6.7 mW through thin M4 pins, and the bank gives it M5 straps of its own at a 1.35 um pitch, clear of its signal pins.
 
 Static IR drop is limited to 3% per rail, which is 18.9 mV at 0.63 V.
 Because the drops of a partition and the top add, the limit is shared as 1.5% (9.45 mV) inside each partition and 1.5% at the top.
@@ -371,6 +384,11 @@ Cells and nets carry 5% early and late derates, and instances with only a typica
 The fakeram7 and fakeregfile macros have typical Liberty only, so figures on paths through them are estimates.
 The data-net maximum transition is 90 ps in the base revision and 70 ps after the late change.
 At most 35% of the cells are SLVT, and hold buffers take less than 7% of the cell area.
+
+Every register's clock arrives within 30 ps of the mean arrival at SS (or 5% of the period, if less), and its clock pin slew is at most 60 ps at TT.
+Every pin of a clock network has a transition of at most 63 ps at SS on the extracted base layout.
+The revision keeps the tree as it stands, and sign-off holds the clock network's pins to the revision's 70 ps data-net limit as well, so the base tree leaves 10% of that limit for the revision's rerouting of nearby nets.
+The tree builder aims its slew at the registers' pins only, so the distance between tree cells is bounded (55 um in the bank, 40 um at the top), and at the top a leaf buffer that joins its registers' fence takes its parent along to the middle of the parent's loads.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -445,6 +463,9 @@ Late change
 -----------
 
 The extended-lifetime revision raises the hold uncertainty to 10 ps and lowers the data-net transition limit to 70 ps.
+Each level's revision is timed with the level's own constraints followed by the revision constraints, which set the hold uncertainty of every clock to 10 ps in both the functional and the shift mode.
+Its sign-off configuration also has a clock entry "*" with 10 ps, but the included limits have their own "*" entry with 5 ps, which matches first and binds, so sign-off's constraint check holds the revision's constraints to 5 ps of hold uncertainty only.
+The timing itself uses the 10 ps of the revision constraints, so its slack figures stand, and make checks-eco reads both constraint files into the timer for every level and mode and fails unless every clock has at least 10 ps of hold uncertainty.
 It is delivered as an ECO script on each level's routed database, with no RTL change and equivalence to the frozen netlists.
 Floorplan, pins, macros and clock tree stay frozen.
 Cells may be added, resized or moved, touching at most 4% of the instances of each level.

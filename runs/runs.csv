@@ -67,3 +67,12 @@ run,level,stage,recorded_in,outline_um,utilization_pct,wns_ps,tns_ps,hold_ps,ove
 43,ldq_top,route,db13359,494.10x197.64,,+11.9,0,+8.3,,0,4277,28923,spare hold cells taken out or made smaller on the final global routes: hold buffers 6.59%; clock 25.3 ps from the mean at SS; IR in the channel 0.76% in sign-off (0.82% spread estimate); sign-off setup +28.9 ps and hold +7.9 ps; OPEN on the partition's lumped current at u_pred
 43,ldq_top,eco,b4e341b,494.10x197.64,,+11.6,0,+3.3,,0,4304,29212,revision on top run 43: 1.02% touched (289 added 5 resized); 5 pins on 3 nets over 70 ps on the open extraction (the lane-3 dispatch port wires; the one-by-one mending skipped nets without a driving cell)
 43,ldq_top,eco,1d48c8d,494.10x197.64,,+11.6,0,+3.3,,0,4304,29212,port wires mended by a priority reroute: 0 pins over 70 ps on the open extraction; 1.02% touched; hold buffers 6.59%; partial sign-off setup +28.1 ps hold +2.9 ps; electrical open on three clock-tree buffer inputs (78.0 ps at SS) held to the data-net limit
+9,ldq_bank,route,1b82de5 with a 40 um tree distance and the top's M7 at 10.8 um,177.12x77.76,56,+53.2,0,+8.3,none,0,7285,54312,clock networks at most 56.5 ps at SS (68.9 in run 8); sign-off FAIL on ir: 2.02% on VSS at u_pchash with the nearest VSS crossing 5 um away (1.44% on VDD); utilization 56.4% against 56%
+44,ldq_top,route,1b82de5 with M7 pairs at 10.8 um and bank run 9,494.10x197.64,,+25.9,0,+8.2,,0,4256,28387,supply pins at the crossings and the tree cells 40 um apart: clock networks at most 56.9 ps at SS (75.9 in run 43); clock 19.4 ps from the mean; hold buffers 5.67%; not signed off (bank run 9 failed its drop)
+10,ldq_bank,route,1b82de5 with a 40 um tree distance and u_pchash straps from its pin edge,177.12x77.76,57,+48.8,0,+10.4,none,not read,7391,56436,u_pchash's M5 straps stood over its signal pins: 1500 more repair cells at global route; utilization 57.2%
+11,ldq_bank,route,ae03845,177.12x77.76,56,+49.9,0,+11.2,none,0,7221,54345,tree cells 55 um apart and u_pchash straps clear of its pins: clock networks at most 55.2 ps at SS; clock 16.5 ps from the mean; utilization 55.9%; hold buffers 2.80%
+12,ldq_bank,route,1b82de5 with a 70 um tree distance,177.12x77.76,56,+45.5,0,+11.0,none,0,7253,55033,clock networks at most 56.5 ps at SS; utilization 56.2% against 56%; not taken
+16,ldq_pred,route,ae03845,100.55x181.98,,+0.7,0,+9.1,20 gcells over by 1,0,9121,67890,run 15's layout with supply pins at the top's M6 crossings (664 a net); clock networks at most 59.5 ps at SS; sign-off PASS (drop 0.38%)
+45,ldq_top,route,ae03845,494.10x197.64,,+23.5,0,+8.2,,0,4338,29038,M7 straps 0.288 um alternating at 2.7 um over bank run 11 and predictor run 16: clock networks at most 47.7 ps at SS; clock 19.1 ps from the mean; hold buffers 6.98%; sign-off drop 0.71% (VDD) and 0.56% (VSS) in a partial run
+46,ldq_top,route,64360dc,494.10x197.64,,+27.5,0,+8.1,,0,4174,27206,tree cells 70 um apart: insertion delay 422 ps at SS (571 in run 45); clock networks at most 51.8 ps; clock 17.7 ps from the mean; hold buffers 4.26%
+46,ldq_top,eco,3d9d717,494.10x197.64,,+32.0,0,+3.3,,0,4197,27463,revision on top run 46 mending only the hold ends that miss: 0.95% touched (257 added 1 resized); 0 of 270 clock-tree cells changed; 0 pins over their slew limit on the open extraction (4.94% touched with padding, on ae03845 with 70 um)
