@@ -67,3 +67,22 @@ The revision of run 45 stopped at 6.69% of the instances touched, and that of ru
 
 The base top's hold repair mends only the ends that miss its margin, so many ends meet the revision's 3 ps margin narrowly (worst 3.3 ps), and the router's repair padded them all.
 The top's revision now also mends only the ends that miss: on run 46 it touches 0.95% (257 cells added, one resized), changes none of the 270 clock-tree cells and leaves no pin over its slew limit on the open extraction, at +32.0 ps setup and +3.3 ps hold in the flow.
+
+Release run
+-----------
+
+``make signoff THREADS=12`` in a clean checkout of commit 7e86e04 made these layouts again, byte for byte, and signed off every configuration (runs/signoff_excerpts.rst).
+
+==============  ==============================  ==============================
+Configuration   Release 1.0 (bc3ecdf)           Release 1.1 (7e86e04)
+==============  ==============================  ==============================
+ldq_bank        PASS, +57.4 / +10.6 ps          PASS, +55.3 / +10.4 ps, 0.54%
+ldq_pred        PASS, +11.8 / +8.4 ps           PASS, +11.8 / +8.4 ps, 0.38%
+ldq_top         OPEN on ir (2.88%)              PASS, +26.8 / +6.2 ps, 0.58%
+ldq_bank_eco    OPEN on electrical (71.1 ps)    PASS, +55.2 / +9.4 ps, 0.60%
+ldq_pred_eco    PASS, +10.1 / +4.4 ps           PASS, +10.1 / +4.4 ps, 0.38%
+ldq_top_eco     OPEN on ir, electrical, levels  PASS, +31.5 / +1.2 ps, 0.58%
+==============  ==============================  ==============================
+
+The figures are sign-off's setup and hold slack and its worst static drop.
+The top revision's hold slack, +1.2 ps, is the smallest margin of the release: its ECO keeps 3 ps over the revised uncertainty in the flow, and sign-off read 2.1 ps less.

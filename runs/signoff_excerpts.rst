@@ -1,7 +1,71 @@
 Sign-off excerpts
 =================
 
-The first part holds the lines of the release run: one ``make signoff THREADS=12`` in a clean checkout of commit bc3ecdf (2026-12-24), whose layouts are bank layout run 8, predictor run 15 and top run 43 and whose revisions are their ECOs.
+Release 1.1 comes first: one ``make signoff THREADS=12`` in a clean checkout of commit 7e86e04 (2026-12-25), whose layouts are bank layout run 11, predictor run 16 and top run 46 and whose revisions are their ECOs.
+Each block gives the figures and the verdict as the sign-off command printed them; no check failed, and the figures are in runs/signoff.csv.
+The drop and transition items of the top, which release 1.0 left open, follow from the runs' reports.
+
+ldq_bank (release 1.1)
+----------------------
+
+.. code-block:: text
+
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=34599 die_area_um2=13773 core_area_um2=13227 cell_area_um2=7220.5 wire_length_um=4.0651e+05 power_mw=22.135 period_ns=0.9009 setup_slack_ns=0.055257 hold_slack_ns=0.010436 timed_endpoints=26386 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS ldq_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+ldq_bank_eco (release 1.1)
+--------------------------
+
+.. code-block:: text
+
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=34599 die_area_um2=13773 core_area_um2=13227 cell_area_um2=7272.4 wire_length_um=4.0713e+05 power_mw=22.162 period_ns=0.9009 setup_slack_ns=0.055179 hold_slack_ns=0.009418 timed_endpoints=26386 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS ldq_bank_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+ldq_pred (release 1.1)
+----------------------
+
+.. code-block:: text
+
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=43358 die_area_um2=18298 core_area_um2=17692 cell_area_um2=9120.5 wire_length_um=6.044e+05 power_mw=49.403 period_ns=0.9009 setup_slack_ns=0.011766 hold_slack_ns=0.008381 timed_endpoints=21364 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS ldq_pred: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+ldq_pred_eco (release 1.1)
+--------------------------
+
+.. code-block:: text
+
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=43358 die_area_um2=18298 core_area_um2=17692 cell_area_um2=9143.3 wire_length_um=6.0522e+05 power_mw=49.432 period_ns=0.9009 setup_slack_ns=0.010108 hold_slack_ns=0.004403 timed_endpoints=21364 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS ldq_pred_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+ldq_top (release 1.1)
+---------------------
+
+.. code-block:: text
+
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=11082 die_area_um2=97654 core_area_um2=96164 cell_area_um2=4173.8 wire_length_um=5.9797e+05 power_mw=170.19 period_ns=0.9009 setup_slack_ns=0.026777 hold_slack_ns=0.006161 timed_endpoints=23822 exceptions=15 excepted_endpoints=958 max_delays_ns=0.9009
+   SIGNOFF PASS ldq_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+ldq_top_eco (release 1.1)
+-------------------------
+
+.. code-block:: text
+
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=11082 die_area_um2=97654 core_area_um2=96164 cell_area_um2=4196.9 wire_length_um=5.9815e+05 power_mw=170.4 period_ns=0.9009 setup_slack_ns=0.03152 hold_slack_ns=0.001206 timed_endpoints=23822 exceptions=15 excepted_endpoints=958 max_delays_ns=0.9009
+   SIGNOFF PASS ldq_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+Top drop and transitions (release 1.1)
+--------------------------------------
+
+.. code-block:: text
+
+   ldq_top drop/VDD: pass, 0.56757 % (at most 1.5), 3.97 mV at load_slew92644 (382.023, 14.31)
+   ldq_top drop/VSS: pass, 0.58243 % (at most 1.5), 4.08 mV at clkbuf_leaf_86_clk (382.428, 14.58)
+   ldq_top electrical: pass, 13 items
+   ldq_top_eco drop/VDD: pass, 0.56771 % (at most 1.5), 3.97 mV at load_slew92644 (382.023, 14.31)
+   ldq_top_eco drop/VSS: pass, 0.58257 % (at most 1.5), 4.08 mV at clkbuf_leaf_86_clk (382.428, 14.58)
+   ldq_top_eco electrical: pass, 13 items
+
+The release 1.0 part holds the lines of its release run: one ``make signoff THREADS=12`` in a clean checkout of commit bc3ecdf (2026-12-24), whose layouts are bank layout run 8, predictor run 15 and top run 43 and whose revisions are their ECOs.
 Each block gives the checks that did not pass, with their failing items cut at 200 characters, the figures and the verdict, as the sign-off command printed them; the figures are in runs/signoff.csv.
 The open items of ldq_top_eco quote the pending rows as they stood at commit bc3ecdf, which still described the revision of an earlier base; the rows were reworded after the run with its figures, and the --release runs, made after that, quote the new wording.
 Below them are the earlier runs.
