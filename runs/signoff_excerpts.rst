@@ -53,6 +53,15 @@ ldq_top_eco (release 1.1)
    figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=11082 die_area_um2=97654 core_area_um2=96164 cell_area_um2=4196.9 wire_length_um=5.9815e+05 power_mw=170.4 period_ns=0.9009 setup_slack_ns=0.03152 hold_slack_ns=0.001206 timed_endpoints=23822 exceptions=15 excepted_endpoints=958 max_delays_ns=0.9009
    SIGNOFF PASS ldq_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
 
+--release runs (release 1.1)
+----------------------------
+
+.. code-block:: text
+
+   SIGNOFF PASS ldq_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ldq_bank_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ldq_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
 Top drop and transitions (release 1.1)
 --------------------------------------
 
