@@ -45,3 +45,12 @@ set hold_cells {}
 foreach size {3 4} {
   lappend hold_cells HB${size}xp67_ASAP7_75t_*
 }
+
+# spare cells
+set spare_controls {
+  violation {vio_*} 1
+  allocation {al_*_q*} 1
+}
+set spare_control_reach 20.0
+set spare_grid_pitch 40.0
+set spare_grid_reach 20.0

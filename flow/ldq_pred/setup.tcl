@@ -67,3 +67,14 @@ set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_clock_by_arrival 1
 set macro_clock_reach 90.0
 set macro_clock_trials 6
+
+# spare cells
+# Control clusters stand beside the training control, where the read timer and the row reads
+# are, and beside the clear walk's counters. The grid reaches the rest of the core.
+set spare_controls {
+  training {u_ctrl.train_state* u_ctrl.read_timer* u_ctrl.load_issued* u_ctrl.store_issued* u_ctrl.load_have* u_ctrl.store_have* u_ctrl.write_count* u_ctrl.second_pending*} 2
+  clear_walk {u_ctrl.walk_* u_ctrl.interval_count*} 1
+}
+set spare_control_reach 20.0
+set spare_grid_pitch 40.0
+set spare_grid_reach 20.0

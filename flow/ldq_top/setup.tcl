@@ -109,3 +109,14 @@ set clock_buffer_distance 70
 set keep_clock_tree 1
 # about 0.2 um each side
 set clock_buffer_padding 4
+
+# spare cells
+# The grid points over the partitions find their clusters in the channels and strips nearby, or
+# none within reach.
+set spare_controls {
+  apb {u_apb_core.* u_apb_regs.*} 1
+  picker {u_picker.*} 1
+}
+set spare_control_reach 20.0
+set spare_grid_pitch 60.0
+set spare_grid_reach 20.0

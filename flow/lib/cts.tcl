@@ -11,6 +11,10 @@ if {[info exists clock_buffer_distance]} {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_inverters \
   -max_slew $clock_max_slew -max_skew $clock_max_skew {*}$tree_options
 attach_macro_clocks $macro_clocks
+# spare flops were left free only for the tree builder
+foreach inst [cells_named spare_*] {
+  $inst setDoNotTouch 1
+}
 if {[info exists clock_fence_reach]} {
   fence_clock_buffers $clock_fence_reach
 }

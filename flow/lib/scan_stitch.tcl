@@ -1,5 +1,8 @@
 source flow/lib/common.tcl
 open_stage global_place
+source flow/lib/spares.tcl
+
+place_spares
 
 foreach {clock chains first_chain} $scan_chains {
   stitch_clock $clock $chains $first_chain
