@@ -32,6 +32,7 @@ pnr_mode_ldq_top := layout
 pnr_hooks_ldq_top := tools/hooks/post_floorplan.tcl tools/hooks/repair_hold.tcl flow/lib/supply_pins.tcl
 # the partitions' supply pins are cut at the end
 pnr_stage_inputs_finish := flow/lib/supply_pins.tcl
+pnr_stage_inputs_scan_stitch := flow/lib/spares.tcl
 
 pnr_inputs = $(PNR_LIB) flow/lib/$(2).tcl $(pnr_stage_inputs_$(2)) tools/hooks/post_detail_route.tcl $(pnr_hooks_$(1)) $(wildcard flow/$(1)/*.tcl) constraints/$(1).sdc \
 	$(if $(filter floorplan,$(2)),build/$(1)/synth.v $(pnr_blocks_$(1)),build/$(1)/$(pnr_previous_$(2)).odb)
@@ -109,6 +110,19 @@ wire-slew:
 	WIRE_SLEW_REPORT=build/wire_slew/wire_slew.rpt $(PNR) -threads 1 -exit -log build/wire_slew/wire_slew.log \
 		scripts/wire_slew.tcl > /dev/null || { grep -E 'ERROR|Error' build/wire_slew/wire_slew.log | tail -n 5; exit 1; }
 	@cat build/wire_slew/wire_slew.rpt
+
+# the longest wire each spare master drives within the revision's 70 ps at SS, by fix layer,
+# into a NAND2xp5 input, with the review case of a NAND2xp5 on 60 um of M4
+SPARE_MASTERS ?= $(addsuffix _ASAP7_75t_L,INVx1 NAND2xp5 NOR2xp33 AOI21xp5 OAI21xp5 XOR2xp5 XNOR2xp5 DFFHQNx1 SDFHx1 BUFx4 BUFx4f BUFx6f)
+SPARE_REACH_INPUT ?= 40
+.PHONY: spare-reach
+spare-reach:
+	@mkdir -p build/spare_reach && rm -f build/spare_reach/spare_reach.rpt
+	WIRE_SLEW_MODE=reach WIRE_SLEW_DRIVER='$(SPARE_MASTERS)' WIRE_SLEW_LOAD=NAND2xp5_ASAP7_75t_R WIRE_SLEW_INPUT=$(SPARE_REACH_INPUT) \
+		WIRE_SLEW_LIMIT=70 WIRE_SLEW_REVIEW='NAND2xp5_ASAP7_75t_R NAND2xp5_ASAP7_75t_L' WIRE_SLEW_REPORT=build/spare_reach/spare_reach.rpt \
+		$(PNR) -threads 1 -exit -log build/spare_reach/spare_reach.log scripts/wire_slew.tcl > /dev/null || \
+		{ grep -E 'ERROR|Error' build/spare_reach/spare_reach.log | tail -n 5; exit 1; }
+	@cat build/spare_reach/spare_reach.rpt
 
 # the top's static drop with each partition's current on its own supply pins, from the cells'
 # power of the top's sign-off run; the negative run at ten times the power must fail
