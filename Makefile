@@ -38,26 +38,33 @@ model:
 
 include scripts/handoff.mk
 
-# Every level from its sources to GDS and a whole sign-off run, one run at a time because a run
-# takes most of the memory: each partition and its revision by ECO, with their checks, then the
-# top, flat timing of the hierarchy, the top's revision and the revision's flat timing, so that the
-# top's runs find the partitions' runs done. A failing level does not stop the others; the exit
-# status tells.
+# Every level from its sources to GDS and a whole sign-off run with the release bars, one run at a
+# time because a run takes most of the memory: each partition, its revision by ECO and, for the
+# predictor, its metal-only fix, with their checks, then the top, flat timing of the hierarchy, the
+# top's revision and the top with the fixed predictor, each with its flat timing, so that the top's
+# runs find the partitions' runs done. A failing level does not stop the others; the exit status tells.
 SIGNOFF_PARTITIONS := $(filter-out ldq_top,$(LEVELS))
+SIGNOFF_FLAGS ?= --record --release
 .PHONY: signoff
 .NOTPARALLEL: signoff
 signoff:
 	@status=0; \
 	for level in $(SIGNOFF_PARTITIONS) ldq_top; do \
 		$(MAKE) --no-print-directory handoff-$$level || status=1; \
-		signoff run signoff/$$level.toml -j $(THREADS) --record || status=1; \
+		signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) --no-print-directory checks-$$level || status=1; \
 		if [ $$level = ldq_top ]; then $(MAKE) --no-print-directory -k flat || status=1; fi; \
 		$(MAKE) --no-print-directory handoff-eco-$$level || status=1; \
-		signoff run signoff/$${level}_eco.toml -j $(THREADS) --record || status=1; \
+		signoff run signoff/$${level}_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) --no-print-directory checks-eco-$$level || status=1; \
+		if [ $$level = ldq_top ]; then $(MAKE) --no-print-directory -k flat-eco || status=1; fi; \
+		if [ $$level != ldq_bank ]; then \
+			$(MAKE) --no-print-directory metal-rtl metal-$$level || status=1; \
+			signoff run signoff/$${level}_metal.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+		fi; \
 	done; \
-	$(MAKE) --no-print-directory -k flat-eco || status=1; \
+	$(MAKE) --no-print-directory handoff-metal metal-negative || status=1; \
+	$(MAKE) --no-print-directory -k flat-metal || status=1; \
 	exit $$status
 
 # routed pictures of every level, small enough for the run records
@@ -65,6 +72,17 @@ signoff:
 pictures: $(foreach level,$(LEVELS),build/$(level)/routed.png)
 build/%/routed.png: build/%/final.gds flow/lib/routed_picture.py
 	klayout -zz -r flow/lib/routed_picture.py -rd gds=$< -rd png=$@
+
+# the metal-only fix's RTL: the frozen RTL with the fix's patch, in a copy
+METAL := build/metal
+.PHONY: metal-rtl
+metal-rtl: $(METAL)/rtl/patched
+$(METAL)/rtl/patched: $(wildcard rtl/*.sv rtl/macros/*.sv) eco/metal/read_window.patch
+	rm -rf $(METAL)/rtl
+	mkdir -p $(METAL)
+	cp -r rtl $(METAL)/rtl
+	patch -s -p1 -d $(METAL) < eco/metal/read_window.patch
+	touch $@
 
 # the test command of the README and of CI
 .PHONY: ci
@@ -76,4 +94,6 @@ include tools/tools.mk
 include tools/equiv.mk
 include tools/flat.mk
 include tools/eco.mk
+include tools/metal.mk
 -include scripts/checks.mk
+
