@@ -4,6 +4,7 @@ Design review
 The plan was reviewed against the requirements before any design work, by working concrete cases through it and recomputing its budgets.
 Rows R1 to R11 are the faults that this review showed, each with its failing case.
 Rows C1 to C5 came from a second review of the plan.
+Rows M1 to M4 came from the review of the plan's metal-only change, which was read against the requirements, the design of release 1.1 and sign-off's notes on ECOs and frozen checks.
 Every fix is now in the Specification and, where it is seen at the ports, in the Interface.
 Results are those of the sign-off bench run at commit fc5ca15 (all ten testbench runs pass) and of the runs recorded in runs/.
 
@@ -96,3 +97,23 @@ Results are those of the sign-off bench run at commit fc5ca15 (all ten testbench
      - medium
      - The two changes are merged into one row write.
      - testbench run test=train, passed
+   * - M1
+     - The read timer is four bits wide and the predictor held no free flip-flop, so the read window of 32 cycles could not be made by metal only on release 1.1. Adding spares re-places, re-clocks and re-routes every level, so the masks, the six sign-off results and the revision of release 1.1 no longer apply.
+     - high
+     - The base is laid again with spare cells as a new base (Specification, section Spare cells), and every level and the revision are signed off again on it. The fix is made by metal only from that base, and the top's database is the new base's, unchanged by the fix.
+     - sign-off runs of ldq_bank, ldq_pred, ldq_top and their revisions on the new base, then of ldq_pred_metal and ldq_top_metal (runs/signoff.csv)
+   * - M2
+     - The spare pitch came from the wire-slew table, whose driver is a BUFx4. A spare NAND2xp5 at SS gives about 69 ps into 2.9 fF and about 250 ps into the 11.4 fF of 60 um of M4, and a metal-only fix can add no repeater, so a fix net half a grid cell long fails the 70 ps and 90 ps limits.
+     - high
+     - Each spare master's reach comes from the wire-slew script with that master as driver on the level's own layers, and each cluster has a BUFx4f for the distances that its gates cannot cover.
+     - the reach table of the Specification, section Spare cells (make spare-reach), and the fix's nets in ldq_pred_metal's electrical check
+   * - M3
+     - A 12 um grid gives about 105 clusters of 1.46 um2 in the predictor and 90 in a bank, about one point of utilization, against 62.0% and 55.9% with no room to grow the outlines. Recovering that much means some 10,000 downsized cells on a predictor with +11.8 ps of setup slack and +5.8 ps flat.
+     - high
+     - Clusters stand beside the control logic that a fix is likely to touch, with a sparse grid elsewhere, and the set's size follows from the area that a trial recovery frees, judged on flat timing as well.
+     - utilization with spares in (make checks, bank 56.0% and predictor 60.4%), the trial recovery of the Specification, section Spare cells, and flat timing of the new base (make flat)
+   * - M4
+     - The incremental detailed route also moves neighbouring nets and clock trunks despite FIXED wires. The frozen clock_tree and base_layers checks compare cells, not wires, so a rerouted clock trunk near the training control would pass unseen and the list of changed masks would grow.
+     - medium
+     - The fix's nets are routed in a router run of their own from the DEF, with every other net held as special wiring, and spliced back, and a goal holds ldq_pred_metal's nets_rerouted to the fix's own nets.
+     - ldq_pred_metal's frozen check and its nets_rerouted goal (15), the splice's own comparison against the base DEF, and the list of changed masks in the hand-off (make handoff-metal)

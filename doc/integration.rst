@@ -62,6 +62,19 @@ The views leave the following to the chip:
 - Routing to each pin at its edge (section Pins) on the layer that the LEF gives it. The top's obstructions cover M1 to M7, so the chip routes over the block only above M7.
 - The two clk cycles of the load-result bus from lrb_in\_ to lrb_out\_, which count in the load-store unit's load-to-use latency (section Load-result bus).
 
+Metal-only fix
+--------------
+
+The next stepping's training read window of 32 cycles, in place of 16 (Interface, section Training timing), is a metal-only fix of the predictor on the base with spare cells.
+Nothing else seen at the block's ports changes.
+Diffusion, poly, implants, every cell in its place and the fill stay as in the base, and the masks that change are M1 to M5 and V1 to V4.
+The fix's abstract equals the base's pin for pin, so neither the top's layout nor the chip's floorplan changes, and the block with the fix is the base ldq_top with the fixed predictor inside it.
+
+``make handoff-metal`` puts the fixed predictor's views in build/handoff/metal/ldq_pred, in the same files as the table above, with scripts/ holding the RTL patch and the fix's scripts.
+It adds abstract_check.txt, which shows the LEF equal to the base's, masks.txt, the layers whose shapes differ between the base's GDS and the fixed GDS with the shapes removed and added on each, and fix_nets.txt, the 15 nets that the fix changed.
+build/handoff/metal/ldq_top/ldq_top.gds is the top's GDS with the fixed predictor merged in.
+The top's other views are those of the base, since its netlist and layout are unchanged.
+
 Pins
 ----
 

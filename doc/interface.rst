@@ -384,10 +384,10 @@ Training timing
 Cycles here are clk cycles counted as at the ports.
 The hand-off of a flush visible in cycle *f* enters the queue at the edge that ends cycle *f+1*.
 A training leaves the queue in the first cycle *x*, from *f+2* on, in which no training is in progress and no walk is running or due.
-Its read window is cycles *x+1* to *x+16*. In a cycle *c* of the window bank *k* is free when the group accepted in cycle *c-1* (then in D1) leaves it free.
+Its read window is cycles *x+1* to *x+W*, where the window length *W* is 16 cycles in the base and 32 cycles with the metal-only fix of the next stepping (Integration notes, section Metal-only fix). In a cycle *c* of the window bank *k* is free when the group accepted in cycle *c-1* (then in D1) leaves it free.
 When both rows are in one bank the load's row is read first.
 With its last read in cycle *c*, a training decides in cycle *c+3* and writes at the edges that end cycles *c+6* and, for a second row in the same bank, *c+7*, so dsp_ready is low in cycles *c+5* and *c+6*.
-A training ends in the cycle of its last write, in cycle *c+3* when it writes nothing, or in cycle *x+16* when it is dropped. The next training can leave the queue in the cycle after.
+A training ends in the cycle of its last write, in cycle *c+3* when it writes nothing, or in cycle *x+W* when it is dropped. The next training can leave the queue in the cycle after.
 When a walk and a training could both start in one cycle, the walk goes first.
 
 Clear walk

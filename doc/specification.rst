@@ -480,6 +480,122 @@ They bound no supply domain and no keep-out that the chip relies on, and they ar
 The revision keeps every base cell where it stands, so the fenced registers stay in their bands, and it removes the fences from its own database before the repair.
 Its new hold buffers and repeaters may then stand in any free site, inside a band or beside it, because a cell outside a fence cannot stand in it and a full band had left the top's hold buffers 177 sites short.
 
+Spare cells
+-----------
+
+Every level carries spare cells, so that a later functional fix can be made by metal only, with the base layers (diffusion, poly, implants, every cell in its place and the fill) unchanged.
+They stand in clusters of one row, each with its own tie cell.
+
+==========  =============================================================================  ============  ========
+Cluster     Cells                                                                          Width         Area
+==========  =============================================================================  ============  ========
+control     TIELOx1, 2 INVx1, 2 NAND2xp5, 2 NOR2xp33, AOI21xp5, OAI21xp5, XOR2xp5,         5.994 um      1.62 um2
+            XNOR2xp5, BUFx4f, 2 SDFHx1
+grid        TIELOx1, INVx1, NAND2xp5, NOR2xp33, AOI21xp5, OAI21xp5, XOR2xp5, BUFx4f,      3.564 um      0.96 um2
+            SDFHx1
+==========  =============================================================================  ============  ========
+
+Every spare is LVT (the _ASAP7_75t_L masters), because a fix can add no repeater and the LVT gates reach 20 to 50% further than the RVT ones.
+The flip-flop is the design's own scan flop, SDFHx1.
+
+Control clusters stand beside the logic that a fix is most likely to touch, at the mean place of its registers after the first global placement.
+The grid spreads the rest over the core, one cluster at the centre of each cell of the grid, on the nearest free span within 20 um.
+Grid points with no free span within that distance, over a macro or a partition, get no cluster.
+
+==========  ================================================================  =========  =======  ========  =====
+Level       Control clusters                                                  Grid       Placed   Cells     Area
+==========  ================================================================  =========  =======  ========  =====
+ldq_pred    training control (2), clear walk (1)                              40 um      3 + 6    96        10.6 um2
+ldq_bank    violation select (vio_*), allocation (al_*)                       40 um      2 + 8    100       10.9 um2
+ldq_top     APB unit, picker                                                  60 um      2 + 21   217       23.4 um2
+==========  ================================================================  =========  =======  ========  =====
+
+The predictor carries two control clusters beside the training control, since its read timer and row reads are the logic that the next stepping changes (section Metal-only change).
+The top's grid clusters stand in the strips, the channels and the west column.
+
+Placement and ties
+~~~~~~~~~~~~~~~~~~
+
+Spares are placed after the first global placement, on free sites of a row clear of taps, macros with their halos and hard blockages, and fixed there, so the timing-driven placement and the repairs work around them.
+A cluster that falls inside a fence joins it.
+Every gate input is tied low through the cluster's tie cell, gate outputs are left open, and gates, tie cells and tie nets are dont_touch.
+The flip-flops' clock pins are on the clock root and their data inputs tied low, and they are left free until the tree is built, so that they are sinks of the base tree and a fix that uses one changes no clock net.
+They are then set dont_touch as well.
+The revision leaves every spare where it stands.
+
+Spare flip-flops are in the scan chains, stitched by place like every other register.
+A fix that uses one drives its data input and reads its QN, while its scan input, scan enable and the QN's wire to the next scan input stay, so the chain keeps its length and order, and the fix's register is scanned like any other.
+
+Reach
+~~~~~
+
+A metal-only fix can add no repeater, so each spare master's reach is the longest wire that it drives unbuffered within the revision's data-net transition limit of 70 ps at SS.
+It is found by the wire-slew script (``make spare-reach``) with the master as driver, its input at 40 ps, a NAND2xp5 input as load and the platform's resistance and capacitance per um for each layer, as a ladder of 20 sections.
+A gate drives from its slowest input and a flip-flop from CLK.
+Via resistance, pin access and coupling are not modelled.
+
+====================  =====  =====  =====  =====  =====  =====
+Master (LVT)          M2     M3     M4     M5     M6     M7
+====================  =====  =====  =====  =====  =====  =====
+INVx1                 25     30     25     27     27     32
+NAND2xp5              15     18     15     17     16     19
+NOR2xp33              7      8      6      7      7      8
+AOI21xp5              11     13     11     12     11     14
+OAI21xp5              11     13     11     12     12     14
+XOR2xp5, XNOR2xp5     10     12     10     11     11     13
+SDFHx1                22     26     22     24     24     28
+BUFx4f                65     79     83     91     100    114
+====================  =====  =====  =====  =====  =====  =====
+
+Reach in um.
+A fix net longer than its gate's reach on M2 and M4 is driven through the cluster's BUFx4f, which the gate then drives from within 4 um (NOR2xp33) or 7 um (every other master).
+A point of a 40 um grid cell lies within 28 um of the cell's centre and its cluster within 20 um of that, so within 48 um, and at the top's 60 um pitch within 62 um, both inside the BUFx4f's 65 um on M2.
+For comparison, a NAND2xp5 at SS gives 273 ps (RVT) and 222 ps (LVT) at the far end of 60 um of M4, so a grid pitched by a BUFx4 table would not serve a gate-driven fix net.
+
+Area
+~~~~
+
+Spares count as cells, so the utilization targets (banks 56%, predictor 62%) hold with them in.
+The outlines stay as they are, since their die-area goals leave no room.
+A trial recovery (``repair_timing -recover_power 100`` after the tree, aiming at zero setup slack on the placement's estimate) freed 21.6 um2 of a bank (0.3%, bank run 13, 3.2 ps of that estimate's worst slack given up) and 48 um2 of the predictor (0.55%, on the release 1.1 database).
+Either covers its level's spares about twice over.
+Laid again with spares and no recovery, the bank reached 56.0% (55.98%, 7,273 um2 of cells and taps over 12,993 um2, bank run 13) and the predictor 60.4% (8,985 um2 over 14,883 um2, predictor run 17), so the flow applies no recovery and the base's flat timing is unchanged by it.
+The bank's spares take 0.08 points of utilization and the predictor's 0.07.
+
+Metal-only change
+-----------------
+
+The next stepping lengthens the training read window from 16 to 32 cycles (Interface, section Training timing), so that fewer trainings are dropped while dispatch keeps the load's or the store's SSIT bank busy.
+It is made by metal only on the base with spare cells: every cell, its place and the fill stay, and only wires and vias change.
+The extended-lifetime revision does not carry the change.
+
+The changed RTL is one patch, eco/metal/read_window.patch, which ``make metal-rtl`` applies to a copy of rtl/, so the frozen RTL still builds the base.
+In it the read timer of u_pred.u_ctrl gains a fifth bit and the window's end compares at 31.
+The changed RTL is synthesized as the base is (build/metal/ldq_pred/synth.v), and the fix's logic is taken from that synthesis and mapped by hand onto the spares of the training control's first cluster, spare_training0.
+
+=====================  ===========================  ==================================================
+Spare                  Function                     Inputs
+=====================  ===========================  ==================================================
+sdfhx10 (SDFHx1)       read timer bit 4 (t4)        D from oai21xp50, QN is t4 low
+nor2xp330              carry t0 t1 t2 t3            the base's OR of t0 to t2 low, t3 low
+xnor2xp50              t4 ^ carry                   carry, t4 low
+nand2xp50              not (READ and t4 ^ carry)    the base's read term, xnor2xp50
+nand2xp51              not (R and s1)               the base's reset term and training state bit 1
+oai21xp50              next t4                      nand2xp51 or t4 low, and nand2xp50
+nor2xp331              window end and t4            the base's window compare (low when the end is reached), t4 low
+invx10                 new window compare           nor2xp331, to every load of the old compare
+=====================  ===========================  ==================================================
+
+The base's bit 3 loads (R and s1 and t3) or (READ and (t3 ^ t0 t1 t2)), where R is the state register's reset term and READ the read state with R, and bit 4 repeats that with t4 and the carry of the four lower bits.
+eco/metal/fix.tcl finds the base's signals by structure, from bit 3's next-state gate (an AO32), its XOR and the OR3 of the window compare, and stops if the base differs from that.
+The edit changes 15 nets: 7 new ones, the 6 base nets that gain or lose loads, the used flop's output and the cluster's tie net.
+
+The 15 nets are routed in a router run of their own from the DEF, with every other net of the predictor (71,547 nets, 1.79 million shapes) held as special wiring, so the router moves no other wire, and their new wiring is spliced into the edited DEF (eco/metal/route_fix.tcl and eco/metal/splice.py).
+The splice compares the result with the base DEF and fails if any line outside the 15 nets differs.
+The router reported no violation and no open net, and a check of the whole spliced layout found none.
+The masks that change are M1 to M5 and V1 to V4, where M1 and V1 change only under the new vias to the spares' pins.
+The abstract is the base's, pin for pin, so the top's own layout is unchanged, and the top with the fixed predictor is the base top's database with the fixed predictor's GDS and timing views.
+
 Sizing
 ------
 

@@ -76,3 +76,6 @@ run,level,stage,recorded_in,outline_um,utilization_pct,wns_ps,tns_ps,hold_ps,ove
 45,ldq_top,route,ae03845,494.10x197.64,,+23.5,0,+8.2,,0,4338,29038,M7 straps 0.288 um alternating at 2.7 um over bank run 11 and predictor run 16: clock networks at most 47.7 ps at SS; clock 19.1 ps from the mean; hold buffers 6.98%; sign-off drop 0.71% (VDD) and 0.56% (VSS) in a partial run
 46,ldq_top,route,64360dc,494.10x197.64,,+27.5,0,+8.1,,0,4174,27206,tree cells 70 um apart: insertion delay 422 ps at SS (571 in run 45); clock networks at most 51.8 ps; clock 17.7 ps from the mean; hold buffers 4.26%
 46,ldq_top,eco,3d9d717,494.10x197.64,,+32.0,0,+3.3,,0,4197,27463,revision on top run 46 mending only the hold ends that miss: 0.95% touched (257 added 1 resized); 0 of 270 clock-tree cells changed; 0 pins over their slew limit on the open extraction (4.94% touched with padding, on ae03845 with 70 um)
+13,ldq_bank,route,80f141e,177.12x77.76,56,+50.1,0,+11.2,none,0,7230,54591,new base with spare cells: 2 control and 8 grid clusters (100 cells); utilization 56.0% (55.98%); hold buffers 3.00%
+17,ldq_pred,route,80f141e,100.55x181.98,60,+2.0,0,+8.3,188 gcell edges over the adjusted capacity by 192 tracks (all with free tracks),0,8884,70473,new base with spare cells: 3 control and 6 grid clusters (96 cells); utilization 60.4%; hold buffers 1.42%
+47,ldq_top,route,80f141e with bank run 13 and predictor run 17,494.10x197.64,,+32.4,0,+8.3,152 gcell edges over the adjusted capacity by 158 tracks (all with free tracks),0,4235,28982,new base with spare cells: 2 control and 21 grid clusters (217 cells); hold buffers 5.28%
