@@ -104,6 +104,7 @@ class ldq_ref;
   bit     rst_prev;
   bit     verbose;
   string  error;
+  int     read_window;
 
   // load queue
   entry_t lq[4][ENTRIES];
@@ -178,6 +179,7 @@ class ldq_ref;
     rst_r0 = -1;
     rst_prev = 1;
     seq_next = 1;
+    read_window = 16;
     apb_ctrl = 32'h3;
     apb_interval = 32'h0001_0000;
     settings[S_CTRL] = '{32'h3, 32'h3, 0, 0};
@@ -624,9 +626,9 @@ class ldq_ref;
       return;
     end
     if (!tq[0].read_done) begin
-      if (t >= longint'(tq[0].leave) + 1 && t <= longint'(tq[0].leave) + 16)
+      if (t >= longint'(tq[0].leave) + 1 && t <= longint'(tq[0].leave) + read_window)
         train_read(t);
-      if (!tq[0].read_done && t == longint'(tq[0].leave) + 16)
+      if (!tq[0].read_done && t == longint'(tq[0].leave) + read_window)
         train_end(t, 1);
       return;
     end

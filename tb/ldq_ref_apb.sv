@@ -214,6 +214,12 @@ class ldq_ref_apb;
         int index;
         index = (paddr - 8'h0c) / 4;
         window(now, lo, hi, zero_ok);
+        // The clk snapshot is taken before ack crosses two pclk stages, is copied at the next pclk edge
+        // and reaches prdata one edge later, so a counter read is at least 3.5 pclk cycles old. The
+        // window ends 3 pclk cycles back, which leaves half a cycle of margin.
+        hi = clk_side.cycle_at(now - 3.0 * PCLK_NS);
+        if (hi < lo)
+          hi = lo;
         clk_side.counter_range(index, lo, hi, vmin, vmax, czero);
         if (!(prdata >= vmin && prdata <= vmax) && !((zero_ok || czero) && prdata == 0))
           return $sformatf("apb: counter %02h read %0d, expected %0d..%0d from clk cycles %0d..%0d", paddr, prdata, vmin, vmax, lo, hi);

@@ -101,6 +101,7 @@ module ldq_tb;
   ldq_core core;
   string test;
   int seed;
+  int read_window;
   longint cyc;
   longint max_cycles;
   event cyc_ev;
@@ -113,6 +114,8 @@ module ldq_tb;
 
   bit acc_hist[longint];
   bit [7:0][9:0] acc_rob[longint];
+  longint ready_low;
+  bit [31:0] reg_read[9];
 
   // figures
   bit measuring;
@@ -158,6 +161,8 @@ module ldq_tb;
     msg = model.compare(cyc, o);
     if (msg != "")
       fail(msg);
+    if (model.out_known(cyc) && !o.dsp_ready)
+      ready_low++;
 
     // a wait tag names a store older than its own slot
     for (int k = 0; k < 8; k++)
@@ -278,9 +283,8 @@ module ldq_tb;
   endtask
 
   task automatic read_all();
-    bit [31:0] v;
     for (int a = 0; a <= 8'h20; a += 4)
-      apb_read(a, v);
+      apb_read(a, reg_read[a / 4]);
   endtask
 
   // resets at their minimum lengths
@@ -767,6 +771,129 @@ module ldq_tb;
     wait_cycles(30);
   endtask
 
+  localparam int WINDOW_BUSY = 24;
+  localparam int DROP_READS = 6;
+  bit reading;
+  bit reader_on;
+
+  // A training whose load bank is held by dispatch up to cycle x+busy, where x is the cycle in which it
+  // leaves the queue. It must be dropped exactly when busy is at least the read window.
+  task automatic window_case(int busy, bit [42:0] base);
+    kinds_t k;
+    ldq_instr st;
+    ldq_instr lo;
+    bit [31:0] trains[2];
+    bit [31:0] drops[2];
+    longint leave;
+    longint low;
+    bit drop_due;
+    bit waited;
+    string seen;
+    string load_seen;
+
+    // a counter read can be two handshake round trips old
+    while (model.training_busy())
+      @(cyc_ev);
+    wait_pclk(12);
+    apb_read(8'h14, trains[0]);
+    apb_read(8'h18, drops[0]);
+
+    // store in bank 3 and a younger load in bank 5, both on fresh rows
+    empty_kinds(k);
+    k[3] = 2;
+    group(k, base);
+    st = slot_of(3);
+    empty_kinds(k);
+    k[5] = 1;
+    group(k, base + 43'h100);
+    lo = slot_of(5);
+    ldx(lo, granule(), 8'hff);
+    wait_cycles(8);
+
+    // groups accepted in cycles x to x+busy-1 hold bank 5 in cycles x+1 to x+busy
+    low = ready_low;
+    core.fixed_kind = '{-1, -1, -1, -1, -1, 2, -1, -1};
+    core.fixed_base = 43'hc00;
+    core.fixed_group = 1;
+    sta(st, lo.addr, 8'hff);
+    while (!(model.training_busy() && model.tq[0].started))
+      @(cyc_ev);
+    leave = longint'(model.tq[0].leave);
+    for (longint c = leave; c < leave + busy; c++) begin
+      while (cyc <= c)
+        @(cyc_ev);
+      if (!(acc_hist.exists(c) && acc_hist[c]) || core.last_squash >= leave)
+        fail($sformatf("read window case: bank 5 not held in cycle %0d, the training left the queue in %0d", c + 1, leave));
+    end
+    core.fixed_group = 0;
+    wait_cycles(read_window + 20);
+    low = ready_low - low;
+    wait_pclk(12);
+    apb_read(8'h14, trains[1]);
+    apb_read(8'h18, drops[1]);
+
+    // the pair again: the load waits for the store only if the rows were written
+    empty_kinds(k);
+    k[3] = 2;
+    group(k, base);
+    st = slot_of(3);
+    wait_cycles(4);
+    empty_kinds(k);
+    k[5] = 1;
+    group(k, base + 43'h100);
+    waited = 0;
+    repeat (10) begin
+      @(cyc_ev);
+      if (dsp_wait_valid[5] && dsp_wait_rob[50 +: 10] == st.rob)
+        waited = 1;
+    end
+
+    drop_due = busy >= read_window;
+    load_seen = "does not wait";
+    if (waited)
+      load_seen = "waits";
+    seen = $sformatf("TRAIN_COUNT %0d to %0d, TRAIN_DROP_COUNT %0d to %0d, %0d SSIT write cycles, the load %s",
+                     trains[0], trains[1], drops[0], drops[1], low, load_seen);
+    if (drop_due && (trains[1] != trains[0] || drops[1] != drops[0] + 1 || low != 0 || waited))
+      fail($sformatf("read window case, bank busy %0d cycles with a window of %0d: the training must be dropped, %s",
+                     busy, read_window, seen));
+    if (!drop_due && (trains[1] != trains[0] + 1 || drops[1] != drops[0] || low == 0 || !waited))
+      fail($sformatf("read window case, bank busy %0d cycles with a window of %0d: the training must complete, %s",
+                     busy, read_window, seen));
+    if (model.verbose)
+      $display("read window case, bank busy %0d cycles with a window of %0d: %s", busy, read_window, seen);
+    wait_cycles(60);
+  endtask
+
+  // read window: past its middle, and a bank freed in its last cycle and just after it
+  task automatic test_read_window();
+    wait_walk_end();
+    directed_on();
+    window_case(WINDOW_BUSY, 43'h3a00);
+    window_case(read_window - 1, 43'h3c00);
+    window_case(read_window, 43'h3e00);
+
+    // Trainings are dropped while TRAIN_DROP_COUNT is read back to back, so that a counter copy newer
+    // than its handshake allows is seen.
+    reading = 1;
+    reader_on = 1;
+    fork
+      begin
+        bit [31:0] v;
+        while (reading)
+          apb_read(8'h18, v);
+        reader_on = 0;
+      end
+    join_none
+    for (int i = 0; i < DROP_READS; i++)
+      busy_bank_case(read_window + 12, 43'h4000 + 43'h200 * i);
+    reading = 0;
+    while (reader_on)
+      @(cyc_ev);
+    drain();
+    read_all();
+  endtask
+
   // SSIT training: decisions, merged and split writes, free banks, drops, stale sets, enables
   task automatic test_train();
     kinds_t k;
@@ -792,7 +919,8 @@ module ldq_tb;
 
     // R4: the load's bank busy for some cycles after the hand-off, then free, and busy past the window
     busy_bank_case(4, 43'ha04);
-    busy_bank_case(28, 43'ha28);
+    busy_bank_case(read_window + 12, 43'ha28);
+    window_case(WINDOW_BUSY, 43'h3a00);
 
     // R5: a stale dispatch-time set
     begin
@@ -1185,6 +1313,8 @@ module ldq_tb;
              win_cycles, win_offered, win_accepted, win_written, win_ops);
     drain();
     read_all();
+    $display("counters: TRAIN_COUNT %0d, TRAIN_DROP_COUNT %0d, TRAIN_STALE_COUNT %0d with a read window of %0d",
+             reg_read[5], reg_read[6], reg_read[7], read_window);
   endtask
 
   int age_starts[4] = '{28, 53, 14, 42};
@@ -1687,6 +1817,7 @@ module ldq_tb;
       "entries": test_entries();
       "sets": test_sets();
       "full_squash": test_full_squash();
+      "read_window": test_read_window();
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask
@@ -1696,12 +1827,17 @@ module ldq_tb;
       test = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("read_window=%d", read_window))
+      read_window = 16;
     void'($urandom(seed));
     pclk_offset = 0.1 + $urandom_range(9700, 0) / 1000.0;
     max_cycles = 20000;
     model = new();
     model.clk_period = period_ns > 0 ? period_ns : 0.9009;
     model.verbose = $test$plusargs("verbose");
+    model.read_window = read_window;
+    if (read_window < 1)
+      fail($sformatf("read window of %0d cycles", read_window));
     apb_model = new(model);
     core = new(model);
     rst_drive = 0;
