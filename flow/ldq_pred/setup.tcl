@@ -67,6 +67,7 @@ set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_clock_by_arrival 1
 set macro_clock_reach 90.0
 set macro_clock_trials 6
+set macro_clock_max_slew 45.0
 
 # spare cells
 # Control clusters stand beside the training control, where the read timer and the row reads

@@ -520,23 +520,49 @@ proc hang_by_arrival {buffer root macro_pin} {
     lappend candidates [list $net $error]
   }
 
-  # the best few, measured
+  # The best few that keep the net's pins within the slew bound, measured in order of their
+  # estimated arrival. A net within the bound is taken before any other, since two such inputs on
+  # one leaf net reached 72 ps at SS after routing (predictor run 17).
   set best [$input getNet]
   set best_error [expr {abs([pin_arrival $macro_pin] - $::register_mean_arrival)}]
-  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 $::macro_clock_trials-1] {
+  set best_slew [net_input_slew $best]
+  set fitting 0
+  foreach candidate [lsort -real -index 1 $candidates] {
+    if {$fitting >= $::macro_clock_trials} { break }
     $input disconnect
     $input connect [lindex $candidate 0]
     estimate_parasitics -placement
     set error [expr {abs([pin_arrival $macro_pin] - $::register_mean_arrival)}]
-    if {$error < $best_error} {
+    set slew [net_input_slew [lindex $candidate 0]]
+    set fits [expr {$slew <= $::macro_clock_max_slew}]
+    incr fitting $fits
+    set best_fits [expr {$best_slew <= $::macro_clock_max_slew}]
+    if {($fits && !$best_fits) || ($fits == $best_fits && $error < $best_error)} {
       set best [lindex $candidate 0]
       set best_error $error
+      set best_slew $slew
     }
   }
   $input disconnect
   $input connect $best
-  puts [format "%s hangs on %s, %.1f ps from the registers' mean arrival of %.1f ps" \
-    [$buffer getName] [$best getName] $best_error $::register_mean_arrival]
+  puts [format "%s hangs on %s, %.1f ps from the registers' mean arrival of %.1f ps, %.1f ps of slew on the net" \
+    [$buffer getName] [$best getName] $best_error $::register_mean_arrival $best_slew]
+}
+
+# worst estimated slew at the net's sink pins, in ps
+proc net_input_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    foreach side {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $side]
+      if {[string is double -strict $slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+  }
+  return $worst
 }
 
 proc leaf_drivers {root} {
