@@ -38,8 +38,10 @@ model:
 
 include scripts/handoff.mk
 
-# Every level from its sources to GDS and a whole sign-off run with the release bars, one run at a
-# time because a run takes most of the memory: each partition, its revision by ECO and, for the
+# Every level from its sources to GDS and a whole sign-off run with the release bars. The layouts
+# are built first, side by side where their inputs allow, since the top's layout reads the
+# partitions' views by content only. Sign-off runs go one at a time because a run takes most of
+# the memory: each partition, its revision by ECO and, for the
 # predictor, its metal-only fix, with their checks, then the top, flat timing of the hierarchy, the
 # top's revision and the top with the fixed predictor, each with its flat timing, so that the top's
 # runs find the partitions' runs done. A failing level does not stop the others; the exit status tells.
@@ -49,6 +51,9 @@ SIGNOFF_FLAGS ?= --record --release
 .NOTPARALLEL: signoff
 signoff:
 	@status=0; \
+	$(MAKE) --no-print-directory -j 2 $(addprefix views-,$(SIGNOFF_PARTITIONS)) || status=1; \
+	$(MAKE) --no-print-directory -j 4 views-ldq_top $(addprefix eco-,$(SIGNOFF_PARTITIONS)) metal-ldq_pred || status=1; \
+	$(MAKE) --no-print-directory -j 2 eco-ldq_top metal-ldq_top || status=1; \
 	for level in $(SIGNOFF_PARTITIONS) ldq_top; do \
 		$(MAKE) --no-print-directory handoff-$$level || status=1; \
 		signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \

@@ -28,11 +28,15 @@ expect_failure() {
 
 levels="ldq_bank ldq_pred ldq_top"
 
+# the metal-only fix's RTL, a patched copy that the bench and the fix's synthesis read
+step metal-rtl make --no-print-directory metal-rtl
+
 # function checks on the RTL, beside the layout
 ( for level in $levels; do
     step "bench-$level" make --no-print-directory "bench-$level"
   done
   step mutants-ldq_top signoff run signoff/ldq_top.toml -j 4 --out build/ci/mutants --only mutants
+  step bench-ldq_pred_metal signoff run signoff/ldq_pred_metal.toml -j 4 --out build/ci/bench_metal --only lock,design,bench
   echo "$passed $failed" > build/ci/bench.count ) > build/ci/bench.out 2>&1 &
 bench_job=$!
 
@@ -46,6 +50,8 @@ done
 bank_job=$!
 step route-ldq_pred make --no-print-directory pnr-ldq_pred PNR_THREADS=4
 step views-ldq_pred make --no-print-directory views-ldq_pred PNR_THREADS=4
+# the metal-only fix on the routed predictor: edits, routing with the other nets held, splice and check
+step metal-ldq_pred make --no-print-directory metal-ldq_pred PNR_THREADS=4
 wait "$bank_job"
 cat build/ci/bank.out
 read -r bank_passed bank_failed < build/ci/bank.count
@@ -60,6 +66,7 @@ step routed-negative expect_failure python3 scripts/check_routed.py --pending /d
 step routed-unconstrained-negative expect_failure python3 scripts/check_routed.py --pending /dev/null tests/cases/routed_unconstrained/ldq_top
 step floorplan make --no-print-directory checks-floorplan
 step checks-negative make --no-print-directory checks-negative
+step metal-negative make --no-print-directory metal-negative
 
 # constraints on the placed databases, then equivalence of the routed netlists
 for level in $levels; do
@@ -68,6 +75,7 @@ done
 for level in $levels; do
   step "equiv-$level" make --no-print-directory "equiv-$level"
 done
+step equiv-metal make --no-print-directory equiv-metal
 
 wait "$bench_job"
 cat build/ci/bench.out

@@ -260,6 +260,11 @@ foreach name $changed {
 foreach {name inst} [array get taken] {
   $inst setDoNotTouch 1
 }
+# the used flop stands for the RTL's bit 4, which the equivalence check pairs by name
+set map [open $build_dir/register_map.txt w]
+puts $map "[$flop getName] u_ctrl.read_timer\[4\]\$_SDFFE_PP0P_"
+close $map
+
 set list [open $::env(FIX_NETS) w]
 puts $list [join [lsort $changed] \n]
 close $list
