@@ -1,7 +1,10 @@
 # synthesis of the metal-only fix's RTL, for its cone and for the equivalence check
 METAL_RTL_ldq_pred := $(patsubst rtl/%,$(METAL)/rtl/%,$(filter-out $(PACKAGE),$(RTL_ldq_pred)))
-$(METAL)/ldq_pred/synth.v: $(METAL)/rtl/patched tools/synth.tcl constraints/ldq_pred.sdc
+METAL_SYNTH_INPUTS = $(METAL)/rtl/ldq_pkg.sv $(METAL_RTL_ldq_pred) constraints/ldq_pred.sdc tools/synth.tcl
+$(METAL)/ldq_pred/synth.inputs: $(METAL)/rtl/patched FORCE
 	@mkdir -p $(@D)
+	@echo '$(call content,$(METAL_SYNTH_INPUTS))' | cmp -s - $@ || echo '$(call content,$(METAL_SYNTH_INPUTS))' > $@
+$(METAL)/ldq_pred/synth.v: $(METAL)/ldq_pred/synth.inputs
 	gatesyn tools/synth.tcl ldq_pred $(@D) $(METAL)/rtl/ldq_pkg.sv $(METAL_RTL_ldq_pred) > $(@D)/synth.log 2>&1 || \
 		{ tail -n 20 $(@D)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
@@ -17,7 +20,7 @@ metal_run = mkdir -p $(METAL_PRED)/logs && $(metal_env) $(2) \
 	{ grep -E 'ERROR|Error|unrouted net|pieces' $(METAL_PRED)/logs/$(1).log | tail -n 5; exit 1; }
 
 .PHONY: metal-ldq_pred
-metal-ldq_pred: $(METAL_PRED)/finish.odb $(METAL_PRED)/final.gds $(METAL_PRED)/ldq_pred.lef \
+metal-ldq_pred: $(METAL_PRED)/synth.v $(METAL_PRED)/finish.odb $(METAL_PRED)/final.gds $(METAL_PRED)/ldq_pred.lef \
 	$(METAL_PRED)/ldq_pred_fast.lib $(METAL_PRED)/ldq_pred_typical.lib
 
 $(METAL_PRED)/metal.inputs: build/ldq_pred/final.def FORCE
@@ -110,3 +113,20 @@ metal-negative: build/ldq_pred/final.gds build/ldq_bank/final.gds
 		--names $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp > $(METAL)/negative/layers.log 2>&1; then \
 		echo "FAIL metal-negative: the mask check passed another layout"; exit 1; fi
 	@echo "PASS metal-negative: the mask check fails on another layout ($$(grep -m1 FAIL $(METAL)/negative/layers.log))"
+
+# picture of the fix: its added wiring around the spares it uses
+.PHONY: metal-picture
+metal-picture: $(METAL_PRED)/fix.png
+$(METAL_PRED)/fix.png: build/ldq_pred/final.gds $(METAL_PRED)/final.gds $(METAL_PRED)/final.def eco/metal/fix_picture.py
+	klayout -zz -r eco/metal/fix_picture.py -rd base=build/ldq_pred/final.gds -rd fixed=$(METAL_PRED)/final.gds \
+		-rd def=$(METAL_PRED)/final.def -rd png=$@
+
+# the fixed predictor's routed netlist proved equal to the changed RTL
+.PHONY: equiv-metal
+equiv-metal: $(METAL_PRED)/finish.odb
+	@mkdir -p build/equiv/metal
+	awk 'NR == FNR { map[$$1] = $$2; next } ($$2 in map) { $$2 = "\\" map[$$2] " " } 1' $(METAL_PRED)/register_map.txt \
+		$(METAL_PRED)/final.v > build/equiv/metal/final_mapped.v
+	@EQUIV_DIR=build/equiv/metal EQUIV_LIBS="$(equiv_libs)" EQUIV_CLOCKS="$(equiv_clocks_ldq_pred)" EQUIV_BOXES="" \
+	EQUIV_SCAN=1 EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL=$(EQUIV_WALL) \
+	tools/equiv/check.sh ldq_pred build/equiv/metal/final_mapped.v $(METAL_PRED)/stages $(METAL)/rtl/ldq_pkg.sv $(METAL_RTL_ldq_pred)
