@@ -79,3 +79,6 @@ run,level,stage,recorded_in,outline_um,utilization_pct,wns_ps,tns_ps,hold_ps,ove
 13,ldq_bank,route,80f141e,177.12x77.76,56,+50.1,0,+11.2,none,0,7230,54591,new base with spare cells: 2 control and 8 grid clusters (100 cells); utilization 56.0% (55.98%); hold buffers 3.00%
 17,ldq_pred,route,80f141e,100.55x181.98,60,+2.0,0,+8.3,188 gcell edges over the adjusted capacity by 192 tracks (all with free tracks),0,8884,70473,new base with spare cells: 3 control and 6 grid clusters (96 cells); utilization 60.4%; hold buffers 1.42%
 47,ldq_top,route,80f141e with bank run 13 and predictor run 17,494.10x197.64,,+32.4,0,+8.3,152 gcell edges over the adjusted capacity by 158 tracks (all with free tracks),0,4235,28982,new base with spare cells: 2 control and 21 grid clusters (217 cells); hold buffers 5.28%
+18,ldq_pred,route,af4f35c,100.55x181.98,60,+0.6,0,+8.1,221 gcell edges over the adjusted capacity by 224 tracks (all with free tracks),0,8839,69499,memory clock buffers on upper-level tree nets within 45 ps on the estimate: clock networks at most 58.9 ps at SS (71.9 in run 17); utilization 60.1%
+1,ldq_pred,metal,2341cba on predictor run 17,100.55x181.98,60,+1.3,0,+8.3,,0,8884,70473,read window of 32 cycles by metal only: 15 nets changed onto 8 spares of spare_training0; 70547 other nets held; no router violation; masks M1-M5 and V1-V4
+2,ldq_pred,metal,00785fc on predictor run 18,100.55x181.98,60,+3.4,0,+8.1,,0,8839,69499,the same fix on run 18: 15 nets; 70573 other nets held; no router violation; frozen figures 0 cells added removed resized or moved and 15 nets rerouted

@@ -62,6 +62,11 @@ set setup_margin 40
 # hung on BUFx4 stages of 51 to 57 ps, the earliest on BUFx12f stages of about 32 ps, so the
 # tree takes the larger buffers only.
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# With the spares in, the tree's default clusters gave 546 leaf buffers and an eighth level, 262
+# to 276 ps of latency at the tree stage against 228 to 243 ps in release 1.1 (predictor runs 17
+# and 18), and the top's tree grew with it to keep the partitions' registers on its mean. Clusters
+# of up to 16 sinks keep seven levels (231 to 247 ps).
+set clock_sink_cluster_size 16
 # Each memory's clock buffer hangs on the tree net, within the reach, that brings its clock pin
 # nearest the registers' mean arrival, of the few best by estimate that are tried.
 set macro_clock_by_arrival 1

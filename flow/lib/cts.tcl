@@ -8,6 +8,9 @@ set tree_options {}
 if {[info exists clock_buffer_distance]} {
   lappend tree_options -distance_between_buffers $clock_buffer_distance
 }
+if {[info exists clock_sink_cluster_size]} {
+  lappend tree_options -sink_clustering_size $clock_sink_cluster_size
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_inverters \
   -max_slew $clock_max_slew -max_skew $clock_max_skew {*}$tree_options
 attach_macro_clocks $macro_clocks
