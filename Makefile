@@ -38,7 +38,7 @@ model:
 
 include scripts/handoff.mk
 
-# Every level from its sources to GDS and a whole sign-off run with the release bars. The layouts
+# Every level from its sources to GDS and a whole sign-off run, which records its figures. The layouts
 # are built first, side by side where their inputs allow, since the top's layout reads the
 # partitions' views by content only. Sign-off runs go one at a time because a run takes most of
 # the memory: each partition, its revision by ECO and, for the
@@ -46,7 +46,7 @@ include scripts/handoff.mk
 # top's revision and the top with the fixed predictor, each with its flat timing, so that the top's
 # runs find the partitions' runs done. A failing level does not stop the others; the exit status tells.
 SIGNOFF_PARTITIONS := $(filter-out ldq_top,$(LEVELS))
-SIGNOFF_FLAGS ?= --record --release
+SIGNOFF_FLAGS ?= --record
 .PHONY: signoff
 .NOTPARALLEL: signoff
 signoff:
@@ -70,6 +70,18 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory handoff-metal metal-negative || status=1; \
 	$(MAKE) --no-print-directory -k flat-metal || status=1; \
+	exit $$status
+
+# the release bars on every configuration, after make signoff, since a run with them compares its
+# figures with the record that make signoff wrote
+SIGNOFF_CONFIGS := ldq_bank ldq_bank_eco ldq_pred ldq_pred_eco ldq_pred_metal ldq_top ldq_top_eco ldq_top_metal
+.PHONY: release
+.NOTPARALLEL: release
+release:
+	@status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		signoff run signoff/$$config.toml -j $(THREADS) --release --out build/release/$$config || status=1; \
+	done; \
 	exit $$status
 
 # routed pictures of every level, small enough for the run records
