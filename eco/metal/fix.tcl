@@ -157,7 +157,7 @@ set reset_term [lindex $kept 0]
 foreach pin {B1 B2} {
   set net [pin_net $next3 $pin]
   set driver [gate_behind [$next3 findITerm $pin]]
-  if {[string match XOR2* [[$driver getMaster] getName]]} {
+  if {[regexp {^X(N)?OR2} [[$driver getMaster] getName]]} {
     set increment3 $driver
   } else {
     set reading $net
@@ -166,10 +166,11 @@ foreach pin {B1 B2} {
 if {![info exists increment3] || ![info exists reading]} {
   error "[$next3 getName]: no increment and read term among its B pins"
 }
+# the repairs may have turned the XOR of t3 low into an XNOR of t3
 set low3_net {}
 foreach pin {A B} {
   set net [pin_net $increment3 $pin]
-  if {[inversions_from $net [lindex $timer 3]] != 0} {
+  if {[inversions_from $net [lindex $timer 3]] < 0} {
     set low3_net $net
   }
 }
