@@ -73,10 +73,6 @@ set macro_clock_by_arrival 1
 set macro_clock_reach 90.0
 set macro_clock_trials 6
 set macro_clock_max_slew 45.0
-# With seven levels no net in reach kept its pins within the bound for a BUFx12f's input beside
-# u_ssit7's (71.4 ps at SS after routing, predictor run 19). The smaller input of a BUFx8 fits
-# every memory on an upper-level net, at 19 to 34 ps from the registers' mean arrival.
-set macro_clock_buffer BUFx8_ASAP7_75t_L
 
 # spare cells
 # Control clusters stand beside the training control, where the read timer and the row reads
