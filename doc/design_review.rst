@@ -111,7 +111,7 @@ Results are those of the sign-off bench run at commit fc5ca15 (all ten testbench
      - A 12 um grid gives about 105 clusters of 1.46 um2 in the predictor and 90 in a bank, about one point of utilization, against 62.0% and 55.9% with no room to grow the outlines. Recovering that much means some 10,000 downsized cells on a predictor with +11.8 ps of setup slack and +5.8 ps flat.
      - high
      - Clusters stand beside the control logic that a fix is likely to touch, with a sparse grid elsewhere, and the set's size follows from the area that a trial recovery frees, judged on flat timing as well.
-     - utilization with spares in (make checks, bank 56.0% and predictor 60.4%), the trial recovery of the Specification, section Spare cells, and flat timing of the new base (make flat)
+     - utilization with spares in (make checks, bank 56.0% and predictor 59.5% on layout runs 13 and 19), the trial recovery of the Specification, section Spare cells, and flat timing of the new base (make flat)
    * - M4
      - The incremental detailed route also moves neighbouring nets and clock trunks despite FIXED wires. The frozen clock_tree and base_layers checks compare cells, not wires, so a rerouted clock trunk near the training control would pass unseen and the list of changed masks would grow.
      - medium

@@ -10,7 +10,7 @@ This specification describes how the block is built to meet them.
 Levels
 ------
 
-The block is a top with one predictor partition and four copies of a load-queue bank partition, 12 SRAM macros and 312,476 placed cells in all (4 x 54,345 in the banks, 67,890 in the predictor and 27,206 at the top, layout runs 11, 16 and 46), and 315,838 in the extended-lifetime revision (4 x 55,057, 68,147 and 27,463). The plan had 56,000 cells a bank and 50,000 in the predictor (section Sizing).
+The block is a top with one predictor partition and four copies of a load-queue bank partition, 12 SRAM macros and 316,543 placed cells in all with the spare cells (4 x 54,591 in the banks, 69,218 in the predictor and 28,961 at the top, layout runs 13, 19 and 49), and 319,923 in the extended-lifetime revision (4 x 55,291, 69,496 and 29,263). The metal-only fix adds no cell. The plan had 56,000 cells a bank and 50,000 in the predictor (section Sizing).
 
 ==========  ====================  ===================  =========================================
 Level       Instances at the top  Planned cells        Macros
@@ -559,7 +559,7 @@ Spares count as cells, so the utilization targets (banks 56%, predictor 62%) hol
 The outlines stay as they are, since their die-area goals leave no room.
 A trial recovery (``repair_timing -recover_power 100`` after the tree, aiming at zero setup slack on the placement's estimate) freed 21.6 um2 of a bank (0.3%, bank run 13, 3.2 ps of that estimate's worst slack given up) and 48 um2 of the predictor (0.55%, on the release 1.1 database).
 Either covers its level's spares about twice over.
-Laid again with spares and no recovery, the bank reached 56.0% (55.98%, 7,273 um2 of cells and taps over 12,993 um2, bank run 13) and the predictor 60.4% (8,985 um2 over 14,883 um2, predictor run 17), so the flow applies no recovery and the base's flat timing is unchanged by it.
+Laid again with spares and no recovery, the bank reached 56.0% (55.98%, 7,273 um2 of cells and taps over 12,993 um2, bank run 13) and the predictor 59.5% (8,855 um2 over 14,883 um2, predictor run 19), so the flow applies no recovery and the base's flat timing is unchanged by it.
 The bank's spares take 0.08 points of utilization and the predictor's 0.07.
 
 Metal-only change
@@ -587,10 +587,10 @@ invx10                 new window compare           nor2xp331, to every load of 
 =====================  ===========================  ==================================================
 
 The base's bit 3 loads (R and s1 and t3) or (READ and (t3 ^ t0 t1 t2)), where R is the state register's reset term and READ the read state with R, and bit 4 repeats that with t4 and the carry of the four lower bits.
-eco/metal/fix.tcl finds the base's signals by structure, from bit 3's next-state gate (an AO32), its XOR and the OR3 of the window compare, and stops if the base differs from that.
+eco/metal/fix.tcl finds the base's signals by structure, from bit 3's next-state gate (an AO32), its XOR of t3 low or XNOR of t3 (the repairs left either) and the OR3 of the window compare, and stops if the base differs from that.
 The edit changes 15 nets: 7 new ones, the 6 base nets that gain or lose loads, the used flop's output and the cluster's tie net.
 
-The 15 nets are routed in a router run of their own from the DEF, with every other net of the predictor (71,547 nets, 1.79 million shapes) held as special wiring, so the router moves no other wire, and their new wiring is spliced into the edited DEF (eco/metal/route_fix.tcl and eco/metal/splice.py).
+The 15 nets are routed in a router run of their own from the DEF, with every other net of the predictor (70,292 nets, 1.74 million shapes on predictor run 19) held as special wiring, so the router moves no other wire, and their new wiring is spliced into the edited DEF (eco/metal/route_fix.tcl and eco/metal/splice.py).
 The splice compares the result with the base DEF and fails if any line outside the 15 nets differs.
 The router reported no violation and no open net, and a check of the whole spliced layout found none.
 The masks that change are M1 to M5 and V1 to V4, where M1 and V1 change only under the new vias to the spares' pins.

@@ -40,3 +40,42 @@ Each memory's clock buffer hangs on the tree net that brings its clock pin neare
 The choice now measures, in order of their estimated arrival, the candidate nets whose pins stay within 45 ps on the placement's estimate with the buffer on them, and takes the best of the first six such nets.
 A first try of run 18 measured only the six nets of best arrival, as before, and two buffers still went to leaf nets of 61 and 73 ps on the estimate.
 In run 18 every memory's clock buffer hangs on an upper-level net of 35 to 42 ps on the estimate, 6 to 14 ps from the registers' mean arrival.
+
+The predictor's tree and the top's hold buffers
+-----------------------------------------------
+
+With the spares in, the predictor's tree took an eighth level (546 leaf buffers against 457 in release 1.1), and its insertion delay at SS rose from 245 to 283 ps (runs 17 and 18).
+The top's tree keeps each partition's registers on its own registers' mean, so its own insertion delay grew with the predictor's, and its early and late derates over the longer tree asked for deeper hold padding at the same port registers.
+Top run 48 took 2,800 hold buffers at the tree stage for 1,505 ends, against 1,780 for 1,475 in run 46, and ended at 7.22% of cell area, against under 7%:
+
+.. code-block:: text
+
+   FAIL ldq_top hold-buffer area 7.22% (3651 buffers, 310.5 of 4299.6 um2), limit under 7%
+
+The predictor's tree now fills its sink clusters up to 16 (``clock_sink_cluster_size``), which keeps seven levels at 231 to 247 ps at the tree stage.
+On predictor run 19 the top's hold buffers came back to 5.11% (top run 49), and the predictor's setup slack rose to +36.2 ps on the flow's extraction (+0.6 ps in run 18), but one memory clock buffer, beside u_ssit7, found no net within the 45 ps bound and reached 71.4 ps at SS.
+Tree-stage trials on run 19's placement with a reach of 130 um for the BUFx12f (106.5 ps on the estimate for u_ssit7's buffer) and with a bound of 50 ps (60 ps from the mean) did not serve.
+With BUFx8 as the memories' clock buffer every one of them hung on an upper-level net within the bound, at 19 to 34 ps from the registers' mean arrival (run 20), but the route left one short on M2:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: net:net24752 net:net69856
+           bbox = (53.2390, 133.3710) - (53.5190, 133.3890) on Layer M2
+   [WARNING DRT-9910] 1 violations are left after 11 rounds; this call does not close the route.
+
+The route stage now routes the nets that its check names again, with their wires destroyed, and the short came back between two other nets there, so run 20 was not taken and the BUFx8 setting was withdrawn.
+Run 19 stands: its one memory clock buffer input at 71.4 ps at SS is over the project's 63 ps bound and over the revision's 70 ps, and it stays open in signoff/pending after the three attempts above (a slew bound on the choice, seven levels, a smaller buffer).
+
+=========  ==========================================  ===========  ============  ===========  ============
+Run        Change                                      Tree levels  Insertion at  Clock net    Top's hold
+                                                                    SS (mean)     at SS        buffers
+=========  ==========================================  ===========  ============  ===========  ============
+pred 16    release 1.1, no spares                      7            245 ps        59.5 ps      4.26% (46)
+pred 17    spares                                      8            283 ps        71.9 ps      5.28% (47)
+pred 18    memory clocks within 45 ps                  8            283 ps        58.9 ps      7.22% (48)
+pred 19    clusters of up to 16 sinks                  7            252 ps        71.4 ps      5.11% (49)
+pred 20    memory clocks on BUFx8                      7            252 ps        short on M2  not laid
+=========  ==========================================  ===========  ============  ===========  ============
+
+The revision of predictor run 18 left 121 nets over the revision's 70 ps after its repair on extracted wires, with +0.6 ps of setup slack at the base to trade, and its mending had not ended after 45 minutes; on run 19 it left 2.

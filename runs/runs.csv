@@ -82,3 +82,10 @@ run,level,stage,recorded_in,outline_um,utilization_pct,wns_ps,tns_ps,hold_ps,ove
 18,ldq_pred,route,af4f35c,100.55x181.98,60,+0.6,0,+8.1,221 gcell edges over the adjusted capacity by 224 tracks (all with free tracks),0,8839,69499,memory clock buffers on upper-level tree nets within 45 ps on the estimate: clock networks at most 58.9 ps at SS (71.9 in run 17); utilization 60.1%
 1,ldq_pred,metal,2341cba on predictor run 17,100.55x181.98,60,+1.3,0,+8.3,,0,8884,70473,read window of 32 cycles by metal only: 15 nets changed onto 8 spares of spare_training0; 70547 other nets held; no router violation; masks M1-M5 and V1-V4
 2,ldq_pred,metal,00785fc on predictor run 18,100.55x181.98,60,+3.4,0,+8.1,,0,8839,69499,the same fix on run 18: 15 nets; 70573 other nets held; no router violation; frozen figures 0 cells added removed resized or moved and 15 nets rerouted
+48,ldq_top,route,00785fc with bank run 13 and predictor run 18,494.10x197.64,,+7.6,0,+8.2,169 gcell edges over the adjusted capacity by 173 tracks (all with free tracks),0,4300,29261,the predictor's eighth tree level (283 ps at SS against 245 ps in release 1.1) deepened the top's tree: 2800 hold buffers at the tree stage against 1780 in run 46; hold buffers 7.22% against under 7%
+19,ldq_pred,route,fedb958,100.55x181.98,60,+36.2,0,+6.9,93 gcell edges over the adjusted capacity by 94 tracks (all with free tracks),0,8754,69218,clusters of up to 16 sinks: seven levels and 252 ps at SS; u_ssit7's clock buffer found no net within its slew bound: 71.4 ps at SS on its input; utilization 59.5%
+49,ldq_top,route,fedb958 with bank run 13 and predictor run 19,494.10x197.64,,+7.5,0,+8.6,178 gcell edges over the adjusted capacity by 179 tracks (all with free tracks),0,4240,28961,hold buffers 5.11% on the predictor's seven-level tree; not signed off (predictor run 19 failed its clock rule)
+20,ldq_pred,route,2205350 then 8559e91,100.55x181.98,60,,,,,1,8850,,memory clocks on BUFx8: every memory on an upper-level net within 45 ps; the route left one short on M2 (net33172 and net68101) and again after those nets were routed anew (net5257 and net44457): extraction refused the layout; not taken
+13,ldq_bank,eco,00785fc on bank run 13,177.12x77.76,,+48.2,0,+10.2,,0,7281,55291,revision on the new base: 1.28% touched (700 added); 0 of 762 clock-tree cells changed; hold buffers 3.67%
+19,ldq_pred,eco,fedb958 on predictor run 19,100.55x181.98,,+4.0,0,+8.0,,0,8776,69496,revision on predictor run 19: 0.40% touched (278 added); 0 of 886 clock-tree cells changed; the open extraction finds 2 pins on 1 net over 70 ps
+3,ldq_pred,metal,8559e91 with the XNOR form on predictor run 19,100.55x181.98,60,,,,,0,8754,69218,the fix on run 19: 15 nets changed onto 8 spares; no router violation; splice and base comparison pass

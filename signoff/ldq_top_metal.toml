@@ -3,10 +3,14 @@ name = "ldq_top_metal"
 design = "designs/ldq_top_metal.json"
 
 # the base top with the predictor's metal-only fix: the top's own layout is the base's
+# The top's layout is the base's DEF itself, and sign-off refuses a frozen start that is the final
+# layout, so the start is the base top's routed netlist and base_layers is not kept here; the
+# predictor's base layers are held by ldq_pred_metal, and the merged GDS differs from the base's
+# inside u_pred only.
 [frozen]
-start = "build/ldq_top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "netlist", "base_layers"]
-reason = "the fix is inside the predictor, by metal only, so the top's netlist and base layers stay"
+start = "build/ldq_top/final.v"
+keep = ["ports", "netlist", "clock_tree"]
+reason = "the fix is inside the predictor, by metal only, so the top's netlist stays"
 
 [files]
 synth = "build/ldq_top/synth.v"
