@@ -491,8 +491,8 @@ Cluster     Cells                                                               
 ==========  =============================================================================  ============  ========
 control     TIELOx1, 2 INVx1, 2 NAND2xp5, 2 NOR2xp33, AOI21xp5, OAI21xp5, XOR2xp5,         5.994 um      1.62 um2
             XNOR2xp5, BUFx4f, 2 SDFHx1
-grid        TIELOx1, INVx1, NAND2xp5, NOR2xp33, AOI21xp5, OAI21xp5, XOR2xp5, BUFx4f,      3.564 um      0.96 um2
-            SDFHx1
+grid        TIELOx1, INVx1, NAND2xp5, NOR2xp33, AOI21xp5, OAI21xp5, XOR2xp5,               3.564 um      0.96 um2
+            BUFx4f, SDFHx1
 ==========  =============================================================================  ============  ========
 
 Every spare is LVT (the _ASAP7_75t_L masters), because a fix can add no repeater and the LVT gates reach 20 to 50% further than the RVT ones.

@@ -79,3 +79,39 @@ pred 20    memory clocks on BUFx8                      7            252 ps      
 =========  ==========================================  ===========  ============  ===========  ============
 
 The revision of predictor run 18 left 121 nets over the revision's 70 ps after its repair on extracted wires, with +0.6 ps of setup slack at the base to trade, and its mending had not ended after 45 minutes; on run 19 it left 2.
+
+Revisions and the fix
+---------------------
+
+The extended-lifetime revision was made again on the new base: bank 1.28% touched (700 buffers added), predictor 0.40% (278), top 1.05% (302 added, 2 resized), with no clock-tree cell changed at any level.
+The predictor's revision left one full adder's sum net over 70 ps on the open extraction (75.4 ps at load_slew89373/A), and sign-off also reads the frozen memory clock pin at 77.4 ps there; the top's revision left one pin at 70.06 ps in sign-off, which its own check read under the limit.
+
+The metal-only fix on predictor run 19 changed the 15 nets of the Specification's table onto eight spares of spare_training0.
+Its router run held the other 70,292 nets (1.74 million shapes) as special wiring, routed the 15 with no violation, and the splice's comparison with the base DEF found no other line changed.
+Sign-off's frozen check reads 0 cells added, removed, resized or moved and the base layers unchanged, and its goal holds nets_rerouted at 15.
+The masks that change are M1 to M5 and V1 to V4; M1 and V1 change only under the new vias to the spares' pins.
+
+.. image:: ldq_pred_metal_fix.png
+   :width: 500px
+   :alt: the metal-only fix on predictor run 19: added wires (yellow) and vias (white) over the dimmed layout, with the eight used spares (cyan) and the unused ones (magenta)
+
+Sign-off
+--------
+
+Each configuration had one whole ``signoff run`` with ``--record`` in this checkout; the lines are in ``runs/signoff_excerpts.rst``.
+
+==============  ===============================================  ======================
+Configuration   Verdict                                          Setup / hold (ps)
+==============  ===============================================  ======================
+ldq_bank        PASS (28 checks)                                 +58.8 / +10.7
+ldq_bank_eco    PASS (29 checks)                                 +55.2 / +9.7
+ldq_pred        PASS (28 checks)                                 +46.4 / +6.4
+ldq_pred_eco    FAIL on electrical (3 pins over 70 ps), pending  +17.6 / +0.8
+ldq_pred_metal  PASS (29 checks)                                 +45.5 / +6.4
+ldq_top         PASS (29 checks)                                 +14.4 / +8.1
+ldq_top_eco     electrical fails (1 pin at 70.06 ps), pending     not finished
+ldq_top_metal   not finished at this record                      not finished
+==============  ===============================================  ======================
+
+Flat timing passes on all three hierarchies: base +8.6 ps setup and +8.2 ps hold at FF, revision +4.0 and +3.6 ps, fix +8.5 and +8.2 ps.
+Not run: a clean-checkout ``make signoff`` and the ``--release`` runs.

@@ -1,75 +1,89 @@
 name,figure,value
 ldq_bank,bench_fetch_group_rate,1
 ldq_bank,bench_mem_ops_per_cycle,6
-ldq_bank,cell_area_um2,7220.54
+ldq_bank,cell_area_um2,7229.65
 ldq_bank,core_area_um2,13227
 ldq_bank,die_area_um2,13772.9
 ldq_bank,excepted_endpoints,0
 ldq_bank,exceptions,1
-ldq_bank,hold_slack_ns,0.010436
+ldq_bank,hold_slack_ns,0.010669
 ldq_bank,period_ns,0.9009
-ldq_bank,power_mw,22.1347
-ldq_bank,setup_slack_ns,0.055257
+ldq_bank,power_mw,22.3745
+ldq_bank,setup_slack_ns,0.058818
 ldq_bank,synth_cells,34599
-ldq_bank,timed_endpoints,26386
-ldq_bank,wire_length_um,406508
+ldq_bank,timed_endpoints,26410
+ldq_bank,wire_length_um,403876
 ldq_bank_eco,bench_fetch_group_rate,1
 ldq_bank_eco,bench_mem_ops_per_cycle,6
-ldq_bank_eco,cell_area_um2,7272.36
+ldq_bank_eco,cell_area_um2,7280.54
 ldq_bank_eco,core_area_um2,13227
 ldq_bank_eco,die_area_um2,13772.9
 ldq_bank_eco,excepted_endpoints,0
 ldq_bank_eco,exceptions,1
-ldq_bank_eco,hold_slack_ns,0.009418
+ldq_bank_eco,hold_slack_ns,0.009708
 ldq_bank_eco,period_ns,0.9009
-ldq_bank_eco,power_mw,22.1618
-ldq_bank_eco,setup_slack_ns,0.055179
+ldq_bank_eco,power_mw,22.4103
+ldq_bank_eco,setup_slack_ns,0.055232
 ldq_bank_eco,synth_cells,34599
-ldq_bank_eco,timed_endpoints,26386
-ldq_bank_eco,wire_length_um,407129
+ldq_bank_eco,timed_endpoints,26410
+ldq_bank_eco,wire_length_um,404544
 ldq_pred,bench_fetch_group_rate,1
 ldq_pred,bench_mem_ops_per_cycle,6
-ldq_pred,cell_area_um2,9120.46
+ldq_pred,cell_area_um2,8753.53
 ldq_pred,core_area_um2,17692.1
 ldq_pred,die_area_um2,18297.7
 ldq_pred,excepted_endpoints,0
 ldq_pred,exceptions,1
-ldq_pred,hold_slack_ns,0.008381
+ldq_pred,hold_slack_ns,0.006368
 ldq_pred,period_ns,0.9009
-ldq_pred,power_mw,49.4027
-ldq_pred,setup_slack_ns,0.011766
+ldq_pred,power_mw,48.9317
+ldq_pred,setup_slack_ns,0.046441
 ldq_pred,synth_cells,43358
-ldq_pred,timed_endpoints,21364
-ldq_pred,wire_length_um,604399
+ldq_pred,timed_endpoints,21388
+ldq_pred,wire_length_um,604093
 ldq_pred_eco,bench_fetch_group_rate,1
 ldq_pred_eco,bench_mem_ops_per_cycle,6
-ldq_pred_eco,cell_area_um2,9143.34
+ldq_pred_eco,cell_area_um2,8775.72
 ldq_pred_eco,core_area_um2,17692.1
 ldq_pred_eco,die_area_um2,18297.7
 ldq_pred_eco,excepted_endpoints,0
 ldq_pred_eco,exceptions,1
-ldq_pred_eco,hold_slack_ns,0.004403
+ldq_pred_eco,hold_slack_ns,0.000818
 ldq_pred_eco,period_ns,0.9009
-ldq_pred_eco,power_mw,49.4318
-ldq_pred_eco,setup_slack_ns,0.010108
+ldq_pred_eco,power_mw,49.0032
+ldq_pred_eco,setup_slack_ns,0.017591
 ldq_pred_eco,synth_cells,43358
-ldq_pred_eco,timed_endpoints,21364
-ldq_pred_eco,wire_length_um,605220
+ldq_pred_eco,timed_endpoints,21388
+ldq_pred_eco,wire_length_um,606210
+ldq_pred_metal,bench_fetch_group_rate,1
+ldq_pred_metal,bench_mem_ops_per_cycle,6
+ldq_pred_metal,cell_area_um2,8753.53
+ldq_pred_metal,core_area_um2,17692.1
+ldq_pred_metal,die_area_um2,18297.7
+ldq_pred_metal,excepted_endpoints,0
+ldq_pred_metal,exceptions,1
+ldq_pred_metal,hold_slack_ns,0.006385
+ldq_pred_metal,period_ns,0.9009
+ldq_pred_metal,power_mw,48.9323
+ldq_pred_metal,setup_slack_ns,0.045484
+ldq_pred_metal,synth_cells,42638
+ldq_pred_metal,timed_endpoints,21390
+ldq_pred_metal,wire_length_um,604174
 ldq_top,bench_fetch_group_rate,1
 ldq_top,bench_mem_ops_per_cycle,6
-ldq_top,cell_area_um2,4173.85
+ldq_top,cell_area_um2,4240.07
 ldq_top,core_area_um2,96164.4
 ldq_top,die_area_um2,97653.9
 ldq_top,excepted_endpoints,958
 ldq_top,exceptions,15
-ldq_top,hold_slack_ns,0.006161
+ldq_top,hold_slack_ns,0.008077
 ldq_top,max_delays_ns,0.9009
 ldq_top,period_ns,0.9009
-ldq_top,power_mw,170.191
-ldq_top,setup_slack_ns,0.026777
+ldq_top,power_mw,170.27
+ldq_top,setup_slack_ns,0.014433
 ldq_top,synth_cells,11082
-ldq_top,timed_endpoints,23822
-ldq_top,wire_length_um,597973
+ldq_top,timed_endpoints,23872
+ldq_top,wire_length_um,602695
 ldq_top_eco,bench_fetch_group_rate,1
 ldq_top_eco,bench_mem_ops_per_cycle,6
 ldq_top_eco,cell_area_um2,4196.9

@@ -1,7 +1,110 @@
 Sign-off excerpts
 =================
 
-Release 1.1 comes first: one ``make signoff THREADS=12`` in a clean checkout of commit 7e86e04 (2026-12-25), whose layouts are bank layout run 11, predictor run 16 and top run 46 and whose revisions are their ECOs.
+Release 1.2 comes first: one whole ``signoff run`` of each configuration with ``--record`` in the project's working checkout (2026-12-25), on bank layout run 13, predictor run 19 and top run 49, their revisions and the metal-only fix.
+Each block gives the main items, the failing checks with their items and the verdict as the sign-off command printed them, and the figures are in runs/signoff.csv.
+
+ldq_bank (release 1.2)
+----------------------
+
+.. code-block:: text
+
+   slack setup/func/SS: 0.058818 ns (at least 0), ld2_addr[9] to g_entry[22].u_entry.addr[9]$_DFF_P_/D
+   slack hold/func/FF: 0.010669 ns (at least 0), g_entry[4].u_entry.ssid[5]$_DFF_P_/QN to g_entry[0].u_entry.ssid[5]$_DFF_P_/SI
+   ir drop/VDD: 0.64329 % (at most 1.5), 4.5 mV at macro_clock_buffer_0 (165.996, 51.03)
+   ir drop/VSS: 0.61214 % (at most 1.5), 4.29 mV at macro_clock_buffer_0 (165.996, 51.3)
+   electrical slew/func/SS: 0 pins over; worst _53055_/A 0.07746 ns (at most 0.09)
+   goals die_area_um2: 13773 (at most 14000)
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=34599 die_area_um2=13773 core_area_um2=13227 cell_area_um2=7229.7 wire_length_um=4.0388e+05 power_mw=22.375 period_ns=0.9009 setup_slack_ns=0.058818
+   SIGNOFF PASS ldq_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+
+ldq_bank_eco (release 1.2)
+--------------------------
+
+.. code-block:: text
+
+   slack setup/func/SS: 0.055232 ns (at least 0), ld1_entry[3] to g_entry[39].u_entry.addr[3]$_DFF_P_/D
+   slack hold/func/FF: 0.009708 ns (at least 0), u_age.g_row[0].g_pair[28].i_older$_SDFFE_PP0P_/QN to u_age.g_row[32].g_pair[36].i_older$_SDFFE_PP0P_/SI
+   ir drop/VDD: 0.64329 % (at most 1.5), 4.5 mV at macro_clock_buffer_0 (165.996, 51.03)
+   ir drop/VSS: 0.61214 % (at most 1.5), 4.29 mV at macro_clock_buffer_0 (165.996, 51.3)
+   electrical slew/func/SS: 0 pins over; worst _58976_/A3 0.06617 ns (at most 0.07)
+   frozen clock_tree: 0 changes
+   goals die_area_um2: 13773 (at most 14000)
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=34599 die_area_um2=13773 core_area_um2=13227 cell_area_um2=7280.5 wire_length_um=4.0454e+05 power_mw=22.41 period_ns=0.9009 setup_slack_ns=0.055232 
+   SIGNOFF PASS ldq_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+
+ldq_pred (release 1.2)
+----------------------
+
+.. code-block:: text
+
+   slack setup/func/SS: 0.046441 ns (at least 0), d4_ssid[13]$_DFF_P_/QN to dsp_wait_rob[59]$_SDFF_PP0_/D
+   slack hold/func/FF: 0.006368 ns (at least 0), dsp_lqid[45] to d2_lqid[45]$_DFF_P_/D
+   ir drop/VDD: 0.33557 % (at most 1.5), 2.35 mV at clkbuf_0__05184_ (25.11, 168.75)
+   ir drop/VSS: 0.28971 % (at most 1.5), 2.03 mV at u_ssit5.u_macro (72.008, 27.768)
+   electrical slew/func/SS: 0 pins over; worst d2_pchash[150]$_DFF_P_/D 0.0837 ns (at most 0.09)
+   goals die_area_um2: 18298 (at most 18300)
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=43358 die_area_um2=18298 core_area_um2=17692 cell_area_um2=8753.5 wire_length_um=6.0409e+05 power_mw=48.932 period_ns=0.9009 setup_slack_ns=0.046441
+   SIGNOFF PASS ldq_pred: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+
+ldq_pred_eco (release 1.2)
+--------------------------
+
+.. code-block:: text
+
+   slack setup/func/SS: 0.017591 ns (at least 0), d3_pchash[22]$_DFF_P_/QN to d4_bypass_rob[31]$_DFF_P_/D
+   slack hold/func/FF: 0.000818 ns (at least 0), dsp_lqid[52] to d2_lqid[52]$_DFF_P_/D
+   ir drop/VDD: 0.33914 % (at most 1.5), 2.37 mV at clkbuf_0__05184_ (25.11, 168.75)
+   ir drop/VSS: 0.28971 % (at most 1.5), 2.03 mV at u_ssit5.u_macro (72.008, 27.768)
+   electrical slew/func/SS: 3 pins over; worst macro_clock_buffer_7/A 0.07735 ns (at most 0.07), load_slew89373/A 0.07544 ns (at most 0.07)
+   frozen clock_tree: 0 changes
+   goals die_area_um2: 18298 (at most 18300)
+   FAIL  electrical   11 of 13 items passed, 770 s
+           fail slew/func/SS: 3 pins over; worst macro_clock_buffer_7/A 0.07735 ns (at most 0.07), load_slew89373/A 0.07544 ns (at most 0.07)
+           fail slew/shift/SS: 3 pins over; worst macro_clock_buffer_7/A 0.07735 ns (at most 0.07), load_slew89373/A 0.07544 ns (at most 0.07)
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=43358 die_area_um2=18298 core_area_um2=17692 cell_area_um2=8775.7 wire_length_um=6.0621e+05 power_mw=49.003 period_ns=0.9009 setup_slack_ns=0.017591
+   SIGNOFF FAIL ldq_pred_eco (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+
+ldq_pred_metal (release 1.2)
+----------------------------
+
+.. code-block:: text
+
+   slack setup/func/SS: 0.045484 ns (at least 0), sq_rob[0] to u_lfst.entry_valid[78]$_SDFF_PP0_/D
+   slack hold/func/FF: 0.006385 ns (at least 0), dsp_lqid[45] to d2_lqid[45]$_DFF_P_/D
+   ir drop/VDD: 0.33557 % (at most 1.5), 2.35 mV at clkbuf_0__05184_ (25.11, 168.75)
+   ir drop/VSS: 0.28971 % (at most 1.5), 2.03 mV at u_ssit5.u_macro (72.008, 27.768)
+   electrical slew/func/SS: 0 pins over; worst d2_pchash[150]$_DFF_P_/D 0.0837 ns (at most 0.09)
+   frozen base_layers: 0 changes
+   frozen clock_tree: 0 changes
+   goals die_area_um2: 18298 (at most 18300)
+   goals nets_rerouted/min: 15 (at least 15)
+   goals nets_rerouted/max: 15 (at most 15)
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=42638 die_area_um2=18298 core_area_um2=17692 cell_area_um2=8753.5 wire_length_um=6.0417e+05 power_mw=48.932 period_ns=0.9009 setup_slack_ns=0.045484
+   SIGNOFF PASS ldq_pred_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+
+ldq_top (release 1.2)
+---------------------
+
+.. code-block:: text
+
+   slack setup/func/SS: 0.014433 ns (at least 0), u_pred/dsp_wait_rob[13] to dsp_wait_rob[13]$_DFF_P_/D
+   slack hold/func/FF: 0.008077 ns (at least 0), lrb_p1_lane2[119]$_DFF_P_/QN to lrb_p1_lane2[93]$_DFF_P_/SI
+   ir drop/VDD: 0.57229 % (at most 1.5), 4.01 mV at load_slew70952 (382.104, 14.85)
+   ir drop/VSS: 0.463 % (at most 1.5), 3.24 mV at clkbuf_3_4_0_clk (193.536, 104.22)
+   electrical slew/func/SS: 0 pins over; worst load_slew94729/A 0.0889 ns (at most 0.09)
+   goals bench_fetch_group_rate: 1 (at least 1)
+   goals bench_mem_ops_per_cycle: 6 (at least 6)
+   goals die_area_um2: 97654 (at most 98000)
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=11082 die_area_um2=97654 core_area_um2=96164 cell_area_um2=4240.1 wire_length_um=6.0269e+05 power_mw=170.27 period_ns=0.9009 setup_slack_ns=0.014433
+   SIGNOFF PASS ldq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Release 1.1 follows: one ``make signoff THREADS=12`` in a clean checkout of commit 7e86e04 (2026-12-25), whose layouts are bank layout run 11, predictor run 16 and top run 46 and whose revisions are their ECOs.
 Each block gives the figures and the verdict as the sign-off command printed them; no check failed, and the figures are in runs/signoff.csv.
 The drop and transition items of the top, which release 1.0 left open, follow from the runs' reports.
 
