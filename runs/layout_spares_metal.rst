@@ -110,7 +110,7 @@ ldq_pred_eco    FAIL on electrical (3 pins over 70 ps), pending  +17.6 / +0.8
 ldq_pred_metal  PASS (29 checks)                                 +45.5 / +6.4
 ldq_top         PASS (29 checks)                                 +14.4 / +8.1
 ldq_top_eco     electrical fails (1 pin at 70.06 ps), pending     not finished
-ldq_top_metal   not finished at this record                      not finished
+ldq_top_metal   PASS (30 checks)                                 +14.4 / +8.1
 ==============  ===============================================  ======================
 
 Flat timing passes on all three hierarchies: base +8.6 ps setup and +8.2 ps hold at FF, revision +4.0 and +3.6 ps, fix +8.5 and +8.2 ps.

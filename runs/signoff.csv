@@ -99,3 +99,18 @@ ldq_top_eco,setup_slack_ns,0.03152
 ldq_top_eco,synth_cells,11082
 ldq_top_eco,timed_endpoints,23822
 ldq_top_eco,wire_length_um,598153
+ldq_top_metal,bench_fetch_group_rate,1
+ldq_top_metal,bench_mem_ops_per_cycle,6
+ldq_top_metal,cell_area_um2,4240.07
+ldq_top_metal,core_area_um2,96164.4
+ldq_top_metal,die_area_um2,97653.9
+ldq_top_metal,excepted_endpoints,958
+ldq_top_metal,exceptions,15
+ldq_top_metal,hold_slack_ns,0.008077
+ldq_top_metal,max_delays_ns,0.9009
+ldq_top_metal,period_ns,0.9009
+ldq_top_metal,power_mw,170.27
+ldq_top_metal,setup_slack_ns,0.014419
+ldq_top_metal,synth_cells,11082
+ldq_top_metal,timed_endpoints,23872
+ldq_top_metal,wire_length_um,602695

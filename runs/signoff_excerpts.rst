@@ -104,6 +104,23 @@ ldq_top (release 1.2)
    figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=11082 die_area_um2=97654 core_area_um2=96164 cell_area_um2=4240.1 wire_length_um=6.0269e+05 power_mw=170.27 period_ns=0.9009 setup_slack_ns=0.014433
    SIGNOFF PASS ldq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+ldq_top_metal (release 1.2)
+---------------------------
+
+.. code-block:: text
+
+   slack setup/func/SS: 0.014419 ns (at least 0), u_pred/dsp_wait_rob[13] to dsp_wait_rob[13]$_DFF_P_/D
+   slack hold/func/FF: 0.008077 ns (at least 0), lrb_p1_lane2[119]$_DFF_P_/QN to lrb_p1_lane2[93]$_DFF_P_/SI
+   ir drop/VDD: 0.57229 % (at most 1.5), 4.01 mV at load_slew70952 (382.104, 14.85)
+   ir drop/VSS: 0.463 % (at most 1.5), 3.24 mV at clkbuf_3_4_0_clk (193.536, 104.22)
+   electrical slew/func/SS: 0 pins over; worst load_slew94729/A 0.0889 ns (at most 0.09)
+   frozen clock_tree: 0 changes
+   goals bench_fetch_group_rate: 1 (at least 1)
+   goals bench_mem_ops_per_cycle: 6 (at least 6)
+   goals die_area_um2: 97654 (at most 98000)
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=11082 die_area_um2=97654 core_area_um2=96164 cell_area_um2=4240.1 wire_length_um=6.0269e+05 power_mw=170.27 period_ns=0.9009 setup_slack_ns=0.014419
+   SIGNOFF PASS ldq_top_metal: 30 passed; not applicable: antenna, rebuilt, faults, record
+
 Release 1.1 follows: one ``make signoff THREADS=12`` in a clean checkout of commit 7e86e04 (2026-12-25), whose layouts are bank layout run 11, predictor run 16 and top run 46 and whose revisions are their ECOs.
 Each block gives the figures and the verdict as the sign-off command printed them; no check failed, and the figures are in runs/signoff.csv.
 The drop and transition items of the top, which release 1.0 left open, follow from the runs' reports.
