@@ -109,7 +109,7 @@ ldq_pred        PASS (28 checks)                                 +46.4 / +6.4
 ldq_pred_eco    FAIL on electrical (3 pins over 70 ps), pending  +17.6 / +0.8
 ldq_pred_metal  PASS (29 checks)                                 +45.5 / +6.4
 ldq_top         PASS (29 checks)                                 +14.4 / +8.1
-ldq_top_eco     electrical fails (1 pin at 70.06 ps), pending     not finished
+ldq_top_eco     FAIL on electrical (1 pin), levels open          +11.3 / +3.1
 ldq_top_metal   PASS (30 checks)                                 +14.4 / +8.1
 ==============  ===============================================  ======================
 

@@ -86,19 +86,19 @@ ldq_top,timed_endpoints,23872
 ldq_top,wire_length_um,602695
 ldq_top_eco,bench_fetch_group_rate,1
 ldq_top_eco,bench_mem_ops_per_cycle,6
-ldq_top_eco,cell_area_um2,4196.9
+ldq_top_eco,cell_area_um2,4267.52
 ldq_top_eco,core_area_um2,96164.4
 ldq_top_eco,die_area_um2,97653.9
 ldq_top_eco,excepted_endpoints,958
 ldq_top_eco,exceptions,15
-ldq_top_eco,hold_slack_ns,0.001206
+ldq_top_eco,hold_slack_ns,0.003052
 ldq_top_eco,max_delays_ns,0.9009
 ldq_top_eco,period_ns,0.9009
-ldq_top_eco,power_mw,170.397
-ldq_top_eco,setup_slack_ns,0.03152
+ldq_top_eco,power_mw,121.569
+ldq_top_eco,setup_slack_ns,0.011313
 ldq_top_eco,synth_cells,11082
-ldq_top_eco,timed_endpoints,23822
-ldq_top_eco,wire_length_um,598153
+ldq_top_eco,timed_endpoints,23872
+ldq_top_eco,wire_length_um,603244
 ldq_top_metal,bench_fetch_group_rate,1
 ldq_top_metal,bench_mem_ops_per_cycle,6
 ldq_top_metal,cell_area_um2,4240.07

@@ -104,6 +104,26 @@ ldq_top (release 1.2)
    figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=11082 die_area_um2=97654 core_area_um2=96164 cell_area_um2=4240.1 wire_length_um=6.0269e+05 power_mw=170.27 period_ns=0.9009 setup_slack_ns=0.014433
    SIGNOFF PASS ldq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+ldq_top_eco (release 1.2)
+-------------------------
+
+.. code-block:: text
+
+   slack setup/func/SS: 0.011313 ns (at least 0), u_pred/dsp_wait_rob[13] to dsp_wait_rob[13]$_DFF_P_/D
+   slack hold/func/FF: 0.003052 ns (at least 0), lrb_in_lane1[90] to lrb_p1_lane1[90]$_DFF_P_/D
+   ir drop/VDD: 0.52871 % (at most 1.5), 3.7 mV at clkbuf_leaf_139_clk (96.336, 9.45)
+   ir drop/VSS: 0.46314 % (at most 1.5), 3.24 mV at clkbuf_3_4_0_clk (193.536, 104.22)
+   electrical slew/func/SS: 1 pins over; worst load_slew75192/A 0.07006 ns (at most 0.07)
+   frozen clock_tree: 0 changes
+   goals bench_fetch_group_rate: 1 (at least 1)
+   goals bench_mem_ops_per_cycle: 6 (at least 6)
+   goals die_area_um2: 97654 (at most 98000)
+   FAIL  electrical   11 of 13 items passed, 468 s
+           fail slew/func/SS: 1 pins over; worst load_slew75192/A 0.07006 ns (at most 0.07)
+           fail slew/shift/SS: 1 pins over; worst load_slew75192/A 0.07006 ns (at most 0.07)
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=11082 die_area_um2=97654 core_area_um2=96164 cell_area_um2=4267.5 wire_length_um=6.0324e+05 power_mw=121.57 period_ns=0.9009 setup_slack_ns=0.011313
+   SIGNOFF FAIL ldq_top_eco (not signed off): 28 passed; failed: electrical; open: levels; not applicable: antenna, rebuilt, faults, record
+
 ldq_top_metal (release 1.2)
 ---------------------------
 
