@@ -11,13 +11,19 @@ proc find_iterm {name} {
 }
 
 # data nets with a pin over its slew limit on the parasitics that the timer holds, each with
-# the lowest limit among its pins
-proc slew_violations {report} {
-  report_check_types -max_slew -violators > $report
+# the lowest limit among its pins; with a margin in percent, also those with a pin within that
+# share under its limit, among the pins nearest their limits
+proc slew_violations {report {margin 0}} {
+  if {$margin > 0} {
+    report_check_types -max_slew -max_count $::eco_near_pins > $report
+  } else {
+    report_check_types -max_slew -violators > $report
+  }
   set nets [dict create]
   set file [open $report]
   foreach line [split [read $file] \n] {
-    if {![regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin limit]} { continue }
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+\s+\((VIOLATED|MET)\)} $line -> pin limit slew]} { continue }
+    if {$slew <= $limit * (1.0 - $margin / 100.0)} { continue }
     set iterm [find_iterm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
     set name [[$iterm getNet] getName]

@@ -24,7 +24,21 @@ set eco_strong_drivers {BUF BUFx6f_ASAP7_75t_SL INV INVx6_ASAP7_75t_SL}
 set eco_split_buffers {BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set eco_mend_margin 15
 set eco_open_margin 2
+# The open extraction read a pin of the top's revision at 70.0 ps and sign-off at 70.06 ps over
+# the 70 ps limit (top run 49), so nets within the open margin under their limit are mended too,
+# looked for among the pins nearest their limits.
+set eco_near_pins 200
 set eco_split_shares {0.5 0.35 0.65 0.8}
+# A full adder's sum output could not drive the BUFx12f that the repair had put on its net (155 ps
+# at SS, predictor run 22), and every buffer along the wire was as heavy: a buffer with a small
+# input (0.54 fF at SS) goes beside the driver, so that the weak output sees it and a short wire.
+# A BUFx2 there read 87 ps behind it, driving the BUFx12f, and a BUFx4f in the BUFx12f's place
+# 106 ps on the wire that the BUFx12f drives.
+set eco_driver_buffers {BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+# The repair pads many hold ends to the margin exactly, so a faster flavor on a gate ahead of one
+# was taken back for a few hundredths of a ps (predictor run 22); a try may leave the worst hold
+# this much under the margin.
+set eco_hold_give 0.1
 set eco_mend_passes 3
 
 # taps, fill and decaps are not counted as instances of the design

@@ -73,6 +73,10 @@ set macro_clock_by_arrival 1
 set macro_clock_reach 90.0
 set macro_clock_trials 6
 set macro_clock_max_slew 45.0
+# and a memory's clock buffer whose input reads over this on the routed wires at SS gets a
+# repeater halfway along its input's run before the fill, since the revision may not touch the
+# tree and sign-off reads its pins up to 8% slower (the project's clock-network bound is 63 ps)
+set macro_clock_routed_slew 55.0
 
 # spare cells
 # Control clusters stand beside the training control, where the read timer and the row reads

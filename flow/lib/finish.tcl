@@ -2,6 +2,9 @@ set timing_corners {slow fast}
 source flow/lib/common.tcl
 open_stage route
 
+if {[info exists macro_clock_routed_slew]} {
+  repeat_far_macro_clocks $macro_clock_routed_slew
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

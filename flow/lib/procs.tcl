@@ -549,6 +549,73 @@ proc hang_by_arrival {buffer root macro_pin} {
     [$buffer getName] [$best getName] $best_error $::register_mean_arrival $best_slew]
 }
 
+# A memory's clock buffer stands at the memory's clock pin. Where its input still reads over the
+# bound once routed, the tree net it hangs on runs far to reach it: u_ssit7's buffer hung 87 um
+# below its leaf driver and read 71.4 ps at SS (predictor run 19). Such a buffer gets a repeater
+# of its own kind halfway along that run, and the tree net is routed again; every other cell
+# keeps its site. The repeater's delay also brings that memory toward the registers' mean
+# arrival, which it met 19 ps early. Moved at the tree stage, ahead of the repairs, the buffer
+# itself changed their course, and the routed setup slack fell from +36.2 to +22.2 ps and the
+# memory side's input setup times rose by up to 55 ps (predictor run 22); moved once routed, the
+# memory's 25 fF clock pin at the end of its own longer wire read 63.4 ps halfway and 70.8 ps 60%
+# of the way at double width (predictor runs 23 and 24).
+proc repeat_far_macro_clocks {bound} {
+  set block [ord::get_db_block]
+  extract_parasitics -ext_model_file $::extraction_rules -for_timing
+  set_propagated_clock [all_clocks]
+  set far {}
+  foreach buffer [cells_named macro_clock_buffer_*] {
+    set slew [get_property [get_pins [$buffer getName]/A] slew_max]
+    puts [format "%s input %.1f ps at the slow corner" [$buffer getName] $slew]
+    if {$slew > $bound} { lappend far $buffer }
+  }
+  if {[llength $far] == 0} { return }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  global_route -start_incremental
+  set master [[ord::get_db] findMaster $::macro_clock_buffer]
+  set repeaters {}
+  foreach buffer $far {
+    regexp {([0-9]+)$} [$buffer getName] -> index
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    set box [[[$net getFirstOutput] getInst] getBBox]
+    lassign [$input getAvgXY] found x y
+    set repeater [odb::dbInst_create $block $master macro_clock_repeater_$index]
+    set feed [odb::dbNet_create $block macro_clock_feed_$index]
+    $feed setSigType CLOCK
+    $input disconnect
+    $input connect $feed
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $feed
+    $repeater setLocation [expr {([$box xCenter] + $x - [$master getWidth]) / 2}] \
+      [expr {([$box yCenter] + $y - [$master getHeight]) / 2}]
+    $repeater setPlacementStatus PLACED
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    lappend repeaters [list $buffer $repeater]
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  global_route -end_incremental
+  detailed_route -output_drc $::report_dir/finish_drc.rpt
+  extract_parasitics -ext_model_file $::extraction_rules -for_timing
+  foreach entry $repeaters {
+    lassign $entry buffer repeater
+    set pin [get_pins -of_objects [get_nets -of_objects [get_pins [$buffer getName]/Y]] -filter "direction == input"]
+    puts [format "%s repeated by %s: inputs %.1f and %.1f ps, memory clock pin %.1f ps at the slow corner, arrival %.1f ps" \
+      [$buffer getName] [$repeater getName] [get_property [get_pins [$repeater getName]/A] slew_max] \
+      [get_property [get_pins [$buffer getName]/A] slew_max] [get_property $pin slew_max] [get_property $pin arrival_max_rise]]
+  }
+}
+
 # worst estimated slew at the net's sink pins, in ps
 proc net_input_slew {net} {
   set worst 0.0
