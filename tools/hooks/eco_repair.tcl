@@ -13,10 +13,12 @@ if {[info exists ::hold_cells]} {
 }
 
 # The rounds end where a repair in the crowded pin channels reroutes its neighbours and costs
-# setup. Each net that they leave over its slew limit, by the router's extraction or by the open
-# one, is mended on its own instead: it is routed again ahead of the others and kept short, or
-# a weak buffer or inverter driving it is made stronger where it stands, or one buffer goes part
-# way along its wire, tried at a few places and sizes. A try is
+# setup. Each net that they leave over its slew limit by the router's extraction, or over or
+# within the open margin under it by the open one, is mended on its own instead: it is routed
+# again ahead of the others and kept short, or a weak buffer or inverter driving it is made
+# stronger where it stands, or its driver takes the same cell in the fastest threshold flavor,
+# whose outline and pins are the same, or a buffer with a small input goes beside the driver,
+# or one buffer goes part way along its wire, tried at a few places and sizes. A try is
 # taken back where the net misses the margin, more pins go over the limit, setup or hold is
 # lost, or the route is not clean. A change can throw neighbours over the limit, so the check is
 # repeated, and a net that no try mended is not tried again. An input port's wire is mended by
@@ -28,7 +30,7 @@ for {set pass 1} {$pass <= $::eco_mend_passes} {incr pass} {
   extract_parasitics -ext_model_file $::extraction_rules -for_timing
   set split_nets [slew_violations $::report_dir/repair_slew.rpt]
   open_extraction repair_check
-  dict for {name limit} [slew_violations $::report_dir/repair_check_slew.rpt] {
+  dict for {name limit} [slew_violations $::report_dir/repair_check_slew.rpt $::eco_open_margin] {
     if {![dict exists $split_nets $name] || $limit < [dict get $split_nets $name]} {
       dict set split_nets $name $limit
     }
@@ -73,8 +75,17 @@ for {set pass 1} {$pass <= $::eco_mend_passes} {incr pass} {
       }
     } else {
       set driver_inst [$driver getInst]
-      if {[regexp {^(BUF|INV)x([0-9]+)} [[$driver_inst getMaster] getName] -> kind size] && $size < $::eco_strong_size} {
+      set driver_master [[$driver_inst getMaster] getName]
+      if {[regexp {^(BUF|INV)x([0-9]+)} $driver_master -> kind size] && $size < $::eco_strong_size} {
         lappend tries [list resize [dict get $::eco_strong_drivers $kind]]
+      }
+      # A full adder's sum output (FAx1 in RVT) rises by about 30 ps per fF at SS, and no route or
+      # buffer behind it came under 70 ps (75.4 ps, predictor run 19); in SLVT about 20 ps per fF.
+      if {[regexp {^(.+_ASAP7_75t_)(R|L)$} $driver_master -> stem]} {
+        lappend tries [list resize ${stem}SL]
+      }
+      foreach cell $::eco_driver_buffers {
+        lappend tries [list split [list 0.0 $cell]]
       }
       foreach share $::eco_split_shares {
         foreach cell $::eco_split_buffers {
@@ -143,7 +154,7 @@ for {set pass 1} {$pass <= $::eco_mend_passes} {incr pass} {
       set new_setup [sta::worst_slack_cmd max]
       set new_hold [sta::worst_slack_cmd min]
       set sound [expr {$new_over <= $over && [file size $::report_dir/split_drc.rpt] == 0 \
-        && $new_setup >= min($setup, 0.0) && $new_hold >= min($hold, $::eco_hold_margin * 1e-12)}]
+        && $new_setup >= min($setup, 0.0) && $new_hold >= min($hold, ($::eco_hold_margin - $::eco_hold_give) * 1e-12)}]
       set kept [expr {$sound && $slew <= $target}]
       set note ""
 
