@@ -389,6 +389,8 @@ Every register's clock arrives within 30 ps of the mean arrival at SS (or 5% of 
 Every pin of a clock network has a transition of at most 63 ps at SS on the extracted base layout.
 The revision keeps the tree as it stands, and sign-off holds the clock network's pins to the revision's 70 ps data-net limit as well, so the base tree leaves 10% of that limit for the revision's rerouting of nearby nets.
 The tree builder aims its slew at the registers' pins only, so the distance between tree cells is bounded (55 um in the bank, 40 um at the top), and at the top a leaf buffer that joins its registers' fence takes its parent along to the middle of the parent's loads.
+Each of the predictor's memories has a clock buffer of its own at its clock pin, hung on the tree net that brings the pin nearest the registers' mean arrival.
+A memory in the south row has no tree net near it, and where such a buffer's input reads over 55 ps at SS once routed, a repeater of the same kind goes halfway along the run from the tree net's driver, in the finish stage, with every other cell on its site (u_ssit7 on predictor run 25: 58.9 ps at worst on the clock network, against 71.4 ps without it).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -559,7 +561,7 @@ Spares count as cells, so the utilization targets (banks 56%, predictor 62%) hol
 The outlines stay as they are, since their die-area goals leave no room.
 A trial recovery (``repair_timing -recover_power 100`` after the tree, aiming at zero setup slack on the placement's estimate) freed 21.6 um2 of a bank (0.3%, bank run 13, 3.2 ps of that estimate's worst slack given up) and 48 um2 of the predictor (0.55%, on the release 1.1 database).
 Either covers its level's spares about twice over.
-Laid again with spares and no recovery, the bank reached 56.0% (55.98%, 7,273 um2 of cells and taps over 12,993 um2, bank run 13) and the predictor 59.5% (8,855 um2 over 14,883 um2, predictor run 19), so the flow applies no recovery and the base's flat timing is unchanged by it.
+Laid again with spares and no recovery, the bank reached 56.0% (55.98%, 7,273 um2 of cells and taps over 12,993 um2, bank run 13) and the predictor 59.5% (8,855 um2 over 14,883 um2, predictor run 19; run 25 adds one clock repeater of 0.3 um2), so the flow applies no recovery and the base's flat timing is unchanged by it.
 The bank's spares take 0.08 points of utilization and the predictor's 0.07.
 
 Metal-only change
@@ -590,7 +592,7 @@ The base's bit 3 loads (R and s1 and t3) or (READ and (t3 ^ t0 t1 t2)), where R 
 eco/metal/fix.tcl finds the base's signals by structure, from bit 3's next-state gate (an AO32), its XOR of t3 low or XNOR of t3 (the repairs left either) and the OR3 of the window compare, and stops if the base differs from that.
 The edit changes 15 nets: 7 new ones, the 6 base nets that gain or lose loads, the used flop's output and the cluster's tie net.
 
-The 15 nets are routed in a router run of their own from the DEF, with every other net of the predictor (70,292 nets, 1.74 million shapes on predictor run 19) held as special wiring, so the router moves no other wire, and their new wiring is spliced into the edited DEF (eco/metal/route_fix.tcl and eco/metal/splice.py).
+The 15 nets are routed in a router run of their own from the DEF, with every other net of the predictor (70,292 nets, 1.74 million shapes on predictor run 19, where the fix was first made) held as special wiring, so the router moves no other wire, and their new wiring is spliced into the edited DEF (eco/metal/route_fix.tcl and eco/metal/splice.py).
 The splice compares the result with the base DEF and fails if any line outside the 15 nets differs.
 The router reported no violation and no open net, and a check of the whole spliced layout found none.
 The masks that change are M1 to M5 and V1 to V4, where M1 and V1 change only under the new vias to the spares' pins.

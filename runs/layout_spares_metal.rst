@@ -76,7 +76,10 @@ pred 17    spares                                      8            283 ps      
 pred 18    memory clocks within 45 ps                  8            283 ps        58.9 ps      7.22% (48)
 pred 19    clusters of up to 16 sinks                  7            252 ps        71.4 ps      5.11% (49)
 pred 20    memory clocks on BUFx8                      7            252 ps        short on M2  not laid
+pred 25    run 19 with a repeater on u_ssit7's clock   7            252 ps        58.9 ps      5.35% (52)
 =========  ==========================================  ===========  ============  ===========  ============
+
+Predictor run 25 closes the clock rule with run 19's routed design and one repeater (``runs/memory_clock_repeater.rst``).
 
 The revision of predictor run 18 left 121 nets over the revision's 70 ps after its repair on extracted wires, with +0.6 ps of setup slack at the base to trade, and its mending had not ended after 45 minutes; on run 19 it left 2.
 
@@ -98,7 +101,8 @@ The masks that change are M1 to M5 and V1 to V4; M1 and V1 change only under the
 Sign-off
 --------
 
-Each configuration had one whole ``signoff run`` with ``--record`` in this checkout; the lines are in ``runs/signoff_excerpts.rst``.
+Each configuration had one whole ``signoff run`` with ``--record`` in this checkout, on predictor run 19 and top run 49; the lines are in ``runs/signoff_excerpts.rst``.
+These first runs are kept as they were; the release's own runs, on predictor run 25 and top run 52 from a clean checkout, are in the README (Release 1.2) and ``runs/memory_clock_repeater.rst``.
 
 ==============  ===============================================  ======================
 Configuration   Verdict                                          Setup / hold (ps)

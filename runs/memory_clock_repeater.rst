@@ -19,27 +19,27 @@ Read on run 19's routed wires at SS, that leaf net drives thirteen clock gates n
    net macro_clock_7 driver macro_clock_buffer_7
      u_ssit7.u_macro/clk            slew   26.6 arr  232.9
 
-=======  ===================================================  =========================  ==============================
-Run      Change                                               Worst clock-network pin    Result
+=======  ===================================================  ============================  ==============================
+Run      Change                                               Worst clock-network pin       Result
                                                               at SS (flow's extraction)
-=======  ===================================================  =========================  ==============================
-pred 21  the buffer moved halfway to the leaf driver at the   60.3 ps (memory clock pin)  routed setup +10.7 ps against
-         tree stage, before the tree stage's repairs                                      +36.2; the revision's repair
-                                                                                          left 83 nets over 70 ps
-pred 22  the same move after the tree stage's repairs         59.3 ps (memory clock pin)  routed setup +22.2 ps, hold
-                                                                                          +2.7 ps; the memory side's
-                                                                                          input setup times up to 55 ps
-                                                                                          longer, and the top laid on it
-                                                                                          (run 51) left 55 pins over
-                                                                                          90 ps at SS in sign-off
-pred 23  run 19's routed design, the buffer moved halfway     63.4 ps (memory clock pin)  over the bound
+=======  ===================================================  ============================  ==============================
+pred 21  the buffer moved halfway to the leaf driver at the   60.3 ps (memory clock pin)     routed setup +10.7 ps against
+         tree stage, before the tree stage's repairs                                         +36.2; the revision's repair
+                                                                                             left 83 nets over 70 ps
+pred 22  the same move after the tree stage's repairs         59.3 ps (memory clock pin)     routed setup +22.2 ps, hold
+                                                                                             +2.7 ps; the memory side's
+                                                                                             input setup times up to 55 ps
+                                                                                             longer, and the top laid on it
+                                                                                             (run 51) left 55 pins over
+                                                                                             90 ps at SS in sign-off
+pred 23  run 19's routed design, the buffer moved halfway     63.4 ps (memory clock pin)     over the bound
          before the fill, its two nets routed again
-pred 24  as run 23, 60% of the way, its own net at double     70.8 ps (memory clock pin)  over the bound
+pred 24  as run 23, 60% of the way, its own net at double     70.8 ps (memory clock pin)     over the bound
          width and spacing
-pred 25  run 19's routed design, a repeater of the buffer's   58.9 ps (repeater input)    taken: setup +36.2 ps and hold
-         kind halfway along its input's run, the leaf net                                 +6.9 ps as in run 19, the
-         routed again                                                                     memory at 251.3 ps
-=======  ===================================================  =========================  ==============================
+pred 25  run 19's routed design, a repeater of the buffer's   58.9 ps (repeater input)       taken: setup +36.2 ps and hold
+         kind halfway along its input's run, the leaf net                                    +6.9 ps as in run 19, the
+         routed again                                                                        memory at 251.3 ps
+=======  ===================================================  ============================  ==============================
 
 Runs 21 and 22 show that any change at the tree stage sends the repairs that follow on another course: the routed slacks and the predictor's timing views moved by tens of ps, and the top laid on run 22's views left 55 pins over their limit.
 Runs 23 and 24 show why the buffer belongs at the memory: the memory's clock pin holds 25 fF, so the buffer's own wire to it must stay short, and a double-width wire did not help on the extraction's M5.
@@ -74,3 +74,21 @@ On predictor run 25 the revision mended its two nets by the SLVT flavor:
    PASS ldq_pred instances touched 0.40% (276 of 69219; added 274, removed 0, resized 2, moved 0), limit 4.0%
    PASS ldq_pred clock tree: 0 of 887 cells changed
    PASS ldq_pred open extraction: 0 pins on 0 nets over their slew limit
+
+Sign-off
+--------
+
+One ``make signoff`` in a clean checkout of commit 5708050 with an empty build folder rebuilt every level; the predictor's tree stage came out as run 19's (worst slack +2.5 ps, 66,992 cells), its finish stage added the repeater as in run 25, and the top as run 52.
+Whole sign-off runs (``--record``), with the project's checks:
+
+.. code-block:: text
+
+   SIGNOFF PASS ldq_pred: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS ldq_pred slow clk: clock-network transition 58.9 ps at worst over 5832 pins, 0 over the limit of 63 ps
+   SIGNOFF PASS ldq_pred_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   electrical slew/func/SS (ldq_pred_eco): 0 pins over; worst rebuffer6117/A 0.06642 ns (at most 0.07)
+   SIGNOFF PASS ldq_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   electrical slew/func/SS (ldq_top_eco): 0 pins over; worst load_slew74960/A 0.06852 ns (at most 0.07)
+
+The lock check had nothing to compare in the clean checkout, which has no copy of the lock beside it.
+The predictor revision's setup and hold slacks are +18.0 and +0.8 ps at sign-off (+17.6 and +0.8 ps on run 19), the top revision's +24.9 and +3.0 ps.
