@@ -10,7 +10,7 @@ This specification describes how the block is built to meet them.
 Levels
 ------
 
-The block is a top with one predictor partition and four copies of a load-queue bank partition, 12 SRAM macros and 316,543 placed cells in all with the spare cells (4 x 54,591 in the banks, 69,218 in the predictor and 28,961 at the top, layout runs 13, 19 and 49), and 319,923 in the extended-lifetime revision (4 x 55,291, 69,496 and 29,263). The metal-only fix adds no cell. The plan had 56,000 cells a bank and 50,000 in the predictor (section Sizing).
+The block is a top with one predictor partition and four copies of a load-queue bank partition, 12 SRAM macros and 316,063 placed cells in all with the spare cells (4 x 54,591 in the banks, 69,219 in the predictor and 28,480 at the top, layout runs 13, 25 and 52), and 319,498 in the extended-lifetime revision (4 x 55,291, 69,493 and 28,841). The metal-only fix adds no cell. The plan had 56,000 cells a bank and 50,000 in the predictor (section Sizing).
 
 ==========  ====================  ===================  =========================================
 Level       Instances at the top  Planned cells        Macros

@@ -92,3 +92,4 @@ Whole sign-off runs (``--record``), with the project's checks:
 
 The lock check had nothing to compare in the clean checkout, which has no copy of the lock beside it.
 The predictor revision's setup and hold slacks are +18.0 and +0.8 ps at sign-off (+17.6 and +0.8 ps on run 19), the top revision's +24.9 and +3.0 ps.
+The ``--release`` runs of all eight configurations in the same checkout then passed, ldq_pred_eco with 29 checks and ldq_top_eco with 30, each with its record check against the figures just recorded (``runs/signoff_excerpts.rst``).

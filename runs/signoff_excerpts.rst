@@ -1,8 +1,141 @@
 Sign-off excerpts
 =================
 
-Release 1.2 comes first: one whole ``signoff run`` of each configuration with ``--record`` in the project's working checkout (2026-12-25), on bank layout run 13, predictor run 19 and top run 49, their revisions and the metal-only fix.
-Each block gives the main items, the failing checks with their items and the verdict as the sign-off command printed them, and the figures are in runs/signoff.csv.
+Release 1.2 comes first: the ``--release`` run of each configuration in a clean checkout of commit 5708050, after that checkout's ``make signoff`` had built every level from an empty build folder and recorded runs/signoff.csv (2026-12-25), on bank layout run 13, predictor run 25 and top run 52, their revisions and the metal-only fix.
+Each block gives the main items, the failing checks with their items and the verdict as the sign-off command printed them.
+
+ldq_bank (release 1.2, --release run)
+-------------------------------------
+
+.. code-block:: text
+
+   slack setup/func/SS: 0.058818 ns (at least 0), ld2_addr[9] to g_entry[22].u_entry.addr[9]$_DFF_P_/D
+   slack hold/func/FF: 0.010669 ns (at least 0), g_entry[4].u_entry.ssid[5]$_DFF_P_/QN to g_entry[0].u_entry.ssid[5]$_DFF_P_/SI
+   ir drop/VDD: 0.64329 % (at most 1.5), 4.5 mV at macro_clock_buffer_0 (165.996, 51.03)
+   ir drop/VSS: 0.61214 % (at most 1.5), 4.29 mV at macro_clock_buffer_0 (165.996, 51.3)
+   electrical slew/func/SS: 0 pins over; worst _53055_/A 0.07746 ns (at most 0.09)
+   goals die_area_um2: 13773 (at most 14000)
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=34599 die_area_um2=13773 core_area_um2=13227 cell_area_um2=7229.7 wire_length_um=4.0388e+05 power_mw=22.375 period_ns=0.9009 setup_slack_ns=0.058818
+   SIGNOFF PASS ldq_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+ldq_bank_eco (release 1.2, --release run)
+-----------------------------------------
+
+.. code-block:: text
+
+   slack setup/func/SS: 0.055232 ns (at least 0), ld1_entry[3] to g_entry[39].u_entry.addr[3]$_DFF_P_/D
+   slack hold/func/FF: 0.009708 ns (at least 0), u_age.g_row[0].g_pair[28].i_older$_SDFFE_PP0P_/QN to u_age.g_row[32].g_pair[36].i_older$_SDFFE_PP0P_/SI
+   ir drop/VDD: 0.64329 % (at most 1.5), 4.5 mV at macro_clock_buffer_0 (165.996, 51.03)
+   ir drop/VSS: 0.61214 % (at most 1.5), 4.29 mV at macro_clock_buffer_0 (165.996, 51.3)
+   electrical slew/func/SS: 0 pins over; worst _58976_/A3 0.06617 ns (at most 0.07)
+   frozen clock_tree: 0 changes
+   goals die_area_um2: 13773 (at most 14000)
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=34599 die_area_um2=13773 core_area_um2=13227 cell_area_um2=7280.5 wire_length_um=4.0454e+05 power_mw=22.41 period_ns=0.9009 setup_slack_ns=0.055232 
+   SIGNOFF PASS ldq_bank_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+ldq_pred (release 1.2, --release run)
+-------------------------------------
+
+.. code-block:: text
+
+   slack setup/func/SS: 0.046441 ns (at least 0), d4_ssid[13]$_DFF_P_/QN to dsp_wait_rob[59]$_SDFF_PP0_/D
+   slack hold/func/FF: 0.006381 ns (at least 0), dsp_lqid[45] to d2_lqid[45]$_DFF_P_/D
+   ir drop/VDD: 0.33557 % (at most 1.5), 2.35 mV at clkbuf_0__05184_ (25.11, 168.75)
+   ir drop/VSS: 0.28971 % (at most 1.5), 2.03 mV at u_ssit5.u_macro (72.008, 27.768)
+   electrical slew/func/SS: 0 pins over; worst d2_pchash[150]$_DFF_P_/D 0.0837 ns (at most 0.09)
+   goals die_area_um2: 18298 (at most 18300)
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=43358 die_area_um2=18298 core_area_um2=17692 cell_area_um2=8753.8 wire_length_um=6.041e+05 power_mw=48.94 period_ns=0.9009 setup_slack_ns=0.046441 h
+   SIGNOFF PASS ldq_pred: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+ldq_pred_eco (release 1.2, --release run)
+-----------------------------------------
+
+.. code-block:: text
+
+   slack setup/func/SS: 0.018028 ns (at least 0), d3_pchash[22]$_DFF_P_/QN to d4_bypass_rob[31]$_DFF_P_/D
+   slack hold/func/FF: 0.00082 ns (at least 0), dsp_lqid[52] to d2_lqid[52]$_DFF_P_/D
+   ir drop/VDD: 0.33886 % (at most 1.5), 2.37 mV at clkbuf_0__05184_ (25.11, 168.75)
+   ir drop/VSS: 0.28971 % (at most 1.5), 2.03 mV at u_ssit5.u_macro (72.008, 27.768)
+   electrical slew/func/SS: 0 pins over; worst rebuffer6117/A 0.06642 ns (at most 0.07)
+   frozen clock_tree: 0 changes
+   goals die_area_um2: 18298 (at most 18300)
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=43358 die_area_um2=18298 core_area_um2=17692 cell_area_um2=8776.4 wire_length_um=6.0621e+05 power_mw=49.013 period_ns=0.9009 setup_slack_ns=0.018028
+   SIGNOFF PASS ldq_pred_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+ldq_pred_metal (release 1.2, --release run)
+-------------------------------------------
+
+.. code-block:: text
+
+   slack setup/func/SS: 0.046404 ns (at least 0), d4_ssid[13]$_DFF_P_/QN to dsp_wait_rob[59]$_SDFF_PP0_/D
+   slack hold/func/FF: 0.006322 ns (at least 0), dsp_lqid[45] to d2_lqid[45]$_DFF_P_/D
+   ir drop/VDD: 0.33557 % (at most 1.5), 2.35 mV at clkbuf_0__05184_ (25.11, 168.75)
+   ir drop/VSS: 0.28971 % (at most 1.5), 2.03 mV at u_ssit5.u_macro (72.008, 27.768)
+   electrical slew/func/SS: 0 pins over; worst d2_pchash[150]$_DFF_P_/D 0.0837 ns (at most 0.09)
+   frozen base_layers: 0 changes
+   frozen clock_tree: 0 changes
+   goals die_area_um2: 18298 (at most 18300)
+   goals nets_rerouted/min: 15 (at least 15)
+   goals nets_rerouted/max: 15 (at most 15)
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=42638 die_area_um2=18298 core_area_um2=17692 cell_area_um2=8753.8 wire_length_um=6.0418e+05 power_mw=48.941 period_ns=0.9009 setup_slack_ns=0.046404
+   SIGNOFF PASS ldq_pred_metal: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+ldq_top (release 1.2, --release run)
+------------------------------------
+
+.. code-block:: text
+
+   slack setup/func/SS: 0.024942 ns (at least 0), u_bank0/vio_rob[6] to u_picker.fl_valid$_DFF_P_/D
+   slack hold/func/FF: 0.007997 ns (at least 0), s1_sta_rob[6]$_DFF_P_/QN to s1_sta_pchash[21]$_DFF_P_/SI
+   ir drop/VDD: 0.67643 % (at most 1.5), 4.73 mV at load_slew94984 (381.996, 14.85)
+   ir drop/VSS: 0.53257 % (at most 1.5), 3.73 mV at clkbuf_9_14_0_clk (382.536, 77.22)
+   electrical slew/func/SS: 0 pins over; worst u_pred/dsp_rob[2] 0.08726 ns (at most 0.08948)
+   goals bench_fetch_group_rate: 1 (at least 1)
+   goals bench_mem_ops_per_cycle: 6 (at least 6)
+   goals die_area_um2: 97654 (at most 98000)
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=11082 die_area_um2=97654 core_area_um2=96164 cell_area_um2=4262.7 wire_length_um=6.1414e+05 power_mw=171.09 period_ns=0.9009 setup_slack_ns=0.024942
+   SIGNOFF PASS ldq_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+ldq_top_eco (release 1.2, --release run)
+----------------------------------------
+
+.. code-block:: text
+
+   slack setup/func/SS: 0.024945 ns (at least 0), u_bank0/vio_rob[6] to u_picker.fl_valid$_DFF_P_/D
+   slack hold/func/FF: 0.003001 ns (at least 0), s1_sta_rob[6]$_DFF_P_/QN to s1_sta_pchash[21]$_DFF_P_/SI
+   ir drop/VDD: 0.55957 % (at most 1.5), 3.92 mV at load_slew91295 (381.996, 183.33)
+   ir drop/VSS: 0.53243 % (at most 1.5), 3.73 mV at clkbuf_9_14_0_clk (382.536, 77.22)
+   electrical slew/func/SS: 0 pins over; worst load_slew74960/A 0.06852 ns (at most 0.07)
+   frozen clock_tree: 0 changes
+   goals bench_fetch_group_rate: 1 (at least 1)
+   goals bench_mem_ops_per_cycle: 6 (at least 6)
+   goals die_area_um2: 97654 (at most 98000)
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=11082 die_area_um2=97654 core_area_um2=96164 cell_area_um2=4295.5 wire_length_um=6.1444e+05 power_mw=171.4 period_ns=0.9009 setup_slack_ns=0.024945 
+   SIGNOFF PASS ldq_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+ldq_top_metal (release 1.2, --release run)
+------------------------------------------
+
+.. code-block:: text
+
+   slack setup/func/SS: 0.024942 ns (at least 0), u_bank0/vio_rob[6] to u_picker.fl_valid$_DFF_P_/D
+   slack hold/func/FF: 0.007997 ns (at least 0), s1_sta_rob[6]$_DFF_P_/QN to s1_sta_pchash[21]$_DFF_P_/SI
+   ir drop/VDD: 0.67643 % (at most 1.5), 4.73 mV at load_slew94984 (381.996, 14.85)
+   ir drop/VSS: 0.53257 % (at most 1.5), 3.73 mV at clkbuf_9_14_0_clk (382.536, 77.22)
+   electrical slew/func/SS: 0 pins over; worst u_pred/dsp_rob[2] 0.08726 ns (at most 0.08948)
+   frozen clock_tree: 0 changes
+   goals bench_fetch_group_rate: 1 (at least 1)
+   goals bench_mem_ops_per_cycle: 6 (at least 6)
+   goals die_area_um2: 97654 (at most 98000)
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6 synth_cells=11082 die_area_um2=97654 core_area_um2=96164 cell_area_um2=4262.7 wire_length_um=6.1414e+05 power_mw=171.09 period_ns=0.9009 setup_slack_ns=0.024942
+   SIGNOFF PASS ldq_top_metal: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+
+Release 1.2, first runs
+=======================
+
+Release 1.2's first runs: one whole ``signoff run`` of each configuration with ``--record`` in the project's working checkout (2026-12-25), on bank layout run 13, predictor run 19 and top run 49, their revisions and the metal-only fix; the predictor revision and the top revision failed here, and the release's own runs above replace these.
+
 
 ldq_bank (release 1.2)
 ----------------------
