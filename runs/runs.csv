@@ -99,3 +99,4 @@ run,level,stage,recorded_in,outline_um,utilization_pct,wns_ps,tns_ps,hold_ps,ove
 52,ldq_top,route,0e0073f with bank run 13 and predictor run 25,494.10x197.64,,+25.0,0,+8.1,,0,4263,28480,hold buffers 5.35%; partial sign-off (electrical and slack) passes
 25,ldq_pred,eco,5708050 on predictor run 25,100.55x181.98,,+2.1,0,+8.0,,0,8776,69493,revision on predictor run 25: 0.40% touched (274 added 2 resized: two full adders in SLVT); 0 of 887 clock-tree cells changed; 0 pins over 70 ps on the open extraction
 52,ldq_top,eco,5708050 on top run 52,494.10x197.64,,+25.0,0,+3.9,,0,4296,28841,"revision on top run 52: 1.28% touched (361 added 4 resized); 0 of 269 clock-tree cells changed; 13 nets mended, 0 pins over 70 ps on the open extraction"
+4,ldq_pred,metal,5708050 on predictor run 25,100.55x181.98,60,,,,,0,8754,69219,the fix on run 25 (run 19 with the clock repeater): 15 nets changed onto the same 8 spares; 70293 other nets held; no router violation; splice and base comparison pass; sign-off frozen check 0 cells changed and nets_rerouted 15 (ldq_pred_metal PASS in the clean checkout)
