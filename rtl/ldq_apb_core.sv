@@ -107,14 +107,22 @@ module ldq_apb_core (
 
   assign transfer = rst_n && apb_alive && req != ack;
 
+  // The acknowledge is reset by the APB reset alone. Reset by the core reset, it would move without a
+  // transfer, and the pclk side could copy a snapshot that the first transfer after the release reloads.
+  always_ff @(posedge clk) begin
+    if (!apb_alive) begin
+      ack <= 1'b0;
+    end else if (transfer) begin
+      ack <= req;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ack <= 1'b0;
       cfg_pred_en <= 1'b1;
       cfg_train_en <= 1'b1;
       cfg_clear_interval <= 32'h0001_0000;
     end else if (transfer) begin
-      ack <= req;
       cfg_pred_en <= hold_ctrl[0];
       cfg_train_en <= hold_ctrl[1];
       cfg_clear_interval <= hold_clear_interval;

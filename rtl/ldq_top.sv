@@ -336,12 +336,14 @@ module ldq_top
   );
 
   // dispatch outputs
+  // dsp_ready falls with the synchronizer's output, one cycle ahead of core_rst_n, so that it is
+  // already low in the first cycle whose transfers the reset blocks.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       dsp_ready <= 1'b0;
       dsp_wait_valid <= '0;
     end else begin
-      dsp_ready <= pred_dsp_ready;
+      dsp_ready <= pred_dsp_ready && rst_sync;
       dsp_wait_valid <= pred_wait_valid;
     end
     for (int k = 0; k < SLOTS; k++) begin
