@@ -35,7 +35,7 @@ Results are those of the sign-off bench run at commit fc5ca15 (all ten testbench
    * - R4
      - The SSIT macros are single-port and every group reads all eight. A training read either gives a slot the wrong row or refuses a group in a cycle with no write, and fetch_group_rate falls to 0.98.
      - high
-     - Training reads a bank only in a cycle in which the group in D1 does not need it, and only write cycles stall dispatch. A training that finds no free cycle within 16 cycles is dropped and counted.
+     - Training reads a bank only in a cycle in which the group in D1 does not need it, and only write cycles stall dispatch. A training that finds no free cycle within its read window is dropped and counted.
      - testbench run test=train (bank busy 4 cycles trains, 28 cycles drops) and test=workload (fetch_group_rate 1.0), passed
    * - R5
      - A load dispatched with no set violates after another instance of it has trained into set 5. Training from its dispatch-time record makes a new set, so the dependence swings between sets.

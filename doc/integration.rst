@@ -184,6 +184,7 @@ Each is stated in full in the Interface section given.
 - A dispatch group keeps the slot, program-order, memory-operation and LQ-pointer rules (Dispatch).
 - A load-execute transfer is made only for an allocated load, six or more cycles after its group was accepted, and never on two ports for one LQ ID in one cycle (Load execute).
 - Each squash is presented once, in the cycle of the discard, and no load-execute or store-address transfer follows for a discarded instruction (Retire and recovery).
+- A squash is presented for every flush that the core does not ignore, also when it discards nothing, with the next ROB ID and LQ pointer (Retire and recovery).
 - The ROB head and LQ head only move forward (Retire and recovery).
 - A store is not passed by the ROB head earlier than six cycles after its store-address transfer, and a snoop is ordered after the loads that retire up to five cycles after it (Ordering against retirement).
 - A flush that names a load already retired discards everything from the oldest instruction not yet retired (Ordering against retirement).

@@ -33,6 +33,8 @@ ROB IDs and LQ pointers are ordered by their wrap bit.
 A is older than B when their wrap bits are equal and A's index is smaller, or when the wrap bits differ and A's index is larger.
 For any two instructions in flight this is their program order, because the ROB holds at most 512 instructions and the load queue at most 4 x LQ_ENTRIES loads.
 "At or younger than" is the complement of "older than".
+A pointer that equals the LQ pointer of a load in flight except for the wrap bit is one lap ahead of it: as ret_lq_head it has passed the load, and as ret_squash_lqid it discards no load.
+A ret_squash_rob one lap ahead of ret_rob_head discards no instruction.
 
 PC hash
 ~~~~~~~
@@ -76,10 +78,10 @@ When rst_n is first sampled low at the end of cycle *a*, transfers from cycle *a
 rst_n must stay low for at least 16 clk cycles.
 
 A core reset alone clears every load-queue entry, the age matrices, the dispatch, search and picker pipelines, the flush hold-off, the training queue, the last-store table and the event counters, and returns the clk copies of the APB settings to their reset values.
-The clk copies keep those values until the first handshake transfer that completes after the release, which brings the current APB settings (see Settings and snapshots).
+The clk copies keep those values until the first handshake transfer that completes after the release, which brings the current APB settings (see Settings and snapshots) and is within 8 pclk cycles and 8 clk cycles after the release.
 After every release a clear walk writes every SSIT row to zero, so that no SSIT read is ever unknown.
 The walk writes at the edges that end cycles 4 to 259, so dsp_ready is low up to cycle 258 and can first be high in cycle 259.
-The APB register file and its pclk state are not affected by rst_n.
+The APB register file, its pclk state and the handshake's acknowledge are not affected by rst_n.
 
 APB reset
 ~~~~~~~~~
@@ -93,7 +95,7 @@ presetn must stay low for at least 8 pclk cycles.
 
 An APB reset alone returns CTRL and CLEAR_INTERVAL to their reset values and clears the pclk copies of the counters and STATUS.
 The clk side receives the reset values of the settings at the next handshake transfer, which is within 8 pclk cycles and 8 clk cycles after the release.
-The clk logic, the counters and all traffic on clk are not affected by presetn.
+The counters and all traffic on clk are not affected by presetn. On clk it resets only the handshake's acknowledge.
 
 Both resets together, each at its minimum length, leave the block as after power-up and reset.
 
@@ -102,6 +104,7 @@ Top ports
 
 Directions are those of ldq_top.
 Slot *k* of a dispatch bus occupies bits [W*k+W-1 : W*k] of a vector of 8 x W bits.
+Every field of a port whose valid bit is low is ignored, and so are dsp_load, dsp_store and the other fields of a slot whose dsp_valid bit is clear.
 
 Load execute (west edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -178,6 +181,7 @@ A group must keep these rules:
 
 The wait tags of a group accepted in cycle *t* are on dsp_wait_valid and dsp_wait_rob in cycle *t+6*. When no group was accepted in cycle *t* both are zero in cycle *t+6*.
 A slot that is empty, or neither a load nor a store, has a zero wait tag.
+dsp_wait_rob is zero in every slot whose dsp_wait_valid bit is clear.
 
 dsp_ready is low in cycle *c* exactly when the SSIT is written at the edge that ends cycle *c+1*, or the clk logic is in reset.
 It is never low for any other reason, so a core that always presents a group sees one accepted in every cycle except the cycle before each table write.
@@ -198,6 +202,7 @@ ret_squash_lqid     in   9      LQ pointer of the first discarded load.
 ret_rob_head and ret_lq_head are sampled every cycle and only move forward.
 A squash presented in cycle *q* discards every load at or younger than ret_squash_lqid and every instruction at or younger than ret_squash_rob.
 The core presents the squash once, in the cycle in which it discards the instructions, and presents no ldx\_ or sta\_ transfer for a discarded instruction after cycle *q*.
+The core presents a squash for every flush that it does not ignore, also when it discards nothing, and then ret_squash_rob and ret_squash_lqid are the next ROB ID and LQ pointer.
 
 Flush (north edge)
 ~~~~~~~~~~~~~~~~~~
@@ -347,6 +352,7 @@ Every store that found a set then becomes its set's last store, the youngest one
 When CTRL.PRED_EN is clear every wait tag is zero, and the tables are still read and written.
 
 An LFST entry is invalidated when ret_rob_head passes its store, when a squash discards its store, and at the start of every clear walk.
+When ret_rob_head first passes a store in cycle *r*, its entry is invalid from cycle *r+2*, so a group accepted in cycle *r-3* or earlier can still be given that store.
 A squash in cycle *q* also drops the LFST writes of every discarded slot whose group was accepted in cycles *q-3* to *q*, and zeroes the wait tags of those slots that would appear in cycle *q+3* or later.
 Wait tags that appear in cycles *q+1* and *q+2* for discarded slots can be non-zero, and the core ignores them.
 A discarded store of a group accepted in cycle *q-4* or earlier has already written its set's entry, which the squash then invalidates.
@@ -363,7 +369,7 @@ Training
 Hand-offs wait in a queue of four. A hand-off that finds the queue full is dropped and counted in TRAIN_DROP_COUNT.
 Trainings run one at a time, in order. Each reads the load's row and the store's row afresh.
 A row is read in a cycle in which the group in its first stage (D1) does not need that bank, because slot *k* is empty or is neither a load nor a store, or no group was accepted.
-Both rows are read in one cycle when they are in different banks, and once when they are the same row.
+Each row is read in the first cycle of the window in which its bank is free, so rows in different banks are read in one cycle when both banks are free, and a shared row is read once.
 A training that has not read both rows within its read window is dropped and counted in TRAIN_DROP_COUNT.
 
 The training then decides from the two entries read. An entry has a set when it is valid and its tag equals the PC's tag.
@@ -376,7 +382,9 @@ The training then decides from the two entries read. An entry has a set when it 
 An entry given a SSID is written {1, SSID, its own tag}. The other half of its row keeps the value read.
 Only rows that change are written. When both changes fall in one row they are merged into one write.
 Two rows in different banks are written in the same cycle, and two rows in one bank in consecutive cycles, so a training stalls dispatch for zero, one or two cycles.
-A training counts in TRAIN_COUNT when it ends, and in TRAIN_STALE_COUNT when the load's dispatch-time set (valid flag and SSID) differs from the set found for the load in its fresh read.
+A training that decides counts in TRAIN_COUNT when it ends, and in TRAIN_STALE_COUNT when the load's dispatch-time set (valid flag and SSID) differs from the set found for the load in its fresh read.
+An SSID counts only while its valid flag is set.
+A dropped training counts in TRAIN_DROP_COUNT alone.
 
 Training timing
 ~~~~~~~~~~~~~~~
@@ -385,6 +393,7 @@ Cycles here are clk cycles counted as at the ports.
 The hand-off of a flush visible in cycle *f* enters the queue at the edge that ends cycle *f+1*.
 A training leaves the queue in the first cycle *x*, from *f+2* on, in which no training is in progress and no walk is running or due.
 Its read window is cycles *x+1* to *x+W*, where the window length *W* is 16 cycles in the base and 32 cycles with the metal-only fix of the next stepping (Integration notes, section Metal-only fix). In a cycle *c* of the window bank *k* is free when the group accepted in cycle *c-1* (then in D1) leaves it free.
+A slot that a squash discards still holds its bank.
 When both rows are in one bank the load's row is read first.
 With its last read in cycle *c*, a training decides in cycle *c+3* and writes at the edges that end cycles *c+6* and, for a second row in the same bank, *c+7*, so dsp_ready is low in cycles *c+5* and *c+6*.
 A training ends in the cycle of its last write, in cycle *c+3* when it writes nothing, or in cycle *x+W* when it is dropped. The next training can leave the queue in the cycle after.
@@ -396,8 +405,9 @@ Clear walk
 A walk writes zero to row *r* of all eight banks in its *r*-th cycle, for 256 consecutive cycles, and invalidates the LFST in its first cycle.
 A walk runs after every release of rst_n, and again when the interval counter reaches the effective interval.
 The counter counts clk cycles from the end of the previous walk. The effective interval is CLEAR_INTERVAL, or 4096 when CLEAR_INTERVAL is between 1 and 4095, and periodic walks are off when it is 0.
+With the previous walk's last write at the edge that ends cycle *e* and the effective interval *I*, the next walk's first write is at the edge that ends cycle *e+I+4*.
+When a training is in progress in cycle *e+I+1*, the first write is at the edge that ends cycle *E+4* instead, where *E* is the cycle in which that training ends. A training can leave the queue up to cycle *e+I*.
 The counter compares at or above the effective interval, so lowering CLEAR_INTERVAL below the running count starts a walk at once.
-The walk's first write comes within 4 cycles of the counter reaching the effective interval, or of the end of the training in progress.
 A walk waits for a training in progress to end. Trainings wait while a walk runs, and hand-offs still enter the queue.
 Each completed walk counts in CLEAR_COUNT.
 
@@ -415,7 +425,7 @@ Offset   Name                Type  Reset         Description
 0x08     STATUS              RO    0x0000_0000   Bit 0 CLEARING, bit 1 CORE_READY. Other bits read 0.
 0x0C     FLUSH_COUNT         RO    0x0000_0000   Flushes raised.
 0x10     SNOOP_FLUSH_COUNT   RO    0x0000_0000   Flushes raised with snoop cause.
-0x14     TRAIN_COUNT         RO    0x0000_0000   Trainings ended.
+0x14     TRAIN_COUNT         RO    0x0000_0000   Trainings that decided.
 0x18     TRAIN_DROP_COUNT    RO    0x0000_0000   Hand-offs and trainings dropped.
 0x1C     TRAIN_STALE_COUNT   RO    0x0000_0000   Trainings whose load's dispatch-time set was stale.
 0x20     CLEAR_COUNT         RO    0x0000_0000   Clear walks completed.
@@ -449,6 +459,7 @@ Case                                                   Outcome
 A load and a store on one granule in one cycle         The store sees the load, which is flagged if younger and overlapping.
 A store one cycle ahead of a load on one granule       The store does not see the load. The core's store queue orders them.
 Two stores on one granule in one cycle                 Each checks on its own. A load flagged by both takes the younger store as its cause.
+One store on both store ports in one cycle             Allowed. A load flagged by both takes cause 0.
 A store and a snoop hitting the same load              One flush, with the store as its cause.
 Violations in two banks in one cycle                   One flush for the oldest. The others are discarded by it.
 Two load-execute ports on one LQ ID                    Not allowed. The highest-numbered port's values are written.
@@ -459,14 +470,14 @@ A squash older than the pending flush                  Ends the hold-off.
 Retirement in the cycle of a check                     Loads passed by ret_lq_head before the check's cycle are not checked. Later ones are.
 Allocation and ldx\_ for one entry in one cycle         Not allowed: ldx\_ comes six or more cycles after dispatch.
 Training and a clear walk                              The walk waits for the training in progress. Later trainings wait for the walk.
-Training and dispatch needing one SSIT bank            Dispatch reads first. Training reads the bank in a later free cycle or is dropped after 16 cycles.
+Training and dispatch needing one SSIT bank            Dispatch reads first. Training reads the bank in a later free cycle or is dropped at the end of its read window.
 Training write and dispatch                            dsp_ready is low one cycle ahead of each write cycle.
 Two trainings on one SSIT row                          They run one after the other, each reading afresh.
 Hand-off with the training queue full                  Dropped and counted.
 Dispatch and a training write of one row               The write and the group's read never share a cycle, so the order is that of the cycles.
 Two stores of one group in one set                     The later slot becomes the last store. The later slot waits for the earlier.
 A store's LFST write and a squash of that store        The write is dropped, or the entry is invalidated.
-LFST entry and a ROB head that passes it               Invalidated in the cycle after the head passes.
+LFST entry and a ROB head that passes it               Invalid from cycle *r+2* when the head first passes the store in cycle *r*.
 An APB write during presetn                            It does not complete, since apb_pready is low. The master holds it until the reset ends.
 An APB write during rst_n alone                        Completes in pclk, and reaches clk at the first handshake transfer after the release.
 APB write while a setting is in transfer               The transfer in flight carries the old value, the next one the new value.

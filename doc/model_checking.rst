@@ -66,11 +66,11 @@ Progress       Pipeline: while the hold-off is set, a squash is on its way to th
 Decisions
 ---------
 
+The core presents a squash for every flush that it does not ignore, as the Interface requires (section Retire and recovery), also for a flush that names a retired load when no instruction is in flight. Without that squash the hold-off is never released.
 The Interface is silent on the following points, and the models take them as stated here.
 
 - The bank's search in the cycle of its own squash does not mask the entries that the squash clears at the end of that cycle. The picker therefore removes selections in the four cycles *q+1* to *q+4* after a squash in cycle *q*. A bank that masks its search with the squash in its input register lets the window end at *q+3*.
 - The core registers a flush at the end of the cycle in which it is visible and acts on it from the next cycle. It ignores a flush that names a load discarded by its squash in that cycle or in the cycle before.
-- The core presents a squash for every flush that it does not ignore. This includes a flush that names a retired load when no instruction is in flight, and then the squash names the next ROB ID and LQ pointer. Without that squash the hold-off is never released.
 - A replayed load reads its data again, so a replay clears the staleness of its earlier execution. The load queue still flags the entry, which can only add a flush.
 - The core's store queue forwards the youngest older store on the load's granule whose address was presented in an earlier cycle.
 - In the message model a squash reaches the picker before the load queue's marker for it, as the picker's direct path is shorter than the path through the banks.

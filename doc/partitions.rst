@@ -60,6 +60,7 @@ u_pchash is read at vio_entry when vio_valid is set, at the edge that ends the c
 The top computes lq_head and sq_entry for each bank from the LQ pointers.
 For bank *b*, with a pointer {w, e, h} of wrap, entry and bank, the bank's first entry at or after the pointer is {w, e} when b >= h, and {w, e} incremented once (with wrap at LQ_ENTRIES) when b < h.
 An entry {w', e'} is retired when it is older than lq_head, and discarded when it is at or younger than sq_entry, both by wrap bit.
+An entry with the same index as lq_head or sq_entry and the other wrap bit is older than it.
 
 ldq_pred
 --------
@@ -99,7 +100,7 @@ tr_ssid             in   8      Load's dispatch-time SSID.
 cfg_pred_en         in   1      CTRL.PRED_EN, clk copy.
 cfg_train_en        in   1      CTRL.TRAIN_EN, clk copy.
 cfg_clear_interval  in   32     CLEAR_INTERVAL, clk copy.
-ev_train_done       out  1      Registered pulse: a training ended.
+ev_train_done       out  1      Registered pulse: a training that decided ended.
 ev_train_drop       out  1      Registered pulse: a hand-off or a training was dropped.
 ev_train_stale      out  1      Registered pulse: an ended training found the dispatch-time set stale.
 ev_clear_done       out  1      Registered pulse: a clear walk completed.

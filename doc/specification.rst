@@ -194,7 +194,7 @@ Training takes store-caused flushes from a queue of four and runs one at a time.
 It reads the load's row and the store's row afresh in cycles in which the group in D1 does not need that bank, and decides from the entries it read, not from the load's dispatch-time set (the Design review, rows R4 and R5).
 Only the write cycles stall dispatch.
 When both changes fall in one row they are merged into one write, so neither update is lost (the Design review, row C5).
-The free-cycle rule, the 16-cycle bound, the decision rules and the stall of zero, one or two cycles are given in the Interface, section Training.
+The free-cycle rule, the read window, the decision rules and the stall of zero, one or two cycles are given in the Interface, section Training.
 
 Clearing
 ~~~~~~~~
@@ -224,6 +224,7 @@ The APB4 register file (CTRL, CLEAR_INTERVAL, STATUS and the pclk copies of the 
 A free-running request and acknowledge handshake through two-flop synchronizers carries CTRL and CLEAR_INTERVAL to clk and brings a snapshot of the counters and STATUS.CLEARING back on every round trip (the Design review, row R8).
 Only the request and acknowledge pass through synchronizers.
 The data are held stable from request to acknowledge, so their paths are bounded by a maximum delay rather than cut.
+The acknowledge is reset only by the APB reset, and no transfer is made while the clk logic is in reset. A core reset therefore never moves the acknowledge without a transfer, and every snapshot and setting is stable from its transfer to the edge that copies it.
 APB accesses complete from the pclk copies and never wait for clk.
 STATUS.CORE_READY is brought to pclk by a separate synchronizer.
 
@@ -388,7 +389,7 @@ At most 35% of the cells are SLVT, and hold buffers take less than 7% of the cel
 Every register's clock arrives within 30 ps of the mean arrival at SS (or 5% of the period, if less), and its clock pin slew is at most 60 ps at TT.
 Every pin of a clock network has a transition of at most 63 ps at SS on the extracted base layout.
 The revision keeps the tree as it stands, and sign-off holds the clock network's pins to the revision's 70 ps data-net limit as well, so the base tree leaves 10% of that limit for the revision's rerouting of nearby nets.
-The tree builder aims its slew at the registers' pins only, so the distance between tree cells is bounded (55 um in the bank, 40 um at the top), and at the top a leaf buffer that joins its registers' fence takes its parent along to the middle of the parent's loads.
+The tree builder aims its slew at the registers' pins only, so the distance between tree cells is bounded (55 um in the bank and 70 um at the top, with the tree builder's default in the predictor), and at the top a leaf buffer that joins its registers' fence takes its parent along to the middle of the parent's loads.
 Each of the predictor's memories has a clock buffer of its own at its clock pin, hung on the tree net that brings the pin nearest the registers' mean arrival.
 A memory in the south row has no tree net near it, and where such a buffer's input reads over 55 ps at SS once routed, a repeater of the same kind goes halfway along the run from the tree net's driver, in the finish stage, with every other cell on its site (u_ssit7 on predictor run 25: 58.9 ps at worst on the clock network, against 71.4 ps without it).
 
