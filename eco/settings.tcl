@@ -4,8 +4,8 @@ set eco_touch_limit_pct 4.0
 # sign-off read the bank's hold 6.5 ps worse than the flow's extraction, so the repair keeps
 # the base flow's margin on top of the revised uncertainty
 set eco_hold_margin 8
-# The top's hold buffers stand at 6.75% of its cell area in the base, near the 7% limit, so its
-# revision keeps a smaller margin over the revised uncertainty.
+# The top's hold buffers stand at 5.98% of its cell area in the base (top run 53), near the 7%
+# limit, so its revision keeps a smaller margin over the revised uncertainty.
 if {$level eq "ldq_top"} {
   set eco_hold_margin 3
 }
