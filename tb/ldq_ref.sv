@@ -274,8 +274,9 @@ class ldq_ref;
     return 1;
   endfunction
 
+  // dsp_ready is low from cycle a+3, the first cycle whose transfers the reset ignores
   function bit reset_low_expected(longint c);
-    return rst_a >= 0 && c >= rst_a + 4 && (rst_r0 < rst_a || c <= rst_r0 + 2);
+    return rst_a >= 0 && c >= rst_a + 3 && (rst_r0 < rst_a || c <= rst_r0 + 2);
   endfunction
 
   // settings
@@ -722,8 +723,13 @@ class ldq_ref;
       bit low_walk;
       low_walk = walk_on && c + 1 >= walk_w && c + 1 <= walk_w + 255;
       if (reset_low_expected(c) || (c >= rst_r0 && c <= rst_r0 + 258 && rst_r0 > rst_a)) begin
-        if (o.dsp_ready)
+        if (o.dsp_ready && c == rst_a + 3)
+          msg = $sformatf("dsp_ready: cycle %0d high, cycle a+3 of the core reset first sampled low at the end of cycle %0d", c, rst_a);
+        else if (o.dsp_ready)
           msg = $sformatf("dsp_ready: cycle %0d high during reset or the walk after it", c);
+        else if (reset_low_expected(c) && c >= rst_a + 9 && (o.wait_valid != 0 || o.wait_rob != 0))
+          msg = $sformatf("dsp_wait: cycle %0d valid %02h rob %020h, but no group was accepted in cycle %0d of the core reset",
+                          c, o.wait_valid, o.wait_rob, c - 6);
       end else if (low_walk) begin
         if (o.dsp_ready)
           msg = $sformatf("dsp_ready: cycle %0d high during the clear walk that started at %0d", c, walk_w);

@@ -102,6 +102,8 @@ class ldq_ref_apb;
       end
       return msg;
     end
+    if (rst_b >= 0 && pcyc == rst_b + 2 && pready)
+      return $sformatf("apb: pclk cycle %0d pready high, cycle b+2 of the APB reset first sampled low at the end of cycle %0d", pcyc, rst_b);
     if (unchecked(pcyc)) begin
       if (psel && penable && pwrite && pready && offset_writable(paddr) && pprot[0] && !pprot[1])
         apply_write(paddr, pwdata, pstrb);
