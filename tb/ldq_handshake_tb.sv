@@ -1,0 +1,301 @@
+`timescale 1ns/1fs
+
+module ldq_handshake_tb;
+
+  import ldq_pkg::*;
+
+  localparam real CLK_PERIOD = 0.9009;
+  localparam real PCLK_PERIOD = 10.0;
+
+  // The walk after the first release ends within 260 cycles, and one more round trip brings
+  // CLEAR_COUNT 1 into the snapshot before the core reset under test.
+  localparam int SETTLE_CYCLES = 320;
+
+  // the first transfer after a release comes within 8 pclk and 8 clk cycles, and its copy after it
+  localparam int TAIL_CYCLES = 150;
+
+  // 4 pclk and 4 clk cycles, rounded up
+  localparam int ROUND_TRIP_CYCLES = 49;
+
+  // design ports
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [7:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic dsp_ready;
+  logic [SLOTS-1:0] dsp_wait_valid;
+  logic [SLOTS*ROB_W-1:0] dsp_wait_rob;
+  logic fl_valid;
+  logic [ROB_W-1:0] fl_rob;
+  logic [LQPTR_W-1:0] fl_lqid;
+  logic [1:0] fl_cause;
+  logic [LRB_W-1:0] lrb_out [3];
+  logic [TOP_CHAINS-1:0] scan_out;
+
+  ldq_top dut (
+    .clk(clk), .rst_n(rst_n), .pclk(pclk), .presetn(presetn),
+    .scan_en(1'b0), .scan_in('0), .scan_out(scan_out),
+    .ldx0_valid(1'b0), .ldx0_lqid('0), .ldx0_addr('0), .ldx0_mask('0), .ldx0_fwd_valid(1'b0), .ldx0_fwd_rob('0),
+    .ldx1_valid(1'b0), .ldx1_lqid('0), .ldx1_addr('0), .ldx1_mask('0), .ldx1_fwd_valid(1'b0), .ldx1_fwd_rob('0),
+    .ldx2_valid(1'b0), .ldx2_lqid('0), .ldx2_addr('0), .ldx2_mask('0), .ldx2_fwd_valid(1'b0), .ldx2_fwd_rob('0),
+    .sta0_valid(1'b0), .sta0_addr('0), .sta0_mask('0), .sta0_rob('0), .sta0_pchash('0),
+    .sta1_valid(1'b0), .sta1_addr('0), .sta1_mask('0), .sta1_rob('0), .sta1_pchash('0),
+    .snp_valid(1'b0), .snp_line('0),
+    .dsp_valid('0), .dsp_load('0), .dsp_store('0), .dsp_pc('0), .dsp_rob('0), .dsp_lqid('0),
+    .dsp_ready(dsp_ready), .dsp_wait_valid(dsp_wait_valid), .dsp_wait_rob(dsp_wait_rob),
+    .ret_rob_head('0), .ret_lq_head('0), .ret_squash_valid(1'b0), .ret_squash_rob('0), .ret_squash_lqid('0),
+    .fl_valid(fl_valid), .fl_rob(fl_rob), .fl_lqid(fl_lqid), .fl_cause(fl_cause),
+    .lrb_in_lane0('0), .lrb_in_lane1('0), .lrb_in_lane2('0),
+    .lrb_out_lane0(lrb_out[0]), .lrb_out_lane1(lrb_out[1]), .lrb_out_lane2(lrb_out[2]),
+    .apb_psel(apb_psel), .apb_penable(apb_penable), .apb_pwrite(apb_pwrite), .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata), .apb_pstrb(4'hf), .apb_pprot(3'b001),
+    .apb_prdata(apb_prdata), .apb_pready(apb_pready), .apb_pslverr(apb_pslverr)
+  );
+
+  // clocks
+  bit pclk_on;
+  real pclk_phase;
+
+  initial begin
+    clk = 0;
+    forever begin
+      #(CLK_PERIOD / 2.0) clk = 1;
+      #(CLK_PERIOD / 2.0) clk = 0;
+    end
+  end
+
+  // pclk stops at the end of a period when pclk_on falls, and restarts pclk_phase after it rises
+  always begin
+    pclk = 0;
+    wait (pclk_on);
+    #(pclk_phase);
+    while (pclk_on) begin
+      pclk = 1;
+      #(PCLK_PERIOD / 2.0);
+      pclk = 0;
+      #(PCLK_PERIOD / 2.0);
+    end
+  end
+
+  // APB writes, one every three pclk cycles
+  // CLEAR_INTERVAL alternates between 1 and 2, so nearly every pclk transfer moves hold_clear_interval.
+  // Both values give the 4096-cycle floor, so the writes start no walk of their own.
+  bit writing;
+  bit [31:0] interval;
+
+  initial begin
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = 0;
+    apb_pwdata = 0;
+    interval = 1;
+    forever begin
+      @(posedge pclk);
+      #1;
+      if (!writing) begin
+        apb_psel = 0;
+        apb_penable = 0;
+        continue;
+      end
+      apb_psel = 1;
+      apb_penable = 0;
+      apb_pwrite = 1;
+      apb_paddr = 8'h04;
+      apb_pwdata = interval;
+      @(posedge pclk);
+      #1;
+      apb_penable = 1;
+      do
+        @(posedge pclk);
+      while (apb_pready !== 1'b1);
+      #1;
+      apb_penable = 0;
+      apb_psel = 0;
+      interval = interval == 1 ? 2 : 1;
+    end
+  end
+
+  // data of the crossing and its loads
+  wire [6*32:0] snapshot = {dut.u_apb_core.snap_clearing, dut.u_apb_core.snap_flush_count,
+                            dut.u_apb_core.snap_snoop_flush_count, dut.u_apb_core.snap_train_count,
+                            dut.u_apb_core.snap_train_drop_count, dut.u_apb_core.snap_train_stale_count,
+                            dut.u_apb_core.snap_clear_count};
+  wire [33:0] hold = {dut.u_apb_regs.hold_ctrl, dut.u_apb_regs.hold_clear_interval};
+  wire copy_load = dut.u_apb_regs.prst_n && dut.u_apb_regs.transfer && dut.u_apb_regs.started;
+  wire settings_load = dut.u_apb_core.transfer;
+
+  real phase_now;
+  int offset_now;
+  bit armed;
+  realtime snapshot_changed;
+  realtime copy_loaded;
+  realtime hold_changed;
+  realtime settings_loaded;
+  int copy_loads;
+  int copy_loads_new;
+  int settings_loads;
+  int settings_loads_new;
+  int copy_faults;
+  int settings_faults;
+  int unknowns;
+  realtime copy_margin;
+  realtime settings_margin;
+  int cases_failed;
+  bit case_failed;
+
+  function automatic void fault(string what, realtime changed, realtime loaded);
+    case_failed = 1;
+    if (copy_faults + settings_faults <= 10)
+      $display("FAIL handshake: phase %0d ps, assertion %0d: %s at %.3f ns, %0d ps after the data changed at %.3f ns",
+               int'(phase_now * 1000.0), offset_now, what, loaded, int'((loaded - changed) * 1000.0), changed);
+  endfunction
+
+  // A change in the same time step as a load counts as a hit whichever event runs first.
+  always @(snapshot) begin
+    if (copy_loaded == $realtime && armed) begin
+      copy_faults++;
+      fault("copy_* loaded", $realtime, copy_loaded);
+    end
+    snapshot_changed = $realtime;
+  end
+
+  always @(hold) begin
+    if (settings_loaded == $realtime && armed) begin
+      settings_faults++;
+      fault("cfg_* loaded", $realtime, settings_loaded);
+    end
+    hold_changed = $realtime;
+  end
+
+  always @(posedge pclk) begin
+    if (armed && dut.u_apb_regs.prst_n === 1'b1 && dut.u_apb_regs.started === 1'b1 && $isunknown(copy_load)) begin
+      unknowns++;
+      $display("FAIL handshake: copy load unknown at %.3f ns", $realtime);
+    end
+    if (armed && copy_load === 1'b1) begin
+      copy_loads++;
+      if (snapshot_changed > copy_loaded)
+        copy_loads_new++;
+      copy_loaded = $realtime;
+      if ($realtime - snapshot_changed < copy_margin)
+        copy_margin = $realtime - snapshot_changed;
+      if ($realtime - snapshot_changed < CLK_PERIOD) begin
+        copy_faults++;
+        fault("copy_* loaded", snapshot_changed, $realtime);
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (armed && dut.u_apb_core.rst_n === 1'b1 && dut.u_apb_core.apb_alive === 1'b1 && $isunknown(settings_load)) begin
+      unknowns++;
+      $display("FAIL handshake: settings load unknown at %.3f ns", $realtime);
+    end
+    if (armed && settings_load === 1'b1) begin
+      settings_loads++;
+      if (hold_changed > settings_loaded)
+        settings_loads_new++;
+      settings_loaded = $realtime;
+      if ($realtime - hold_changed < settings_margin)
+        settings_margin = $realtime - hold_changed;
+      if ($realtime - hold_changed < CLK_PERIOD) begin
+        settings_faults++;
+        fault("cfg_* loaded", hold_changed, $realtime);
+      end
+    end
+  end
+
+  int phase_step;
+  int offset_step;
+  int reset_cycles;
+  int cases;
+
+  // one case: both resets with pclk restarted at the phase, then a core reset at the offset
+  task automatic run_case(real phase, int offset);
+    phase_now = phase;
+    offset_now = offset;
+    case_failed = 0;
+    writing = 0;
+    @(negedge clk);
+    rst_n = 0;
+    presetn = 0;
+    pclk_on = 0;
+    #(PCLK_PERIOD + 1.0);
+    @(posedge clk);
+    pclk_phase = phase;
+    pclk_on = 1;
+    fork
+      begin
+        repeat (8) @(posedge pclk);
+        #2;
+        presetn = 1;
+      end
+      begin
+        repeat (100) @(negedge clk);
+        rst_n = 1;
+      end
+    join
+    armed = 1;
+    writing = 1;
+
+    repeat (SETTLE_CYCLES + offset) @(negedge clk);
+    rst_n = 0;
+    repeat (reset_cycles) @(negedge clk);
+    rst_n = 1;
+    repeat (TAIL_CYCLES) @(negedge clk);
+    if (case_failed)
+      cases_failed++;
+  endtask
+
+  initial begin
+    rst_n = 0;
+    presetn = 0;
+    pclk_on = 0;
+    armed = 0;
+    snapshot_changed = -1.0e6;
+    copy_loaded = -1.0e6;
+    hold_changed = -1.0e6;
+    settings_loaded = -1.0e6;
+    copy_margin = 1.0e6;
+    settings_margin = 1.0e6;
+    if (!$value$plusargs("phase_step=%d", phase_step))
+      phase_step = 200;
+    if (!$value$plusargs("offset_step=%d", offset_step))
+      offset_step = 1;
+    if (!$value$plusargs("reset_cycles=%d", reset_cycles))
+      reset_cycles = 16;
+
+    for (int phase = 100; phase <= 9900; phase += phase_step)
+      for (int offset = 0; offset <= ROUND_TRIP_CYCLES; offset += offset_step) begin
+        run_case(phase / 1000.0, offset);
+        cases++;
+      end
+
+    $display("handshake: %0d cases with rst_n low for %0d cycles, %0d copy loads (%0d of a changed snapshot), %0d settings loads (%0d of changed settings)",
+             cases, reset_cycles, copy_loads, copy_loads_new, settings_loads, settings_loads_new);
+    $display("handshake: closest copy load %.3f ns and closest settings load %.3f ns after a change",
+             copy_margin, settings_margin);
+    if (copy_faults + settings_faults + unknowns > 0) begin
+      $display("FAIL handshake: %0d copy loads and %0d settings loads within %.4f ns of a change, in %0d of %0d cases, %0d unknown loads",
+               copy_faults, settings_faults, CLK_PERIOD, cases_failed, cases, unknowns);
+      $error("handshake timing");
+    end else if (copy_loads_new == 0 || settings_loads_new == 0) begin
+      $display("FAIL handshake: no load of changed data was checked");
+      $error("handshake timing");
+    end else begin
+      $display("PASS handshake: %0d copy loads and %0d settings loads in %0d cases, none within %.4f ns of a change",
+               copy_loads, settings_loads, cases, CLK_PERIOD);
+    end
+    $finish;
+  end
+
+endmodule
