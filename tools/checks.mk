@@ -99,3 +99,29 @@ checks-negative-eco-uncertainty:
 	WRITTEN_SDC=build/checks/eco_uncertainty/negative/written.sdc \
 	scripts/expect_failure.sh build/checks/eco_uncertainty/negative/hold_5ps.log 'FAIL ldq_bank func clk: hold uncertainty 5.0 ps' -- \
 		timeout $(CHECKS_TIMEOUT) $(CHECKS_ROUTER) -log build/checks/eco_uncertainty/negative/run.log scripts/hold_uncertainty.tcl
+
+# the clock crossing's loads against the last change of their data, on the RTL and on a copy whose
+# acknowledge takes the core reset again
+HANDSHAKE_TIMEOUT ?= 300
+handshake_models := $(wildcard rtl/macros/*.sv)
+handshake_negative := build/handshake/negative
+handshake_run = timeout $(HANDSHAKE_TIMEOUT) $(CHECKS_SIMULATE) build/checks/cells.v $(1) $(handshake_models) \
+	tb/ldq_handshake_tb.sv --top ldq_handshake_tb
+
+.PHONY: checks-handshake checks-negative-handshake
+checks-handshake: build/checks/cells.v
+	@mkdir -p build/handshake
+	@$(call handshake_run,$(RTL_ldq_top)) > build/handshake/handshake.log 2>&1; status=$$?; \
+	grep -E '^(handshake:|PASS|FAIL)' build/handshake/handshake.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS handshake' build/handshake/handshake.log; then \
+		echo "FAIL handshake: exit $$status, see build/handshake/handshake.log"; exit 1; fi
+
+checks-negative-handshake: build/checks/cells.v
+	@rm -rf $(handshake_negative)
+	@mkdir -p $(handshake_negative)
+	@cp -r rtl $(handshake_negative)/rtl
+	@patch -s -p1 -F 0 -d $(handshake_negative) < tests/cases/handshake_ack_core_reset.patch || \
+		{ echo "FAIL handshake negative: tests/cases/handshake_ack_core_reset.patch does not apply to rtl"; exit 1; }
+	@scripts/expect_failure.sh build/checks/negative/handshake.log \
+		'FAIL handshake: [1-9][0-9]* copy loads and [1-9][0-9]* settings loads within' -- \
+		$(call handshake_run,$(addprefix $(handshake_negative)/,$(RTL_ldq_top)))
