@@ -37,6 +37,8 @@ step metal-rtl make --no-print-directory metal-rtl
   done
   step mutants-ldq_top signoff run signoff/ldq_top.toml -j 4 --out build/ci/mutants --only mutants
   step bench-ldq_pred_metal signoff run signoff/ldq_pred_metal.toml -j 4 --out build/ci/bench_metal --only lock,design,bench
+  step checks-handshake make --no-print-directory checks-handshake
+  step checks-negative-handshake make --no-print-directory checks-negative-handshake
   echo "$passed $failed" > build/ci/bench.count ) > build/ci/bench.out 2>&1 &
 bench_job=$!
 
