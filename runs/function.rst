@@ -128,3 +128,99 @@ ldq_bank    ldq_bank.sv:210, entry_ssid_valid[53] stuck at 0 in     Needs a trai
 ==========  ======================================================  ==========================================================
 
 With the bars met, the mutant rows in ``signoff/pending`` have nothing failing under them, which the sign-off command reports as a failure until they are removed.
+
+Core reset and the handshake
+----------------------------
+
+Commit f8a79a4 mends two faults of the top that the bench had passed at 41e0824.
+dsp_ready was still high in cycle a+3 of a core reset while the group presented in that cycle was dropped, and the reference model, which expected it low only from a+4, let it pass.
+The core reset also cleared the handshake's acknowledge without a transfer, so that after the release the clk side reloaded snap_* and cfg_* within a clk period of a pclk edge that copied or changed them, which the sign-off bench cannot see.
+The results below were taken at cb0aa93, whose RTL is that of f8a79a4, and with the same testbench on the RTL of 41e0824.
+
+Sign-off bench
+~~~~~~~~~~~~~~
+
+The reference model expects dsp_ready low from cycle a+3 of every core reset through the release and the walk after it, and names cycle a+3 when it fails there.
+In reset cycles from a+9 on it also expects zero wait tags, since no group from a+3 on can have been accepted.
+Of the other outputs that tell a master that a transfer was taken, the load, store, snoop and retire ports have none, and apb_pready is the synchronized presetn itself.
+The APB model now requires apb_pready low in pclk cycle b+2 of an APB reset, the first cycle of the synchronized presetn, which it had left unchecked. The RTL has no lag there and passes at both commits.
+
+``make bench-ldq_top`` on the RTL of 41e0824:
+
+.. code-block:: text
+
+   FAIL  bench        13 of 16 items passed, 118 s
+           fail run/test=reset_core,seed=1: BENCH FAIL test=reset_core seed=1 cycle 1119: dsp_ready: cycle 1119 high, cycle a+3 of the core reset first sampled low at the end of cycle 1116
+           fail run/test=reset_both,seed=3: BENCH FAIL test=reset_both seed=3 cycle 579: dsp_ready: cycle 579 high, cycle a+3 of the core reset first sampled low at the end of cycle 576
+           fail run/test=reset_sweep,seed=1: BENCH FAIL test=reset_sweep seed=1 cycle 443: dsp_ready: cycle 443 high, cycle a+3 of the core reset first sampled low at the end of cycle 440
+   ERROR coverage     1 of 2 items passed, 123 s
+
+At cb0aa93, in 146 s with 4 threads:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 8 s
+   PASS  bench        16 of 16 items passed, 130 s
+   PASS  coverage     3 of 3 items passed, 144 s
+   figures: bench_fetch_group_rate=1 bench_mem_ops_per_cycle=6
+
+The twelve runs take 15.2 s of simulation, and coverage is 99.74% of lines and 99.53% of branches.
+The testbench of 41e0824 fails the same three runs on the mended RTL, at the same cycles ("dsp_ready: cycle 1119 low with no SSIT write due"), so the model must change with the mend.
+``signoff run signoff/ldq_top.toml -j 4 --only mutants`` passes on this testbench and RTL in 641 s, with 30 of 30 mutants caught over all and 19 of 20 in control.
+The two further checks were each seen to fail once on a changed copy of the RTL under build/mutdemo:
+
+=============================================  ===============  ==========================================================
+Change                                         Run              First failing line
+=============================================  ===============  ==========================================================
+dsp_wait_valid set to all ones in reset        test=reset_core  dsp_wait: cycle 9 valid ff rob 00000000000000000000, but no
+                                                                group was accepted in cycle 3 of the core reset
+apb_pready falling one pclk cycle late         test=reset_apb   apb: pclk cycle 76 pready high, cycle b+2 of the APB reset
+                                                                first sampled low at the end of cycle 74
+=============================================  ===============  ==========================================================
+
+The testbench of 41e0824 passes test=reset_apb on the second copy.
+
+Handshake timing bench
+~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/ldq_handshake_tb.sv`` runs ldq_top with the macro models and the kit's cell models, drives no core port, and reads the crossing by hierarchical reference.
+It flags every pclk edge that loads copy_* within one clk period (0.9009 ns) after any bit of snap_* changed, and every clk edge that loads cfg_* within one clk period after hold_* changed. A change in the same time step as a load counts.
+Each case stops pclk, asserts both resets and restarts pclk at a phase behind a clk rising edge.
+rst_n is released after 100 cycles and presetn after 8 pclk cycles, and rst_n is then asserted for exactly 16 cycles at 320 + k cycles after its release.
+The phases run from 100 to 9,900 ps in 200 ps steps and k from 0 to 49, which spans a round trip of 4 pclk and 4 clk cycles, so a run has 2,500 cases.
+By cycle 320 the walk after the release has toggled STATUS.CLEARING and brought CLEAR_COUNT to 1 in the snapshot, and the core reset clears the counters, so the snapshot after the release differs from the one before.
+CLEAR_INTERVAL is written with 1 and 2 in turn every three pclk cycles, so hold_* changes at nearly every pclk transfer. Both values give the 4,096-cycle floor and start no walk.
+A run that checked no load of changed data fails.
+
+``make checks-negative-handshake`` applies ``tests/cases/handshake_ack_core_reset.patch``, which resets the acknowledge by rst_n again, to a copy of the RTL in build/handshake/negative and passes only when the bench then fails with both kinds of load flagged.
+
+==============================  =======  =================================================================  ======
+Command                         RTL      Result                                                             Time
+==============================  =======  =================================================================  ======
+make checks-handshake           41e0824  FAIL, 50 copy and 48 settings loads within 0.9009 ns of a change,  14.6 s
+                                         in 98 of 2,500 cases, the closest 61 ps and 31 ps after it
+make checks-handshake           cb0aa93  PASS, 37,549 copy and 38,455 settings loads, the closest           14.3 s
+                                         20.081 ns and 1.802 ns after a change
+make checks-negative-handshake  41e0824  FAIL, the patch does not apply, since the fault is there           0 s
+make checks-negative-handshake  cb0aa93  PASS, the patched copy fails with the same counts as 41e0824       12.9 s
+==============================  =======  =================================================================  ======
+
+The first failing lines on 41e0824:
+
+.. code-block:: text
+
+   FAIL handshake: phase 100 ps, assertion 38: copy_* loaded at 21581.881 ns, 371 ps after the data changed at 21581.510 ns
+   FAIL handshake: phase 100 ps, assertion 39: cfg_* loaded at 22156.284 ns, 530 ps after the data changed at 22155.754 ns
+   FAIL handshake: phase 700 ps, assertion 39: copy_* loaded at 106413.026 ns, 70 ps after the data changed at 106412.957 ns
+   handshake: closest copy load 0.061 ns and closest settings load 0.031 ns after a change
+   FAIL handshake: 50 copy loads and 48 settings loads within 0.9009 ns of a change, in 98 of 2500 cases, 0 unknown loads
+
+With ``+reset_cycles=N`` for 17 to 22 cycles the RTL of 41e0824 fails at every length (61 to 100 cases) and the mended RTL passes, its closest copy load 20.0 ns after a change.
+A grid of 100 ps and one cycle (4,851 cases) fails in 183 cases on 41e0824 and passes on the mended RTL, in about 30 s each.
+The mutant run's one control survivor at the top, ``u_apb_core.transfer`` stuck at 1 in the snapshot's load (rtl/ldq_apb_core.sv:134), reloads the snapshot in every cycle. The sign-off bench cannot see it, and the handshake bench fails on it with 150 copy loads flagged.
+
+The bench is zero-delay RTL, so the delays of the paths under the 900.9 ps maximum are not simulated, and one clk period stands for them.
+With no core traffic only CLEAR_COUNT and STATUS.CLEARING change in the snapshot, although the check looks at every bit.
+An APB reset alone or during a core reset is not swept here, only through the sign-off bench's reset runs at the ports.
+A sign-off run stops at its first mismatch, so the three runs that fail on 41e0824 check nothing after it there.
+Gate-level runs were not made, so the new checks have not met the netlists' random starts.
