@@ -21,8 +21,8 @@ if {[info exists ::hold_cells]} {
 # or one buffer goes part way along its wire, tried at a few places and sizes. A try is
 # taken back where the net misses the margin, more pins go over the limit, setup or hold is
 # lost, or the route is not clean. A change can throw neighbours over the limit, so the check is
-# repeated, and a net that no try mended is not tried again. An input port's wire is mended by
-# moving its one buffer beside the pin.
+# repeated, and a net that no try mended is not tried again. A port's wire is also tried at
+# double width and spacing, and an input port's by moving its one buffer beside the pin.
 set block [ord::get_db_block]
 set mended 0
 set tried [dict create]
@@ -63,8 +63,11 @@ for {set pass 1} {$pass <= $::eco_mend_passes} {incr pass} {
 
     set tries [list [list reroute $::eco_reroute_stretch]]
     if {$port ne ""} {
-      # an input port's wire: its one buffer is moved beside the pin, so that the port drives
-      # a short wire and the buffer the long one
+      # An input port's wire can have no row near its pin for a buffer (scan_in[12] of top run 53
+      # runs 100 um along the die edge under the predictor, 70.7 ps by the open extraction), so it
+      # is first routed again with a wide rule, which took it to 53.5 ps. Else its one buffer is
+      # moved beside the pin, so that the port drives a short wire and the buffer the long one.
+      lappend tries [list wide $::eco_port_rule_layers]
       set loads {}
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
@@ -74,6 +77,16 @@ for {set pass 1} {$pass <= $::eco_mend_passes} {incr pass} {
         lappend tries [list pull [lindex $loads 0]]
       }
     } else {
+      # an output port's wire has no load pin for a buffer to take over, and a wide rule took
+      # dsp_wait_rob[24] of top run 53 from 83.7 to 59.3 ps, where a stronger driver rerouted
+      # its neighbours over the limit
+      set sinks 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr sinks }
+      }
+      if {$sinks == 0} {
+        lappend tries [list wide $::eco_port_rule_layers]
+      }
       set driver_inst [$driver getInst]
       set driver_master [[$driver_inst getMaster] getName]
       if {[regexp {^(BUF|INV)x([0-9]+)} $driver_master -> kind size] && $size < $::eco_strong_size} {
@@ -84,12 +97,14 @@ for {set pass 1} {$pass <= $::eco_mend_passes} {incr pass} {
       if {[regexp {^(.+_ASAP7_75t_)(R|L)$} $driver_master -> stem]} {
         lappend tries [list resize ${stem}SL]
       }
-      foreach cell $::eco_driver_buffers {
-        lappend tries [list split [list 0.0 $cell]]
-      }
-      foreach share $::eco_split_shares {
-        foreach cell $::eco_split_buffers {
-          lappend tries [list split [list $share $cell]]
+      if {$sinks > 0} {
+        foreach cell $::eco_driver_buffers {
+          lappend tries [list split [list 0.0 $cell]]
+        }
+        foreach share $::eco_split_shares {
+          foreach cell $::eco_split_buffers {
+            lappend tries [list split [list $share $cell]]
+          }
         }
       }
     }
@@ -105,6 +120,14 @@ for {set pass 1} {$pass <= $::eco_mend_passes} {incr pass} {
         set length [expr {max(10.0, $value * [to_microns [expr {[$box dx] + [$box dy]}]])}]
         set description [format "rerouted first within %.1f um" $length]
         set_net_routing -max_length $length [list $name]
+        odb::dbWire_destroy [$net getWire]
+        set route_args [list -first_nets [list $name]]
+      } elseif {$kind eq "wide"} {
+        set description "routed again at double width and spacing on $value"
+        if {[$block findNonDefaultRule eco_port_wide] eq "NULL"} {
+          create_ndr -name eco_port_wide -width [list $value *2] -spacing [list $value *2]
+        }
+        assign_ndr -ndr eco_port_wide -net $name
         odb::dbWire_destroy [$net getWire]
         set route_args [list -first_nets [list $name]]
       } elseif {$kind eq "resize"} {
@@ -146,8 +169,11 @@ for {set pass 1} {$pass <= $::eco_mend_passes} {incr pass} {
       detailed_route -check_only -output_drc $::report_dir/split_drc.rpt
       extract_parasitics -ext_model_file $::extraction_rules -for_timing
 
+      # an output port's own pin counts, with its load
+      set judged_pins [concat [get_pins -of_objects [concat $timing_net $output_net]] \
+        [get_ports -quiet -of_objects [concat $timing_net $output_net]]]
       set slew 0.0
-      foreach pin [get_pins -of_objects [concat $timing_net $output_net]] {
+      foreach pin $judged_pins {
         set slew [expr {max($slew, [get_property $pin slew_max])}]
       }
       set new_over [slew_pin_count $::report_dir/split_slew.rpt]
@@ -162,7 +188,7 @@ for {set pass 1} {$pass <= $::eco_mend_passes} {incr pass} {
       if {$sound && !$kept && $slew <= $limit} {
         open_extraction mend_check
         set open_slew 0.0
-        foreach pin [get_pins -of_objects [concat $timing_net $output_net]] {
+        foreach pin $judged_pins {
           set open_slew [expr {max($open_slew, [get_property $pin slew_max])}]
         }
         set kept [expr {$open_slew <= $limit * (1.0 - $::eco_open_margin / 100.0)}]
@@ -183,6 +209,8 @@ for {set pass 1} {$pass <= $::eco_mend_passes} {incr pass} {
       end_trial -undo
       if {$kind eq "reroute"} {
         set_net_routing -reset [list $name]
+      } elseif {$kind eq "wide"} {
+        [$block findNet $name] setNonDefaultRule NULL
       }
     }
   }
