@@ -24,9 +24,17 @@ proc slew_violations {report {margin 0}} {
   foreach line [split [read $file] \n] {
     if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+\s+\((VIOLATED|MET)\)} $line -> pin limit slew]} { continue }
     if {$slew <= $limit * (1.0 - $margin / 100.0)} { continue }
+    # a top-level port is printed by its own name
     set iterm [find_iterm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
-    set name [[$iterm getNet] getName]
+    if {$iterm ne "NULL"} {
+      set net [$iterm getNet]
+    } else {
+      set bterm [[ord::get_db_block] findBTerm $pin]
+      if {$bterm eq "NULL"} { continue }
+      set net [$bterm getNet]
+    }
+    if {$net eq "NULL"} { continue }
+    set name [$net getName]
     if {![dict exists $nets $name] || $limit < [dict get $nets $name]} {
       dict set nets $name $limit
     }

@@ -23,6 +23,7 @@ set eco_strong_size 6
 set eco_strong_drivers {BUF BUFx6f_ASAP7_75t_SL INV INVx6_ASAP7_75t_SL}
 set eco_split_buffers {BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set eco_mend_margin 15
+set eco_port_rule_layers M4:M7
 set eco_open_margin 2
 # The open extraction read a pin of the top's revision at 70.0 ps and sign-off at 70.06 ps over
 # the 70 ps limit (top run 49), so nets within the open margin under their limit are mended too,
