@@ -100,3 +100,6 @@ run,level,stage,recorded_in,outline_um,utilization_pct,wns_ps,tns_ps,hold_ps,ove
 25,ldq_pred,eco,5708050 on predictor run 25,100.55x181.98,,+2.1,0,+8.0,,0,8776,69493,revision on predictor run 25: 0.40% touched (274 added 2 resized: two full adders in SLVT); 0 of 887 clock-tree cells changed; 0 pins over 70 ps on the open extraction
 52,ldq_top,eco,5708050 on top run 52,494.10x197.64,,+25.0,0,+3.9,,0,4296,28841,"revision on top run 52: 1.28% touched (361 added 4 resized); 0 of 269 clock-tree cells changed; 13 nets mended, 0 pins over 70 ps on the open extraction"
 4,ldq_pred,metal,5708050 on predictor run 25,100.55x181.98,60,,,,,0,8754,69219,the fix on run 25 (run 19 with the clock repeater): 15 nets changed onto the same 8 spares; 70293 other nets held; no router violation; splice and base comparison pass; sign-off frozen check 0 cells changed and nets_rerouted 15 (ldq_pred_metal PASS in the clean checkout)
+53,ldq_top,route,f0c5702 with bank run 13 and predictor run 25,494.10x197.64,,+38.3,0,+8.4,,0,4298,28380,core-reset fix (f8a79a4): routing left u_pred/dsp_pc[234] at -11.3 ps behind an inverter placed 37 um off its path; the finish stage took off six buffers and moved the inverter (+87.3 ps at that pin); hold buffers 5.98%; partial sign-off (slack and electrical) +35.7 / +8.5 ps
+53,ldq_top,eco,f0c5702 on top run 53,494.10x197.64,,+11.0,0,+3.4,,0,4327,28702,"first revision on top run 53: 15 nets mended; 2 pins over 70 ps on the open extraction (dsp_wait_rob[24] 83.55 ps, not seen by the slew lists; input69772/A 70.70 ps behind scan_in[12]); not taken"
+53,ldq_top,eco,67ecd97 on top run 53,494.10x197.64,,+11.0,0,+3.4,,0,4327,28702,"revision on top run 53: 1.13% touched (322 added); 0 of 292 clock-tree cells changed; 18 nets mended, scan_in[12] and dsp_wait_rob[24] at double width and spacing; 0 pins over 70 ps on the open extraction; partial sign-off (slack and electrical) +13.2 / +3.7 ps"
