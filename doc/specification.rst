@@ -10,7 +10,7 @@ This specification describes how the block is built to meet them.
 Levels
 ------
 
-The block is a top with one predictor partition and four copies of a load-queue bank partition, 12 SRAM macros and 316,063 placed cells in all with the spare cells (4 x 54,591 in the banks, 69,219 in the predictor and 28,480 at the top, layout runs 13, 25 and 52), and 319,498 in the extended-lifetime revision (4 x 55,291, 69,493 and 28,841). The metal-only fix adds no cell. The plan had 56,000 cells a bank and 50,000 in the predictor (section Sizing).
+The block is a top with one predictor partition and four copies of a load-queue bank partition, 12 SRAM macros and 315,963 placed cells in all with the spare cells (4 x 54,591 in the banks, 69,219 in the predictor and 28,380 at the top, layout runs 13, 25 and 53), and 319,359 in the extended-lifetime revision (4 x 55,291, 69,493 and 28,702). The metal-only fix adds no cell. The plan had 56,000 cells a bank and 50,000 in the predictor (section Sizing).
 
 ==========  ====================  ===================  =========================================
 Level       Instances at the top  Planned cells        Macros
@@ -392,6 +392,7 @@ The revision keeps the tree as it stands, and sign-off holds the clock network's
 The tree builder aims its slew at the registers' pins only, so the distance between tree cells is bounded (55 um in the bank and 70 um at the top, with the tree builder's default in the predictor), and at the top a leaf buffer that joins its registers' fence takes its parent along to the middle of the parent's loads.
 Each of the predictor's memories has a clock buffer of its own at its clock pin, hung on the tree net that brings the pin nearest the registers' mean arrival.
 A memory in the south row has no tree net near it, and where such a buffer's input reads over 55 ps at SS once routed, a repeater of the same kind goes halfway along the run from the tree net's driver, in the finish stage, with every other cell on its site (u_ssit7 on predictor run 25: 58.9 ps at worst on the clock network, against 71.4 ps without it).
+A setup path that routing leaves short is straightened in the same stage: its single-load buffers are taken off, each single-input cell on it moves to the middle of its driver and load, and the touched nets are routed again (u_pred/dsp_pc[234] on top run 53: from -11.3 to +87.3 ps, its inverter having stood 37 um off the path).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -647,6 +648,7 @@ Margins for the late change
 
 The base flow repairs hold with 8 ps of margin over the base uncertainty of 5 ps, so that the revision's 10 ps leaves few ends to mend.
 Data-net transitions are repaired to the base limit of 90 ps only, and the ECO takes the rest down to 70 ps.
+A port's wire that no buffer can shorten, such as an input under the predictor's south edge with no row near its pin, or an output whose route detours, is routed again in the revision at double width and spacing on M4 to M7.
 At the top the hold repair is bounded by the 7% hold-buffer limit, and the ECO may use the HB cells as the base repair does.
 Its 4% budget is about 2,240 instances in each bank, 2,000 in the predictor and 800 at the top, at the planned cell counts.
 The 7% hold-buffer limit is about 450 um2 in a bank and 400 um2 in the predictor.
