@@ -17,6 +17,9 @@ module ldq_handshake_tb;
   // 4 pclk and 4 clk cycles, rounded up
   localparam int ROUND_TRIP_CYCLES = 49;
 
+  // 8 pclk and 8 clk cycles
+  localparam real SETTINGS_LATENCY = 8 * PCLK_PERIOD + 8 * CLK_PERIOD;
+
   // design ports
   logic clk;
   logic pclk;
@@ -85,10 +88,30 @@ module ldq_handshake_tb;
     end
   end
 
+  // settings as written
+  localparam logic [1:0] CTRL_RESET = 2'b11;
+  localparam logic [31:0] CLEAR_INTERVAL_RESET = 32'h0001_0000;
+  localparam int WRITES_KEPT = 16;
+
+  realtime written_at [WRITES_KEPT];
+  logic [1:0] written_ctrl [WRITES_KEPT];
+  logic [31:0] written_interval [WRITES_KEPT];
+  int writes;
+
+  function automatic void record_settings(logic [1:0] ctrl, logic [31:0] interval);
+    written_at[writes % WRITES_KEPT] = $realtime;
+    written_ctrl[writes % WRITES_KEPT] = ctrl;
+    written_interval[writes % WRITES_KEPT] = interval;
+    writes++;
+  endfunction
+
   // APB writes, one every three pclk cycles
-  // CLEAR_INTERVAL alternates between 1 and 2, so nearly every pclk transfer moves hold_clear_interval.
-  // Both values give the 4096-cycle floor, so the writes start no walk of their own.
+  // CTRL and CLEAR_INTERVAL are written in turn, each with a value other than its last, so nearly
+  // every pclk transfer moves hold_*. CLEAR_INTERVAL counts through 1 to 4095, which all give the
+  // 4096-cycle floor and start no walk, and no two settings within a case are alike.
   bit writing;
+  bit write_ctrl;
+  bit [1:0] ctrl;
   bit [31:0] interval;
 
   initial begin
@@ -109,18 +132,25 @@ module ldq_handshake_tb;
       apb_psel = 1;
       apb_penable = 0;
       apb_pwrite = 1;
-      apb_paddr = 8'h04;
-      apb_pwdata = interval;
+      apb_paddr = write_ctrl ? 8'h00 : 8'h04;
+      ctrl = written_ctrl[(writes - 1) % WRITES_KEPT] + 2'd1;
+      apb_pwdata = write_ctrl ? {30'd0, ctrl} : interval;
       @(posedge pclk);
       #1;
       apb_penable = 1;
       do
         @(posedge pclk);
       while (apb_pready !== 1'b1);
+      if (write_ctrl)
+        record_settings(ctrl, written_interval[(writes - 1) % WRITES_KEPT]);
+      else
+        record_settings(written_ctrl[(writes - 1) % WRITES_KEPT], apb_pwdata);
       #1;
       apb_penable = 0;
       apb_psel = 0;
-      interval = interval == 1 ? 2 : 1;
+      if (!write_ctrl)
+        interval = interval % 4095 + 1;
+      write_ctrl = !write_ctrl;
     end
   end
 
@@ -214,6 +244,103 @@ module ldq_handshake_tb;
     end
   end
 
+  // first settings load after each core-reset release
+  // The release is the clk edge that first samples rst_n high, the one that ends cycle 0.
+  real release_bound;
+  bit core_alone;
+  logic rst_n_sampled;
+  realtime released;
+  realtime release_loaded;
+  bit release_waiting;
+  bit release_overdue;
+  bit release_off_reset;
+  bit release_check;
+  int releases;
+  int releases_loaded [2];
+  int releases_last_written [2];
+  int release_late;
+  int release_stale;
+  int release_unreset;
+  int release_cases_failed;
+  bit release_case_failed;
+  realtime release_worst [2];
+  int release_worst_phase [2];
+  int release_worst_offset [2];
+  realtime settings_oldest [2];
+
+  function automatic void release_fault(string what);
+    release_case_failed = 1;
+    if (release_late + release_stale + release_unreset <= 10)
+      $display("FAIL handshake: phase %0d ps, assertion %0d, %s: %s",
+               int'(phase_now * 1000.0), offset_now, core_alone ? "core reset" : "both resets", what);
+  endfunction
+
+  // the time at which a setting stopped being in force, or the load's own time while it is
+  function automatic realtime replaced_at(realtime loaded, logic [1:0] ctrl, logic [31:0] interval);
+    realtime next = loaded;
+    for (int i = writes - 1; i >= 0 && i >= writes - WRITES_KEPT; i--) begin
+      if (written_at[i % WRITES_KEPT] > loaded)
+        continue;
+      if (written_ctrl[i % WRITES_KEPT] === ctrl && written_interval[i % WRITES_KEPT] === interval)
+        return next;
+      next = written_at[i % WRITES_KEPT];
+    end
+    return -1.0e6;
+  endfunction
+
+  always @(posedge clk) begin
+    if (release_waiting && settings_load === 1'b1) begin
+      release_waiting = 0;
+      release_check = 1;
+      release_loaded = $realtime;
+      releases_loaded[core_alone]++;
+      if ($realtime - released > release_worst[core_alone]) begin
+        release_worst[core_alone] = $realtime - released;
+        release_worst_phase[core_alone] = int'(phase_now * 1000.0);
+        release_worst_offset[core_alone] = offset_now;
+      end
+    end else if (release_waiting && !release_overdue && $realtime - released > release_bound) begin
+      release_overdue = 1;
+      release_late++;
+      release_fault($sformatf("no settings load within %.3f ns of the release at %.3f ns", release_bound, released));
+    end
+    if (rst_n === 1'b1 && rst_n_sampled === 1'b0) begin
+      releases++;
+      released = $realtime;
+      release_waiting = 1;
+      release_overdue = 0;
+      release_off_reset = 0;
+    end
+    rst_n_sampled = rst_n;
+  end
+
+  // Loaded settings count as current when they were in force at some time in the 8 pclk and 8 clk
+  // cycles before the load, since a write just ahead of the load cannot have reached hold_* yet.
+  // cfg_* are read half a cycle after the edge that loads them.
+  wire [33:0] cfg = {dut.u_apb_core.cfg_train_en, dut.u_apb_core.cfg_pred_en, dut.u_apb_core.cfg_clear_interval};
+
+  always @(negedge clk) begin
+    if (release_check) begin
+      realtime replaced;
+      release_check = 0;
+      replaced = replaced_at(release_loaded, cfg[33:32], cfg[31:0]);
+      if (replaced == release_loaded)
+        releases_last_written[core_alone]++;
+      else if (release_loaded - replaced > settings_oldest[core_alone])
+        settings_oldest[core_alone] = release_loaded - replaced;
+      if (replaced <= release_loaded - SETTINGS_LATENCY) begin
+        release_stale++;
+        release_fault($sformatf("CTRL %0d and CLEAR_INTERVAL %0d loaded at %.3f ns, %s", cfg[33:32], cfg[31:0],
+                                release_loaded, replaced < 0.0 ? "never written" :
+                                $sformatf("replaced at %.3f ns", replaced)));
+      end
+    end else if (release_waiting && !release_off_reset && cfg !== {CTRL_RESET, CLEAR_INTERVAL_RESET}) begin
+      release_off_reset = 1;
+      release_unreset++;
+      release_fault($sformatf("cfg_* off their reset values at %.3f ns, before the first settings load", $realtime));
+    end
+  end
+
   int phase_step;
   int offset_step;
   int reset_cycles;
@@ -224,6 +351,8 @@ module ldq_handshake_tb;
     phase_now = phase;
     offset_now = offset;
     case_failed = 0;
+    release_case_failed = 0;
+    core_alone = 0;
     writing = 0;
     @(negedge clk);
     rst_n = 0;
@@ -237,6 +366,7 @@ module ldq_handshake_tb;
       begin
         repeat (8) @(posedge pclk);
         #2;
+        record_settings(CTRL_RESET, CLEAR_INTERVAL_RESET);
         presetn = 1;
       end
       begin
@@ -250,10 +380,18 @@ module ldq_handshake_tb;
     repeat (SETTLE_CYCLES + offset) @(negedge clk);
     rst_n = 0;
     repeat (reset_cycles) @(negedge clk);
+    core_alone = 1;
     rst_n = 1;
     repeat (TAIL_CYCLES) @(negedge clk);
+    if (release_waiting && !release_overdue) begin
+      release_late++;
+      release_fault($sformatf("no settings load in the %0d cycles after the release at %.3f ns", TAIL_CYCLES, released));
+    end
+    release_waiting = 0;
     if (case_failed)
       cases_failed++;
+    if (release_case_failed)
+      release_cases_failed++;
   endtask
 
   initial begin
@@ -273,6 +411,8 @@ module ldq_handshake_tb;
       offset_step = 1;
     if (!$value$plusargs("reset_cycles=%d", reset_cycles))
       reset_cycles = 16;
+    if (!$value$plusargs("release_bound_ns=%f", release_bound))
+      release_bound = SETTINGS_LATENCY;
 
     for (int phase = 100; phase <= 9900; phase += phase_step)
       for (int offset = 0; offset <= ROUND_TRIP_CYCLES; offset += offset_step) begin
@@ -284,16 +424,32 @@ module ldq_handshake_tb;
              cases, reset_cycles, copy_loads, copy_loads_new, settings_loads, settings_loads_new);
     $display("handshake: closest copy load %.3f ns and closest settings load %.3f ns after a change",
              copy_margin, settings_margin);
-    if (copy_faults + settings_faults + unknowns > 0) begin
+    for (int alone = 1; alone >= 0; alone--) begin
+      $display("handshake: first settings load after the release of %s at most %.3f ns (%0d clk cycles) after it, at phase %0d ps, assertion %0d",
+               alone ? "a core reset" : "both resets", release_worst[alone],
+               int'(release_worst[alone] / CLK_PERIOD), release_worst_phase[alone], release_worst_offset[alone]);
+      $display("handshake: %0d of %0d such loads with the settings as last written, the others replaced at most %.3f ns before the load",
+               releases_last_written[alone], releases_loaded[alone], settings_oldest[alone]);
+    end
+    if (copy_faults + settings_faults + unknowns > 0)
       $display("FAIL handshake: %0d copy loads and %0d settings loads within %.4f ns of a change, in %0d of %0d cases, %0d unknown loads",
                copy_faults, settings_faults, CLK_PERIOD, cases_failed, cases, unknowns);
+    if (release_late + release_stale + release_unreset > 0)
+      $display("FAIL handshake: %0d of %0d releases with no settings load within %.3f ns, %0d with settings replaced over %.3f ns before, %0d with cfg_* off reset before it, in %0d of %0d cases",
+               release_late, releases, release_bound, release_stale, SETTINGS_LATENCY, release_unreset,
+               release_cases_failed, cases);
+    if (copy_faults + settings_faults + unknowns + release_late + release_stale + release_unreset > 0) begin
       $error("handshake timing");
     end else if (copy_loads_new == 0 || settings_loads_new == 0) begin
       $display("FAIL handshake: no load of changed data was checked");
       $error("handshake timing");
+    end else if (releases_loaded[1] == 0) begin
+      $display("FAIL handshake: no settings load after a core reset was checked");
+      $error("handshake timing");
     end else begin
-      $display("PASS handshake: %0d copy loads and %0d settings loads in %0d cases, none within %.4f ns of a change",
-               copy_loads, settings_loads, cases, CLK_PERIOD);
+      $display("PASS handshake: %0d copy loads and %0d settings loads in %0d cases, none within %.4f ns of a change, and the first settings load after each of %0d releases current and within %.3f ns, bound %.3f ns",
+               copy_loads, settings_loads, cases, CLK_PERIOD, releases,
+               release_worst[0] > release_worst[1] ? release_worst[0] : release_worst[1], release_bound);
     end
     $finish;
   end
