@@ -102,11 +102,13 @@ checks-negative-eco-uncertainty:
 
 # the clock crossing's loads against the last change of their data, on the RTL and on a copy whose
 # acknowledge takes the core reset again
+# HANDSHAKE_ARGS passes the bench's plusargs, for example +release_bound_ns=15
 HANDSHAKE_TIMEOUT ?= 300
+HANDSHAKE_ARGS ?=
 handshake_models := $(wildcard rtl/macros/*.sv)
 handshake_negative := build/handshake/negative
 handshake_run = timeout $(HANDSHAKE_TIMEOUT) $(CHECKS_SIMULATE) build/checks/cells.v $(1) $(handshake_models) \
-	tb/ldq_handshake_tb.sv --top ldq_handshake_tb
+	tb/ldq_handshake_tb.sv --top ldq_handshake_tb $(HANDSHAKE_ARGS)
 
 .PHONY: checks-handshake checks-negative-handshake
 checks-handshake: build/checks/cells.v
