@@ -224,3 +224,68 @@ With no core traffic only CLEAR_COUNT and STATUS.CLEARING change in the snapshot
 An APB reset alone or during a core reset is not swept here, only through the sign-off bench's reset runs at the ports.
 A sign-off run stops at its first mismatch, so the three runs that fail on 41e0824 check nothing after it there.
 Gate-level runs were not made, so the new checks have not met the netlists' random starts.
+
+First settings load after a release
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+From 461ce89 the bench also times the first clk edge at which u_apb_core loads cfg_* from hold_* after every release of rst_n.
+The delay is counted from the edge that ends cycle 0 of the release, as defined in the Interface, section Core reset, and must be at most 8 pclk plus 8 clk cycles (87.207 ns).
+Every case has two releases, one after both resets and one after the core reset alone.
+A release fails when no such load comes within the bound, when cfg_* leave their reset values before it, or when the loaded CTRL and CLEAR_INTERVAL were not in force at some time in the 87.207 ns before the load, which is the latency given in Settings and snapshots.
+The bench keeps its own record of the APB writes for the last rule.
+The writes now set CTRL and CLEAR_INTERVAL in turn, and CLEAR_INTERVAL counts through 1 to 4,095, so that no two settings in a case are alike and a stale load is seen.
+``+release_bound_ns=T`` sets another bound, and ``HANDSHAKE_ARGS`` passes such plusargs through make.
+
+The runs below are on the RTL of cb0aa93, which is unchanged at 9f06116, with the bench of 461ce89 and the make rule of 6e51ade.
+The machine was shared during them, and the bench of cb0aa93 took 18.7 s in the same conditions against 14.3 s above.
+
+=========================================================  =======  ============================================================  ======
+Command                                                    RTL      Result                                                        Time
+=========================================================  =======  ============================================================  ======
+make checks-handshake                                      cb0aa93  PASS, the first settings load after a core reset at most      22.0 s
+                                                                    18.018 ns (20 clk cycles) after the release and after both
+                                                                    resets at most 21.622 ns (24 cycles), bound 87.207 ns
+make checks-negative-handshake                             cb0aa93  PASS, the patched copy fails with 50 copy and 48 settings     17.5 s
+                                                                    loads in 98 cases, as before
+make checks-handshake HANDSHAKE_ARGS=+release_bound_ns=15  cb0aa93  FAIL, 1,751 of 5,000 releases with no settings load within    16.0 s
+                                                                    15 ns, in 1,642 of 2,500 cases
+make checks-handshake HANDSHAKE_ARGS=+reset_cycles=93      cb0aa93  PASS, loaded settings replaced at most 86.465 ns before       19.6 s
+make checks-handshake HANDSHAKE_ARGS=+reset_cycles=94      cb0aa93  FAIL, 2 releases with settings replaced over 87.207 ns        17.9 s
+                                                                    before the load
+make checks-handshake HANDSHAKE_ARGS=+reset_cycles=200     cb0aa93  FAIL, all 2,500 core-reset releases with stale settings       23.8 s
+=========================================================  =======  ============================================================  ======
+
+The normal run prints:
+
+.. code-block:: text
+
+   handshake: first settings load after the release of a core reset at most 18.018 ns (20 clk cycles) after it, at phase 8100 ps, assertion 33
+   handshake: 1810 of 2500 such loads with the settings as last written, the others replaced at most 17.096 ns before the load
+   handshake: first settings load after the release of both resets at most 21.622 ns (24 clk cycles) after it, at phase 9100 ps, assertion 4
+   handshake: 2150 of 2500 such loads with the settings as last written, the others replaced at most 2.612 ns before the load
+   PASS handshake: 37549 copy loads and 38455 settings loads in 2500 cases, none within 0.9009 ns of a change, and the first settings load after each of 5000 releases current and within 21.622 ns, bound 87.207 ns
+
+The latest load after a core reset leaves 69.2 ns of the bound unused.
+Counted from the start of cycle 0 instead, the worst cases would be 21 and 25 cycles, against 96.8 cycles for the bound.
+After a long core reset the load always comes 3 cycles after the release, at the first edge after the clk logic leaves reset.
+
+The bound was seen to fail with ``+release_bound_ns=15`` above, and the other two rules each failed once on a changed copy of the RTL under build/mutdemo:
+
+=============================================  ====================================================================================
+Change                                         First failing line
+=============================================  ====================================================================================
+cfg_* reset by apb_alive (presetn              core reset: cfg_* off their reset values at 405.405 ns, before the first settings
+synchronized to clk) instead of rst_n          load (2,500 releases)
+hold_* loaded only at the first transfer       core reset: CTRL 3 and CLEAR_INTERVAL 65536 loaded at 414.864 ns, replaced at
+after an APB reset                             122.262 ns (2,500 releases)
+=============================================  ====================================================================================
+
+The RTL fails a core reset of 94 cycles, and every longer one tried (200 cycles, and 96, 98 and 100 cycles on a grid of 1,000 ps steps), although the Interface sets no upper limit on the length of rst_n.
+The request that is pending when the clk logic enters reset is answered by the first transfer after the release, so cfg_* take the hold_* of before the reset, and the writes made during the reset arrive only with the next transfer.
+The first failing line at 200 cycles is ``core reset: CTRL 0 and CLEAR_INTERVAL 5 loaded at 573.423 ns, replaced at 422.262 ns``.
+Either the Interface, section Core reset, must say that the first transfer brings the settings as they stood before the reset, or the RTL must change. Neither the bound nor the RTL was changed here.
+Even at 16 cycles, 690 of the 2,500 first loads after a core reset bring not the settings as last written at the load but ones replaced up to 17.1 ns before it, which the latency allows.
+
+The normal run sweeps only rst_n held for 16 cycles, and the write rate is fixed at one every three pclk cycles. Writes every two cycles would lower the 94-cycle limit slightly and were not run.
+After both resets presetn is always released about 8 to 18 ns before rst_n, so the other order is not swept.
+The bench remains zero-delay RTL, and gate-level runs were not made.
