@@ -78,7 +78,8 @@ When rst_n is first sampled low at the end of cycle *a*, transfers from cycle *a
 rst_n must stay low for at least 16 clk cycles.
 
 A core reset alone clears every load-queue entry, the age matrices, the dispatch, search and picker pipelines, the flush hold-off, the training queue, the last-store table and the event counters, and returns the clk copies of the APB settings to their reset values.
-The clk copies keep those values until the first handshake transfer that completes after the release, which brings the current APB settings (see Settings and snapshots) and is within 8 pclk cycles and 8 clk cycles after the release.
+The clk copies keep those values until the first handshake transfer that completes after the release, which is within 8 pclk cycles and 8 clk cycles after the release.
+That transfer brings the settings that the pclk side held for its request, which can be older than a write made during the reset, and every setting written before the release is in force on clk within 8 pclk cycles and 8 clk cycles after the release (see Settings and snapshots).
 After every release a clear walk writes every SSIT row to zero, so that no SSIT read is ever unknown.
 The walk writes at the edges that end cycles 4 to 259, so dsp_ready is low up to cycle 258 and can first be high in cycle 259.
 The APB register file, its pclk state and the handshake's acknowledge are not affected by rst_n.
@@ -479,7 +480,7 @@ Two stores of one group in one set                     The later slot becomes th
 A store's LFST write and a squash of that store        The write is dropped, or the entry is invalidated.
 LFST entry and a ROB head that passes it               Invalid from cycle *r+2* when the head first passes the store in cycle *r*.
 An APB write during presetn                            It does not complete, since apb_pready is low. The master holds it until the reset ends.
-An APB write during rst_n alone                        Completes in pclk, and reaches clk at the first handshake transfer after the release.
+An APB write during rst_n alone                        Completes in pclk, and is in force on clk within 8 pclk and 8 clk cycles after the release.
 APB write while a setting is in transfer               The transfer in flight carries the old value, the next one the new value.
 CLEAR_INTERVAL written below the running count         A walk starts at once, or after the training in progress.
 =====================================================  ==========================================================
