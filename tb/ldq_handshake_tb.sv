@@ -91,7 +91,9 @@ module ldq_handshake_tb;
   // settings as written
   localparam logic [1:0] CTRL_RESET = 2'b11;
   localparam logic [31:0] CLEAR_INTERVAL_RESET = 32'h0001_0000;
-  localparam int WRITES_KEPT = 16;
+  // 256 writes span 7.7 us, so the pending request's settings are still on record after a core
+  // reset of up to about 8,000 cycles.
+  localparam int WRITES_KEPT = 256;
 
   realtime written_at [WRITES_KEPT];
   logic [1:0] written_ctrl [WRITES_KEPT];
@@ -244,12 +246,38 @@ module ldq_handshake_tb;
     end
   end
 
+  // last pclk request
+  // An edge in the APB reset counts as one, because the reset voids the request made before it and
+  // leaves hold_* at the reset values.
+  realtime requested;
+
+  always @(posedge pclk)
+    if (dut.u_apb_regs.prst_n === 1'b0 || dut.u_apb_regs.transfer === 1'b1)
+      requested = $realtime;
+
+  // the most recent write of these settings made by the time given, or -1
+  function automatic int written_index(realtime at, logic [1:0] ctrl, logic [31:0] interval);
+    for (int i = writes - 1; i >= 0 && i >= writes - WRITES_KEPT; i--)
+      if (written_at[i % WRITES_KEPT] <= at && written_ctrl[i % WRITES_KEPT] === ctrl &&
+          written_interval[i % WRITES_KEPT] === interval)
+        return i;
+    return -1;
+  endfunction
+
+  // the time at which a write was replaced, or the time given while it is in force
+  function automatic realtime replaced_at(int index, realtime at);
+    if (index + 1 < writes && written_at[(index + 1) % WRITES_KEPT] <= at)
+      return written_at[(index + 1) % WRITES_KEPT];
+    return at;
+  endfunction
+
   // first settings load after each core-reset release
   // The release is the clk edge that first samples rst_n high, the one that ends cycle 0.
   real release_bound;
   bit core_alone;
   logic rst_n_sampled;
   realtime released;
+  realtime release_requested;
   realtime release_loaded;
   bit release_waiting;
   bit release_overdue;
@@ -257,7 +285,7 @@ module ldq_handshake_tb;
   bit release_check;
   int releases;
   int releases_loaded [2];
-  int releases_last_written [2];
+  int releases_older [2];
   int release_late;
   int release_stale;
   int release_unreset;
@@ -268,27 +296,41 @@ module ldq_handshake_tb;
   int release_worst_offset [2];
   realtime settings_oldest [2];
 
+  // settings written before the release, in force on cfg_*
+  real arrival_bound;
+  int arrival_target;
+  int arrival_index;
+  logic [33:0] arrival_cfg;
+  realtime arrival_loaded;
+  bit arrival_watching;
+  bit arrival_waiting;
+  bit arrival_overdue;
+  int arrival_late;
+  int arrival_reverted;
+  realtime arrival_worst [2];
+  int arrival_worst_phase [2];
+  int arrival_worst_offset [2];
+
   function automatic void release_fault(string what);
     release_case_failed = 1;
-    if (release_late + release_stale + release_unreset <= 10)
+    if (release_late + release_stale + release_unreset + arrival_late + arrival_reverted <= 10)
       $display("FAIL handshake: phase %0d ps, assertion %0d, %s: %s",
                int'(phase_now * 1000.0), offset_now, core_alone ? "core reset" : "both resets", what);
   endfunction
 
-  // the time at which a setting stopped being in force, or the load's own time while it is
-  function automatic realtime replaced_at(realtime loaded, logic [1:0] ctrl, logic [31:0] interval);
-    realtime next = loaded;
-    for (int i = writes - 1; i >= 0 && i >= writes - WRITES_KEPT; i--) begin
-      if (written_at[i % WRITES_KEPT] > loaded)
-        continue;
-      if (written_ctrl[i % WRITES_KEPT] === ctrl && written_interval[i % WRITES_KEPT] === interval)
-        return next;
-      next = written_at[i % WRITES_KEPT];
+  function automatic void arrival_stop(string when);
+    if (arrival_waiting && !arrival_overdue) begin
+      arrival_late++;
+      release_fault($sformatf("settings written before the release at %.3f ns not in force %s",
+                              released, when));
     end
-    return -1.0e6;
+    arrival_waiting = 0;
+    arrival_watching = 0;
   endfunction
 
   always @(posedge clk) begin
+    if (settings_load === 1'b1)
+      arrival_loaded = $realtime;
     if (release_waiting && settings_load === 1'b1) begin
       release_waiting = 0;
       release_check = 1;
@@ -304,40 +346,89 @@ module ldq_handshake_tb;
       release_late++;
       release_fault($sformatf("no settings load within %.3f ns of the release at %.3f ns", release_bound, released));
     end
+    if (arrival_waiting && !arrival_overdue && $realtime - released > arrival_bound) begin
+      arrival_overdue = 1;
+      arrival_late++;
+      release_fault($sformatf("settings written before the release at %.3f ns not in force within %.3f ns",
+                              released, arrival_bound));
+    end
+    if (rst_n === 1'b0 && rst_n_sampled === 1'b1)
+      arrival_stop("before the next reset");
     if (rst_n === 1'b1 && rst_n_sampled === 1'b0) begin
       releases++;
       released = $realtime;
+      release_requested = requested;
       release_waiting = 1;
       release_overdue = 0;
       release_off_reset = 0;
+      arrival_target = -1;
+      for (int i = writes - 1; i >= 0 && arrival_target < 0; i--)
+        if (written_at[i % WRITES_KEPT] < released)
+          arrival_target = i;
+      arrival_cfg = 'x;
+      arrival_watching = 1;
+      arrival_waiting = 1;
+      arrival_overdue = 0;
     end
     rst_n_sampled = rst_n;
   end
 
-  // Loaded settings count as current when they were in force at some time in the 8 pclk and 8 clk
-  // cycles before the load, since a write just ahead of the load cannot have reached hold_* yet.
+  // The first load must bring the settings of the request pending at the release or of a later one,
+  // so they must have been in force on pclk at that request's edge or after it.
   // cfg_* are read half a cycle after the edge that loads them.
   wire [33:0] cfg = {dut.u_apb_core.cfg_train_en, dut.u_apb_core.cfg_pred_en, dut.u_apb_core.cfg_clear_interval};
 
   always @(negedge clk) begin
     if (release_check) begin
+      int index;
       realtime replaced;
       release_check = 0;
-      replaced = replaced_at(release_loaded, cfg[33:32], cfg[31:0]);
-      if (replaced == release_loaded)
-        releases_last_written[core_alone]++;
-      else if (release_loaded - replaced > settings_oldest[core_alone])
-        settings_oldest[core_alone] = release_loaded - replaced;
-      if (replaced <= release_loaded - SETTINGS_LATENCY) begin
+      index = written_index(release_loaded, cfg[33:32], cfg[31:0]);
+      replaced = replaced_at(index, release_loaded);
+      if (index >= 0 && index < arrival_target) begin
+        releases_older[core_alone]++;
+        if (released - replaced > settings_oldest[core_alone])
+          settings_oldest[core_alone] = released - replaced;
+      end
+      if (index < 0 || replaced < release_requested) begin
         release_stale++;
         release_fault($sformatf("CTRL %0d and CLEAR_INTERVAL %0d loaded at %.3f ns, %s", cfg[33:32], cfg[31:0],
-                                release_loaded, replaced < 0.0 ? "never written" :
-                                $sformatf("replaced at %.3f ns", replaced)));
+                                release_loaded, index < 0 ? $sformatf("not among the last %0d writes", WRITES_KEPT) :
+                                $sformatf("replaced at %.3f ns, before the request at %.3f ns", replaced,
+                                          release_requested)));
       end
     end else if (release_waiting && !release_off_reset && cfg !== {CTRL_RESET, CLEAR_INTERVAL_RESET}) begin
       release_off_reset = 1;
       release_unreset++;
       release_fault($sformatf("cfg_* off their reset values at %.3f ns, before the first settings load", $realtime));
+    end
+  end
+
+  // Once the settings written before the release are in force, cfg_* may only move on to a later write.
+  always @(negedge clk) begin
+    if (arrival_watching && cfg !== arrival_cfg) begin
+      int index;
+      realtime arrived;
+      arrival_cfg = cfg;
+      index = written_index($realtime, cfg[33:32], cfg[31:0]);
+      if (arrival_waiting && index >= arrival_target) begin
+        arrival_waiting = 0;
+        arrival_index = index;
+        arrived = arrival_loaded > released ? arrival_loaded : released;
+        if (arrived - released > arrival_worst[core_alone]) begin
+          arrival_worst[core_alone] = arrived - released;
+          arrival_worst_phase[core_alone] = int'(phase_now * 1000.0);
+          arrival_worst_offset[core_alone] = offset_now;
+        end
+      end else if (!arrival_waiting) begin
+        if (index <= arrival_index) begin
+          arrival_reverted++;
+          release_fault($sformatf("CTRL %0d and CLEAR_INTERVAL %0d on cfg_* at %.3f ns, not a later write than those in force",
+                                  cfg[33:32], cfg[31:0], $realtime));
+          arrival_watching = 0;
+        end
+        arrival_index = index;
+      end
     end
   end
 
@@ -388,6 +479,7 @@ module ldq_handshake_tb;
       release_fault($sformatf("no settings load in the %0d cycles after the release at %.3f ns", TAIL_CYCLES, released));
     end
     release_waiting = 0;
+    arrival_stop($sformatf("in the %0d cycles after it", TAIL_CYCLES));
     if (case_failed)
       cases_failed++;
     if (release_case_failed)
@@ -403,6 +495,8 @@ module ldq_handshake_tb;
     copy_loaded = -1.0e6;
     hold_changed = -1.0e6;
     settings_loaded = -1.0e6;
+    requested = -1.0e6;
+    arrival_loaded = -1.0e6;
     copy_margin = 1.0e6;
     settings_margin = 1.0e6;
     if (!$value$plusargs("phase_step=%d", phase_step))
@@ -413,6 +507,8 @@ module ldq_handshake_tb;
       reset_cycles = 16;
     if (!$value$plusargs("release_bound_ns=%f", release_bound))
       release_bound = SETTINGS_LATENCY;
+    if (!$value$plusargs("settings_bound_ns=%f", arrival_bound))
+      arrival_bound = SETTINGS_LATENCY;
 
     for (int phase = 100; phase <= 9900; phase += phase_step)
       for (int offset = 0; offset <= ROUND_TRIP_CYCLES; offset += offset_step) begin
@@ -428,17 +524,24 @@ module ldq_handshake_tb;
       $display("handshake: first settings load after the release of %s at most %.3f ns (%0d clk cycles) after it, at phase %0d ps, assertion %0d",
                alone ? "a core reset" : "both resets", release_worst[alone],
                int'(release_worst[alone] / CLK_PERIOD), release_worst_phase[alone], release_worst_offset[alone]);
-      $display("handshake: %0d of %0d such loads with the settings as last written, the others replaced at most %.3f ns before the load",
-               releases_last_written[alone], releases_loaded[alone], settings_oldest[alone]);
+      $display("handshake: %0d of %0d such loads with settings replaced before the release, at most %.3f ns before it",
+               releases_older[alone], releases_loaded[alone], settings_oldest[alone]);
+      $display("handshake: settings written before the release of %s in force at most %.3f ns (%0d clk cycles) after it, at phase %0d ps, assertion %0d",
+               alone ? "a core reset" : "both resets", arrival_worst[alone],
+               int'(arrival_worst[alone] / CLK_PERIOD), arrival_worst_phase[alone], arrival_worst_offset[alone]);
     end
     if (copy_faults + settings_faults + unknowns > 0)
       $display("FAIL handshake: %0d copy loads and %0d settings loads within %.4f ns of a change, in %0d of %0d cases, %0d unknown loads",
                copy_faults, settings_faults, CLK_PERIOD, cases_failed, cases, unknowns);
     if (release_late + release_stale + release_unreset > 0)
-      $display("FAIL handshake: %0d of %0d releases with no settings load within %.3f ns, %0d with settings replaced over %.3f ns before, %0d with cfg_* off reset before it, in %0d of %0d cases",
-               release_late, releases, release_bound, release_stale, SETTINGS_LATENCY, release_unreset,
+      $display("FAIL handshake: %0d of %0d releases with no settings load within %.3f ns, %0d with settings neither of the pending request nor of a later one, %0d with cfg_* off reset before it, in %0d of %0d cases",
+               release_late, releases, release_bound, release_stale, release_unreset,
                release_cases_failed, cases);
-    if (copy_faults + settings_faults + unknowns + release_late + release_stale + release_unreset > 0) begin
+    if (arrival_late + arrival_reverted > 0)
+      $display("FAIL handshake: %0d of %0d releases with the settings written before them not in force within %.3f ns, %0d with cfg_* going back to an earlier write, in %0d of %0d cases",
+               arrival_late, releases, arrival_bound, arrival_reverted, release_cases_failed, cases);
+    if (copy_faults + settings_faults + unknowns + release_late + release_stale + release_unreset +
+        arrival_late + arrival_reverted > 0) begin
       $error("handshake timing");
     end else if (copy_loads_new == 0 || settings_loads_new == 0) begin
       $display("FAIL handshake: no load of changed data was checked");
@@ -447,9 +550,10 @@ module ldq_handshake_tb;
       $display("FAIL handshake: no settings load after a core reset was checked");
       $error("handshake timing");
     end else begin
-      $display("PASS handshake: %0d copy loads and %0d settings loads in %0d cases, none within %.4f ns of a change, and the first settings load after each of %0d releases current and within %.3f ns, bound %.3f ns",
+      $display("PASS handshake: %0d copy loads and %0d settings loads in %0d cases, none within %.4f ns of a change, and after each of %0d releases the first settings load within %.3f ns (bound %.3f ns) and no older than the pending request, and the settings written before the release in force within %.3f ns (bound %.3f ns)",
                copy_loads, settings_loads, cases, CLK_PERIOD, releases,
-               release_worst[0] > release_worst[1] ? release_worst[0] : release_worst[1], release_bound);
+               release_worst[0] > release_worst[1] ? release_worst[0] : release_worst[1], release_bound,
+               arrival_worst[0] > arrival_worst[1] ? arrival_worst[0] : arrival_worst[1], arrival_bound);
     end
     $finish;
   end
