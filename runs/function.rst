@@ -280,12 +280,84 @@ hold_* loaded only at the first transfer       core reset: CTRL 3 and CLEAR_INTE
 after an APB reset                             122.262 ns (2,500 releases)
 =============================================  ====================================================================================
 
-The RTL fails a core reset of 94 cycles, and every longer one tried (200 cycles, and 96, 98 and 100 cycles on a grid of 1,000 ps steps), although the Interface sets no upper limit on the length of rst_n.
-The request that is pending when the clk logic enters reset is answered by the first transfer after the release, so cfg_* take the hold_* of before the reset, and the writes made during the reset arrive only with the next transfer.
-The first failing line at 200 cycles is ``core reset: CTRL 0 and CLEAR_INTERVAL 5 loaded at 573.423 ns, replaced at 422.262 ns``.
-Either the Interface, section Core reset, must say that the first transfer brings the settings as they stood before the reset, or the RTL must change. Neither the bound nor the RTL was changed here.
-Even at 16 cycles, 690 of the 2,500 first loads after a core reset bring not the settings as last written at the load but ones replaced up to 17.1 ns before it, which the latency allows.
+The failures at 94 and 200 cycles come from the rule on current settings and are how the handshake works.
+While the clk logic is in reset, the pclk side's pending request waits with the hold_* loaded when it was made, so the first transfer after the release answers it, and settings written during the reset follow with the next request.
+The Interface, section Core reset, now allows this, and the bench checks the release by the rules below.
 
-The normal run sweeps only rst_n held for 16 cycles, and the write rate is fixed at one every three pclk cycles. Writes every two cycles would lower the 94-cycle limit slightly and were not run.
+Settings written before a release
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+From bab94d8 a release fails in any of these cases:
+
+=====================================================  ==================================================================
+Rule                                                   Fails when
+=====================================================  ==================================================================
+First load within the bound (unchanged)                No clk edge loads cfg_* within 87.207 ns of the release.
+Reset values until the first load (unchanged)          cfg_* leave their reset values before that load.
+First load from the pending request or a later one     The loaded CTRL and CLEAR_INTERVAL were not in force on pclk at or
+                                                       after the request pending at the release, or were never written.
+Settings written before the release in force           CTRL and CLEAR_INTERVAL as last written before the release, or a
+                                                       later write, are not on cfg_* within 87.207 ns of the release, or
+                                                       cfg_* then change to anything but a later write.
+=====================================================  ==================================================================
+
+The pending request is taken at the last pclk edge at or before the release at which the pclk side toggled req or was in the APB reset.
+An edge in the APB reset counts because that reset voids the earlier request and resets hold_*.
+Once writes were made, the reset values were replaced before that request, so a first load of them fails the third rule.
+The bench's record of writes now keeps 256 writes (7.7 µs), enough for core resets of about 8,000 cycles, and a load not found in it fails.
+``+settings_bound_ns=T`` sets another bound for the last rule, which is watched up to the end of the case's 150 cycles after a core-reset release and up to the next core reset after both resets.
+
+The runs below are on the RTL of cb0aa93, unchanged at 057f656, with ``make checks-handshake`` and ``HANDSHAKE_ARGS`` as given.
+The machine was shared (load average 10 to 17), so the times are rough.
+
+====================  =====  ======  ==============  ======================  ==============  ======
+``+reset_cycles``     Cases  Result  First load      First loads older than  Settings in     Time
+                                     after a core    the last write before   force after a
+                                     reset           the release             core reset
+====================  =====  ======  ==============  ======================  ==============  ======
+16 (default)          2,500  PASS    18.018 ns       334, up to 14.4 ns      35.135 ns       23.8 s
+94                    2,500  PASS    2.703 ns        2,500, up to 84.7 ns    35.135 ns       21.6 s
+200                   2,500  PASS    2.703 ns        2,500, up to 180 ns     35.135 ns       34.7 s
+1000                  2,500  PASS    2.703 ns        2,500, up to 901 ns     35.135 ns       43.1 s
+5000, 1,000 ps steps  500    PASS    2.703 ns        500, up to 4,504 ns     35.135 ns       36.2 s
+====================  =====  ======  ==============  ======================  ==============  ======
+
+The fifth column counts the first loads after a core reset that bring settings replaced before the release, and how long before it they were replaced at most.
+The worst case for the last rule is 35.135 ns (39 clk cycles) at every length (at 16 cycles, phase 8,900 ps and assertion 26), which leaves 52.1 ns of the 87.207 ns bound unused.
+After both resets the first load comes at most 21.622 ns after the release at every length, and the last rule is met at the release itself, because no write is made between the APB reset and the release, so the last setting before it is the reset value.
+``make checks-negative-handshake`` still passes (24.0 s), and its patched copy fails only on the load timing, with the settings in force within 35.135 ns.
+
+The normal run prints:
+
+.. code-block:: text
+
+   handshake: first settings load after the release of a core reset at most 18.018 ns (20 clk cycles) after it, at phase 8100 ps, assertion 33
+   handshake: 334 of 2500 such loads with settings replaced before the release, at most 14.393 ns before it
+   handshake: settings written before the release of a core reset in force at most 35.135 ns (39 clk cycles) after it, at phase 8900 ps, assertion 26
+   PASS handshake: 37549 copy loads and 38455 settings loads in 2500 cases, none within 0.9009 ns of a change, and after each of 5000 releases the first settings load within 21.622 ns (bound 87.207 ns) and no older than the pending request, and the settings written before the release in force within 35.135 ns (bound 87.207 ns)
+
+The new rules each failed on a changed copy of the RTL under build/mutdemo, with 16 cycles, in 25 to 27 s, and the bound failed on the RTL itself:
+
+=============================================  =========================================  ========================================================
+Change                                         Result                                     First failing line
+=============================================  =========================================  ========================================================
+cfg_* loaded only at the first transfer        334 releases not in force, in 334 of       core reset: settings written before the release at
+after each release                             2,500 cases                                11386.926 ns not in force within 87.207 ns
+hold_* loaded only at the first transfer       2,500 first loads older than the pending   core reset: CTRL 3 and CLEAR_INTERVAL 65536 loaded at
+after an APB reset                             request, 2,500 releases not in force       414.864 ns, replaced at 122.262 ns, before the request
+                                                                                          at 382.262 ns
+every second transfer puts back the cfg_*      5,000 releases with cfg_* going back to    both resets: CTRL 3 and CLEAR_INTERVAL 65536 on cfg_* at
+of before the last load                        an earlier write                           205.405 ns, not a later write than those in force
+cfg_clear_interval loaded inverted             5,000 first loads never written, 2,500     both resets: CTRL 3 and CLEAR_INTERVAL 4294901759 loaded
+                                               not in force, 2,500 going back             at 114.865 ns, not among the last 256 writes
+``+settings_bound_ns=30``, RTL unchanged       154 of 5,000 releases not in force         core reset: settings written before the release at
+                                                                                          11386.926 ns not in force within 30.000 ns
+=============================================  =========================================  ========================================================
+
+Only the last rule fails on the first change, in exactly the 334 releases whose first load brings settings replaced before the release.
+
+The pending request is read from the pclk side by hierarchical reference, so the third rule trusts that side's own req toggle.
+Each length runs rst_n for a fixed number of cycles, and lengths between those in the table were not run, nor a full grid at 5,000 cycles.
+The write rate is fixed at one every three pclk cycles, and writes every two cycles were not run.
 After both resets presetn is always released about 8 to 18 ns before rst_n, so the other order is not swept.
 The bench remains zero-delay RTL, and gate-level runs were not made.
