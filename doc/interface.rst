@@ -448,7 +448,7 @@ Settings and snapshots
 A free-running handshake between the clocks sends CTRL and CLEAR_INTERVAL to clk and brings the counters and STATUS.CLEARING back on every round trip.
 A round trip takes at most 4 pclk cycles plus 4 clk cycles.
 An APB access never waits for clk. Reads return the pclk copies, so a counter read is at most two round trips old.
-A setting written in pclk cycle *w* is in force on clk after at most 8 pclk cycles plus 8 clk cycles.
+A setting written in pclk cycle *w* is in force on clk after at most 8 pclk cycles plus 8 clk cycles, or within as long after the release when the clk logic is in reset then or enters it meanwhile (see Core reset).
 While the clk logic is in reset the handshake stops, and the pclk copies of the counters and of STATUS.CLEARING keep their last values or read zero.
 
 Requests that meet
