@@ -1,5 +1,5 @@
 The core-reset fix in layout (top run 53)
-========================================
+=========================================
 
 Two faults in the top's handling of rst_n were mended in the RTL (commit f8a79a4).
 dsp_ready was still high in cycle *a+3* of a core reset, while the group presented then was dropped, and a core reset alone moved the clock crossing's acknowledge, so that the clk side reloaded the snapshot 25 ps before a pclk copy of it.
@@ -70,6 +70,22 @@ the wide rule also for an output port's     dsp_wait_rob[24] kept at 59.3 ps; 18
 wire, no split try there (commit 67ecd97)   the open extraction, 1.13% of the instances touched, 0 of 292
                                             clock-tree cells changed, flow setup +11.0 ps and hold +3.4 ps
 ==========================================  ====================================================================
+
+Sign-off
+--------
+
+The clean checkout's ``make signoff`` of commit 67ecd97 (2026-12-26, exit 0) signed off every configuration, the partitions' with the same figures as in release 1.2, and the top's as follows; the ``--release`` runs are in ``runs/signoff_excerpts.rst``.
+
+==============  ==============  ==============  ======================================================
+Configuration   Setup (SS)      Hold (FF)       Worst data-net transition at SS
+==============  ==============  ==============  ======================================================
+ldq_top         +35.7 ps        +8.5 ps         87.2 ps at load_slew76300/A, against 90 ps
+ldq_top_eco     +13.2 ps        +3.7 ps         68.7 ps at u_pred/dsp_lqid[5], against 70 ps
+ldq_top_metal   +35.7 ps        +8.5 ps         as ldq_top
+==============  ==============  ==============  ======================================================
+
+Flat timing of the hierarchies gave +36.2 / +8.2 ps for the base, +2.1 / +3.4 ps for the revision and +36.2 / +8.2 ps with the fixed predictor.
+The top's clock arrives within 21.0 ps of the mean at SS (17.6 ps on run 52), and its clock network's worst pin is 53.6 ps.
 
 Not checked here
 ----------------

@@ -71,46 +71,46 @@ ldq_pred_metal,timed_endpoints,21390
 ldq_pred_metal,wire_length_um,604178
 ldq_top,bench_fetch_group_rate,1
 ldq_top,bench_mem_ops_per_cycle,6
-ldq_top,cell_area_um2,4262.71
+ldq_top,cell_area_um2,4298.29
 ldq_top,core_area_um2,96164.4
 ldq_top,die_area_um2,97653.9
 ldq_top,excepted_endpoints,958
 ldq_top,exceptions,15
-ldq_top,hold_slack_ns,0.007997
+ldq_top,hold_slack_ns,0.008531
 ldq_top,max_delays_ns,0.9009
 ldq_top,period_ns,0.9009
-ldq_top,power_mw,171.09
-ldq_top,setup_slack_ns,0.024942
-ldq_top,synth_cells,11082
+ldq_top,power_mw,171.503
+ldq_top,setup_slack_ns,0.03568
+ldq_top,synth_cells,11048
 ldq_top,timed_endpoints,23872
-ldq_top,wire_length_um,614144
+ldq_top,wire_length_um,624218
 ldq_top_eco,bench_fetch_group_rate,1
 ldq_top_eco,bench_mem_ops_per_cycle,6
-ldq_top_eco,cell_area_um2,4295.52
+ldq_top_eco,cell_area_um2,4326.83
 ldq_top_eco,core_area_um2,96164.4
 ldq_top_eco,die_area_um2,97653.9
 ldq_top_eco,excepted_endpoints,958
 ldq_top_eco,exceptions,15
-ldq_top_eco,hold_slack_ns,0.003001
+ldq_top_eco,hold_slack_ns,0.003654
 ldq_top_eco,max_delays_ns,0.9009
 ldq_top_eco,period_ns,0.9009
-ldq_top_eco,power_mw,171.404
-ldq_top_eco,setup_slack_ns,0.024945
-ldq_top_eco,synth_cells,11082
+ldq_top_eco,power_mw,171.811
+ldq_top_eco,setup_slack_ns,0.013186
+ldq_top_eco,synth_cells,11048
 ldq_top_eco,timed_endpoints,23872
-ldq_top_eco,wire_length_um,614438
+ldq_top_eco,wire_length_um,624293
 ldq_top_metal,bench_fetch_group_rate,1
 ldq_top_metal,bench_mem_ops_per_cycle,6
-ldq_top_metal,cell_area_um2,4262.71
+ldq_top_metal,cell_area_um2,4298.29
 ldq_top_metal,core_area_um2,96164.4
 ldq_top_metal,die_area_um2,97653.9
 ldq_top_metal,excepted_endpoints,958
 ldq_top_metal,exceptions,15
-ldq_top_metal,hold_slack_ns,0.007997
+ldq_top_metal,hold_slack_ns,0.008531
 ldq_top_metal,max_delays_ns,0.9009
 ldq_top_metal,period_ns,0.9009
-ldq_top_metal,power_mw,171.091
-ldq_top_metal,setup_slack_ns,0.024942
-ldq_top_metal,synth_cells,11082
+ldq_top_metal,power_mw,171.504
+ldq_top_metal,setup_slack_ns,0.035671
+ldq_top_metal,synth_cells,11048
 ldq_top_metal,timed_endpoints,23872
-ldq_top_metal,wire_length_um,614144
+ldq_top_metal,wire_length_um,624218

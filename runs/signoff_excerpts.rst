@@ -1,7 +1,165 @@
 Sign-off excerpts
 =================
 
-Release 1.2 comes first: the ``--release`` run of each configuration in a clean checkout of commit 5708050, after that checkout's ``make signoff`` had built every level from an empty build folder and recorded runs/signoff.csv (2026-12-25), on bank layout run 13, predictor run 25 and top run 52, their revisions and the metal-only fix.
+Release 1.3 comes first: the ``--release`` run of each configuration in a clean checkout of commit 67ecd97, after that checkout's ``make signoff`` had built every level from an empty build folder and recorded runs/signoff.csv (2026-12-26), on bank layout run 13, predictor run 25 and top run 53, their revisions and the metal-only fix.
+Where a configuration's ``--release`` run had not ended when this record was written, its block gives the ``make signoff`` run with ``--record`` and says so in its title.
+Each block gives the main items, any failing check and the verdict, printed from the run's report by ``scripts/signoff_excerpts.py``.
+
+ldq_bank (release 1.3, --release run)
+-------------------------------------
+
+.. code-block:: text
+
+   slack setup/func/SS: 0.058818 ns (at least 0), ld2_addr[9] to g_entry[22].u_entry.addr[9]$_DFF_P_/D
+   slack hold/func/FF: 0.010669 ns (at least 0), g_entry[4].u_entry.ssid[5]$_DFF_P_/QN to g_entry[0].u_entry.ssid[5]$_DFF_P_/SI
+   ir drop/VDD: 0.64329 % (at most 1.5), 4.5 mV at macro_clock_buffer_0 (165.996, 51.03)
+   ir drop/VSS: 0.61214 % (at most 1.5), 4.29 mV at macro_clock_buffer_0 (165.996, 51.3)
+   electrical slew/func/SS: 0 pins over; worst _53055_/A 0.07746 ns (at most 0.09)
+   goals die_area_um2: 13773 (at most 14000)
+   figures: bench_fetch_group_rate=1.0 bench_min_fetch_group_rate=1.0 bench_max_fetch_group_rate=1.0 bench_mem_ops_per_cycle=6.0 bench_min_mem_ops_per_cycle=6.0 bench_max_mem_ops_per_cycle=6.0 rtl_simula
+   SIGNOFF PASS ldq_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+
+ldq_bank_eco (release 1.3, --release run)
+-----------------------------------------
+
+.. code-block:: text
+
+   slack setup/func/SS: 0.055232 ns (at least 0), ld1_entry[3] to g_entry[39].u_entry.addr[3]$_DFF_P_/D
+   slack hold/func/FF: 0.009708 ns (at least 0), u_age.g_row[0].g_pair[28].i_older$_SDFFE_PP0P_/QN to u_age.g_row[32].g_pair[36].i_older$_SDFFE_PP0P_/SI
+   ir drop/VDD: 0.64329 % (at most 1.5), 4.5 mV at macro_clock_buffer_0 (165.996, 51.03)
+   ir drop/VSS: 0.61214 % (at most 1.5), 4.29 mV at macro_clock_buffer_0 (165.996, 51.3)
+   electrical slew/func/SS: 0 pins over; worst _58976_/A3 0.06617 ns (at most 0.07)
+   frozen ports: 0 changes
+   frozen pins: 0 changes
+   frozen pin_order: 0 changes
+   frozen outline: 0 changes
+   frozen clock_tree: 0 changes
+   frozen logic: 0 changes
+   goals die_area_um2: 13773 (at most 14000)
+   figures: bench_fetch_group_rate=1.0 bench_min_fetch_group_rate=1.0 bench_max_fetch_group_rate=1.0 bench_mem_ops_per_cycle=6.0 bench_min_mem_ops_per_cycle=6.0 bench_max_mem_ops_per_cycle=6.0 rtl_simula
+   SIGNOFF PASS ldq_bank_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+
+ldq_pred (release 1.3, --release run)
+-------------------------------------
+
+.. code-block:: text
+
+   slack setup/func/SS: 0.046441 ns (at least 0), d4_ssid[13]$_DFF_P_/QN to dsp_wait_rob[59]$_SDFF_PP0_/D
+   slack hold/func/FF: 0.006381 ns (at least 0), dsp_lqid[45] to d2_lqid[45]$_DFF_P_/D
+   ir drop/VDD: 0.33557 % (at most 1.5), 2.35 mV at clkbuf_0__05184_ (25.11, 168.75)
+   ir drop/VSS: 0.28971 % (at most 1.5), 2.03 mV at u_ssit5.u_macro (72.008, 27.768)
+   electrical slew/func/SS: 0 pins over; worst d2_pchash[150]$_DFF_P_/D 0.0837 ns (at most 0.09)
+   goals die_area_um2: 18298 (at most 18300)
+   figures: bench_fetch_group_rate=1.0 bench_min_fetch_group_rate=1.0 bench_max_fetch_group_rate=1.0 bench_mem_ops_per_cycle=6.0 bench_min_mem_ops_per_cycle=6.0 bench_max_mem_ops_per_cycle=6.0 rtl_simula
+   SIGNOFF PASS ldq_pred: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+
+ldq_pred_eco (release 1.3, --release run)
+-----------------------------------------
+
+.. code-block:: text
+
+   slack setup/func/SS: 0.018028 ns (at least 0), d3_pchash[22]$_DFF_P_/QN to d4_bypass_rob[31]$_DFF_P_/D
+   slack hold/func/FF: 0.00082 ns (at least 0), dsp_lqid[52] to d2_lqid[52]$_DFF_P_/D
+   ir drop/VDD: 0.33886 % (at most 1.5), 2.37 mV at clkbuf_0__05184_ (25.11, 168.75)
+   ir drop/VSS: 0.28971 % (at most 1.5), 2.03 mV at u_ssit5.u_macro (72.008, 27.768)
+   electrical slew/func/SS: 0 pins over; worst rebuffer6117/A 0.06642 ns (at most 0.07)
+   frozen ports: 0 changes
+   frozen pins: 0 changes
+   frozen pin_order: 0 changes
+   frozen outline: 0 changes
+   frozen clock_tree: 0 changes
+   frozen logic: 0 changes
+   goals die_area_um2: 18298 (at most 18300)
+   figures: bench_fetch_group_rate=1.0 bench_min_fetch_group_rate=1.0 bench_max_fetch_group_rate=1.0 bench_mem_ops_per_cycle=6.0 bench_min_mem_ops_per_cycle=6.0 bench_max_mem_ops_per_cycle=6.0 rtl_simula
+   SIGNOFF PASS ldq_pred_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+
+ldq_pred_metal (release 1.3, --release run)
+-------------------------------------------
+
+.. code-block:: text
+
+   slack setup/func/SS: 0.046404 ns (at least 0), d4_ssid[13]$_DFF_P_/QN to dsp_wait_rob[59]$_SDFF_PP0_/D
+   slack hold/func/FF: 0.006322 ns (at least 0), dsp_lqid[45] to d2_lqid[45]$_DFF_P_/D
+   ir drop/VDD: 0.33557 % (at most 1.5), 2.35 mV at clkbuf_0__05184_ (25.11, 168.75)
+   ir drop/VSS: 0.28971 % (at most 1.5), 2.03 mV at u_ssit5.u_macro (72.008, 27.768)
+   electrical slew/func/SS: 0 pins over; worst d2_pchash[150]$_DFF_P_/D 0.0837 ns (at most 0.09)
+   frozen ports: 0 changes
+   frozen pins: 0 changes
+   frozen pin_order: 0 changes
+   frozen outline: 0 changes
+   frozen clock_tree: 0 changes
+   frozen base_layers: 0 changes
+   goals die_area_um2: 18298 (at most 18300)
+   goals nets_rerouted/min: 15 (at least 15)
+   goals nets_rerouted/max: 15 (at most 15)
+   figures: bench_fetch_group_rate=1.0 bench_min_fetch_group_rate=1.0 bench_max_fetch_group_rate=1.0 bench_mem_ops_per_cycle=6.0 bench_min_mem_ops_per_cycle=6.0 bench_max_mem_ops_per_cycle=6.0 rtl_simula
+   SIGNOFF PASS ldq_pred_metal: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+
+ldq_top (release 1.3, --release run)
+------------------------------------
+
+.. code-block:: text
+
+   slack setup/func/SS: 0.03568 ns (at least 0), d1_pc[237]$_DFF_P_/QN to u_pred/dsp_pc[237]
+   slack hold/func/FF: 0.008531 ns (at least 0), lrb_in_lane2[47] to lrb_p1_lane2[47]$_DFF_P_/D
+   ir drop/VDD: 0.77543 % (at most 1.5), 5.43 mV at load_slew94664 (381.996, 14.85)
+   ir drop/VSS: 0.55457 % (at most 1.5), 3.88 mV at load_slew73371 (382.05, 181.98)
+   electrical slew/func/SS: 0 pins over; worst load_slew76300/A 0.08723 ns (at most 0.09)
+   goals bench_fetch_group_rate: 1 (at least 1)
+   goals bench_mem_ops_per_cycle: 6 (at least 6)
+   goals die_area_um2: 97654 (at most 98000)
+   figures: bench_fetch_group_rate=1.0 bench_min_fetch_group_rate=1.0 bench_max_fetch_group_rate=1.0 bench_mem_ops_per_cycle=6.0 bench_min_mem_ops_per_cycle=6.0 bench_max_mem_ops_per_cycle=6.0 rtl_simula
+   SIGNOFF PASS ldq_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+
+ldq_top_eco (release 1.3, make signoff with --record)
+-----------------------------------------------------
+
+.. code-block:: text
+
+   slack setup/func/SS: 0.013186 ns (at least 0), u_bank2/vio_rob[7] to u_picker.pending_rob[8]$_DFFE_PP_/D
+   slack hold/func/FF: 0.003654 ns (at least 0), u_apb_regs.copy_flush_count[25]$_DFFE_PP_/QN to u_apb_regs.copy_snoop_flush_count[2]$_DFFE_PP_/SI
+   ir drop/VDD: 0.76743 % (at most 1.5), 5.37 mV at load_slew94664 (381.996, 14.85)
+   ir drop/VSS: 0.552 % (at most 1.5), 3.86 mV at load_slew73371 (382.05, 181.98)
+   electrical slew/func/SS: 0 pins over; worst u_pred/dsp_lqid[5] 0.06866 ns (at most 0.07)
+   frozen ports: 0 changes
+   frozen pins: 0 changes
+   frozen pin_order: 0 changes
+   frozen outline: 0 changes
+   frozen clock_tree: 0 changes
+   frozen logic: 0 changes
+   goals bench_fetch_group_rate: 1 (at least 1)
+   goals bench_mem_ops_per_cycle: 6 (at least 6)
+   goals die_area_um2: 97654 (at most 98000)
+   figures: bench_fetch_group_rate=1.0 bench_min_fetch_group_rate=1.0 bench_max_fetch_group_rate=1.0 bench_mem_ops_per_cycle=6.0 bench_min_mem_ops_per_cycle=6.0 bench_max_mem_ops_per_cycle=6.0 rtl_simula
+   SIGNOFF PASS ldq_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+
+ldq_top_metal (release 1.3, make signoff with --record)
+-------------------------------------------------------
+
+.. code-block:: text
+
+   slack setup/func/SS: 0.035671 ns (at least 0), d1_pc[237]$_DFF_P_/QN to u_pred/dsp_pc[237]
+   slack hold/func/FF: 0.008531 ns (at least 0), lrb_in_lane2[47] to lrb_p1_lane2[47]$_DFF_P_/D
+   ir drop/VDD: 0.77543 % (at most 1.5), 5.43 mV at load_slew94664 (381.996, 14.85)
+   ir drop/VSS: 0.55457 % (at most 1.5), 3.88 mV at load_slew73371 (382.05, 181.98)
+   electrical slew/func/SS: 0 pins over; worst load_slew76300/A 0.08723 ns (at most 0.09)
+   frozen ports: 0 changes
+   frozen netlist: 0 changes
+   frozen clock_tree: 0 changes
+   goals bench_fetch_group_rate: 1 (at least 1)
+   goals bench_mem_ops_per_cycle: 6 (at least 6)
+   goals die_area_um2: 97654 (at most 98000)
+   figures: bench_fetch_group_rate=1.0 bench_min_fetch_group_rate=1.0 bench_max_fetch_group_rate=1.0 bench_mem_ops_per_cycle=6.0 bench_min_mem_ops_per_cycle=6.0 bench_max_mem_ops_per_cycle=6.0 rtl_simula
+   SIGNOFF PASS ldq_top_metal: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+Release 1.2 follows: the ``--release`` run of each configuration in a clean checkout of commit 5708050, after that checkout's ``make signoff`` had built every level from an empty build folder and recorded runs/signoff.csv (2026-12-25), on bank layout run 13, predictor run 25 and top run 52, their revisions and the metal-only fix.
 Each block gives the main items, the failing checks with their items and the verdict as the sign-off command printed them.
 
 ldq_bank (release 1.2, --release run)
