@@ -74,7 +74,7 @@ wire, no split try there (commit 67ecd97)   the open extraction, 1.13% of the in
 Sign-off
 --------
 
-The clean checkout's ``make signoff`` of commit 67ecd97 (2026-12-26, exit 0) signed off every configuration, the partitions' with the same figures as in release 1.2, and the top's as follows; the ``--release`` runs are in ``runs/signoff_excerpts.rst``.
+The clean checkout's ``make signoff`` of commit 67ecd97 (2026-12-26, exit 0) signed off every configuration, the partitions' with the same figures as in release 1.2, and the top's as follows; the ``--release`` runs of all eight configurations pass, as ``runs/signoff_excerpts.rst`` shows.
 
 ==============  ==============  ==============  ======================================================
 Configuration   Setup (SS)      Hold (FF)       Worst data-net transition at SS

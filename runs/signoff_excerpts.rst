@@ -2,7 +2,6 @@ Sign-off excerpts
 =================
 
 Release 1.3 comes first: the ``--release`` run of each configuration in a clean checkout of commit 67ecd97, after that checkout's ``make signoff`` had built every level from an empty build folder and recorded runs/signoff.csv (2026-12-26), on bank layout run 13, predictor run 25 and top run 53, their revisions and the metal-only fix.
-Where a configuration's ``--release`` run had not ended when this record was written, its block gives the ``make signoff`` run with ``--record`` and says so in its title.
 Each block gives the main items, any failing check and the verdict, printed from the run's report by ``scripts/signoff_excerpts.py``.
 
 ldq_bank (release 1.3, --release run)
@@ -117,8 +116,8 @@ ldq_top (release 1.3, --release run)
    SIGNOFF PASS ldq_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 
-ldq_top_eco (release 1.3, make signoff with --record)
------------------------------------------------------
+ldq_top_eco (release 1.3, --release run)
+----------------------------------------
 
 .. code-block:: text
 
@@ -137,11 +136,11 @@ ldq_top_eco (release 1.3, make signoff with --record)
    goals bench_mem_ops_per_cycle: 6 (at least 6)
    goals die_area_um2: 97654 (at most 98000)
    figures: bench_fetch_group_rate=1.0 bench_min_fetch_group_rate=1.0 bench_max_fetch_group_rate=1.0 bench_mem_ops_per_cycle=6.0 bench_min_mem_ops_per_cycle=6.0 bench_max_mem_ops_per_cycle=6.0 rtl_simula
-   SIGNOFF PASS ldq_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   SIGNOFF PASS ldq_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
 
-ldq_top_metal (release 1.3, make signoff with --record)
--------------------------------------------------------
+ldq_top_metal (release 1.3, --release run)
+------------------------------------------
 
 .. code-block:: text
 
@@ -157,7 +156,7 @@ ldq_top_metal (release 1.3, make signoff with --record)
    goals bench_mem_ops_per_cycle: 6 (at least 6)
    goals die_area_um2: 97654 (at most 98000)
    figures: bench_fetch_group_rate=1.0 bench_min_fetch_group_rate=1.0 bench_max_fetch_group_rate=1.0 bench_mem_ops_per_cycle=6.0 bench_min_mem_ops_per_cycle=6.0 bench_max_mem_ops_per_cycle=6.0 rtl_simula
-   SIGNOFF PASS ldq_top_metal: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   SIGNOFF PASS ldq_top_metal: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
 Release 1.2 follows: the ``--release`` run of each configuration in a clean checkout of commit 5708050, after that checkout's ``make signoff`` had built every level from an empty build folder and recorded runs/signoff.csv (2026-12-25), on bank layout run 13, predictor run 25 and top run 52, their revisions and the metal-only fix.
 Each block gives the main items, the failing checks with their items and the verdict as the sign-off command printed them.
