@@ -182,7 +182,7 @@ A group must keep these rules:
 
 The wait tags of a group accepted in cycle *t* are on dsp_wait_valid and dsp_wait_rob in cycle *t+6*. When no group was accepted in cycle *t* both are zero in cycle *t+6*.
 A slot that is empty, or neither a load nor a store, has a zero wait tag.
-dsp_wait_rob is zero in every slot whose dsp_wait_valid bit is clear.
+dsp_wait_rob is zero in every slot whose dsp_wait_valid bit is clear, except while the clk logic is in reset.
 
 dsp_ready is low in cycle *c* exactly when the SSIT is written at the edge that ends cycle *c+1*, or the clk logic is in reset.
 It is never low for any other reason, so a core that always presents a group sees one accepted in every cycle except the cycle before each table write.
